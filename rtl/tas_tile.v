@@ -1,0 +1,273 @@
+module tas_tile #(
+    parameter LANES = 3
+) (
+    input  wire         core_clk,
+    input  wire         rst_n,
+    input  wire [2:0]   tile_id,
+    input  wire         scan_en,
+    input  wire [3:0]   scan_in,
+    output wire [3:0]   scan_out,
+    input  wire         west_tone_valid,
+    input  wire         west_tone_start,
+    input  wire         west_tone_first,
+    input  wire         west_tone_last,
+    input  wire         west_tone_pass,
+    input  wire [3:0]   west_tone_phase,
+    input  wire [103:0] west_tone_data,
+    input  wire         west_upd_valid,
+    input  wire [5:0]   west_upd_addr,
+    input  wire [15:0]  west_upd_def,
+    input  wire         west_best_valid,
+    input  wire         west_best_found,
+    input  wire [27:0]  west_best_sum,
+    input  wire [5:0]   west_best_hyp,
+    output wire         east_tone_valid,
+    output wire         east_tone_start,
+    output wire         east_tone_first,
+    output wire         east_tone_last,
+    output wire         east_tone_pass,
+    output wire [3:0]   east_tone_phase,
+    output wire [103:0] east_tone_data,
+    output wire         east_upd_valid,
+    output wire [5:0]   east_upd_addr,
+    output wire [15:0]  east_upd_def,
+    output reg          east_best_valid,
+    output reg          east_best_found,
+    output reg  [27:0]  east_best_sum,
+    output reg  [5:0]   east_best_hyp
+);
+
+// scan chains are stitched in layout
+assign scan_out = 4'd0;
+
+// west input register
+reg tone_valid;
+reg tone_start;
+reg tone_first;
+reg tone_last;
+reg tone_pass;
+reg [3:0] tone_phase;
+reg [103:0] tone_data;
+reg upd_valid;
+reg [5:0] upd_addr;
+reg [15:0] upd_def;
+reg west_valid;
+reg west_found;
+reg [27:0] west_sum;
+reg [5:0] west_hyp;
+
+always @(posedge core_clk) begin
+    if (!rst_n) begin
+        tone_valid <= 1'b0;
+        tone_start <= 1'b0;
+        tone_first <= 1'b0;
+        tone_last <= 1'b0;
+        tone_pass <= 1'b0;
+        upd_valid <= 1'b0;
+        west_valid <= 1'b0;
+        west_found <= 1'b0;
+    end else begin
+        tone_valid <= west_tone_valid;
+        tone_start <= west_tone_start;
+        tone_first <= west_tone_first;
+        tone_last <= west_tone_last;
+        tone_pass <= west_tone_pass;
+        upd_valid <= west_upd_valid;
+        west_valid <= west_best_valid;
+        west_found <= west_best_found;
+    end
+end
+
+always @(posedge core_clk) begin
+    tone_phase <= west_tone_phase;
+    tone_data <= west_tone_data;
+    upd_addr <= west_upd_addr;
+    upd_def <= west_upd_def;
+    west_sum <= west_best_sum;
+    west_hyp <= west_best_hyp;
+end
+
+assign east_tone_valid = tone_valid;
+assign east_tone_start = tone_start;
+assign east_tone_first = tone_first;
+assign east_tone_last = tone_last;
+assign east_tone_pass = tone_pass;
+assign east_tone_phase = tone_phase;
+assign east_tone_data = tone_data;
+assign east_upd_valid = upd_valid;
+assign east_upd_addr = upd_addr;
+assign east_upd_def = upd_def;
+
+// pass flags down to the accumulators
+reg [7:1] first_stage;
+reg [8:1] last_stage;
+reg [8:1] pass_stage;
+
+always @(posedge core_clk) begin
+    if (!rst_n) begin
+        first_stage <= 7'd0;
+        last_stage <= 8'd0;
+        pass_stage <= 8'd0;
+    end else begin
+        first_stage <= {first_stage[6:1], tone_valid && tone_first};
+        last_stage <= {last_stage[7:1], tone_valid && tone_last};
+        pass_stage <= {pass_stage[7:1], tone_pass};
+    end
+end
+
+// lanes
+localparam [5:0] LANE_COUNT = LANES[5:0];
+localparam [5:0] PASS_STRIDE = LANE_COUNT * 6'd8;
+localparam CANDIDATES = LANES + 1;
+
+// tile_id is tied at the top, so its register is static after the first cycle
+reg [2:0] tile_index;
+
+always @(posedge core_clk) begin
+    tile_index <= tile_id;
+end
+
+wire [5:0] tile_base = tile_index * LANE_COUNT;
+wire [CANDIDATES-1:0] candidate_found;
+wire [28*CANDIDATES-1:0] candidate_sum;
+wire [6*CANDIDATES-1:0] candidate_hyp;
+
+genvar l;
+generate
+    for (l = 0; l < LANES; l = l + 1) begin : lane
+        localparam [5:0] LANE_INDEX = l;
+        wire [5:0] hyp_pass0 = tile_base + LANE_INDEX;
+        wire [5:0] hyp_pass1 = tile_base + LANE_INDEX + PASS_STRIDE;
+        wire [27:0] sum;
+        wire sum_enable;
+
+        tas_lane u_lane (
+            .clk(core_clk),
+            .rst_n(rst_n),
+            .scan_en(scan_en),
+            .hyp_pass0(hyp_pass0),
+            .hyp_pass1(hyp_pass1),
+            .tone_valid(tone_valid),
+            .tone_start(tone_start),
+            .tone_pass(tone_pass),
+            .tone_phase(tone_phase),
+            .tone_data(tone_data),
+            .upd_valid(upd_valid),
+            .upd_addr(upd_addr),
+            .upd_def(upd_def),
+            .entry_first(first_stage[7]),
+            .sum(sum),
+            .sum_enable(sum_enable)
+        );
+
+        // index of the sum that is ready next cycle, kept off the compare path
+        reg [5:0] sum_hyp;
+
+        always @(posedge core_clk) begin
+            sum_hyp <= pass_stage[7] ? hyp_pass1 : hyp_pass0;
+        end
+
+        assign candidate_found[l] = sum_enable;
+        assign candidate_sum[28*l +: 28] = sum;
+        assign candidate_hyp[6*l +: 6] = sum_hyp;
+    end
+endgenerate
+
+// tile best over both passes
+reg best_found;
+reg [27:0] best_sum;
+reg [5:0] best_hyp;
+
+assign candidate_found[LANES] = best_found && pass_stage[8];
+assign candidate_sum[28*LANES +: 28] = best_sum;
+assign candidate_hyp[6*LANES +: 6] = best_hyp;
+
+// a found key beats one not found, then the smaller {sum, hyp} wins
+wire [CANDIDATES*CANDIDATES-1:0] beats;
+
+genvar a;
+genvar b;
+generate
+    for (a = 0; a < CANDIDATES; a = a + 1) begin : row
+        for (b = 0; b < CANDIDATES; b = b + 1) begin : column
+            wire found_a = candidate_found[a];
+            wire found_b = candidate_found[b];
+            wire [33:0] key_a = {candidate_sum[28*a +: 28], candidate_hyp[6*a +: 6]};
+            wire [33:0] key_b = {candidate_sum[28*b +: 28], candidate_hyp[6*b +: 6]};
+            assign beats[CANDIDATES*a + b] = (found_a && !found_b) || (found_a == found_b && key_a < key_b);
+        end
+    end
+endgenerate
+
+// keys are equal only between candidates not found, and the lower one takes them
+reg [CANDIDATES-1:0] winner;
+reg [27:0] winner_sum;
+reg [5:0] winner_hyp;
+integer c;
+integer d;
+
+always @(*) begin
+    winner = {CANDIDATES{1'b1}};
+    winner_sum = 28'd0;
+    winner_hyp = 6'd0;
+    for (c = 0; c < CANDIDATES; c = c + 1) begin
+        for (d = 0; d < CANDIDATES; d = d + 1) begin
+            if (d < c) begin
+                winner[c] = winner[c] && beats[CANDIDATES*c + d];
+            end else if (d > c) begin
+                winner[c] = winner[c] && !beats[CANDIDATES*d + c];
+            end
+        end
+        winner_sum = winner_sum | ({28{winner[c]}} & candidate_sum[28*c +: 28]);
+        winner_hyp = winner_hyp | ({6{winner[c]}} & candidate_hyp[6*c +: 6]);
+    end
+end
+
+always @(posedge core_clk) begin
+    if (!rst_n) begin
+        best_found <= 1'b0;
+    end else if (last_stage[8]) begin
+        best_found <= |candidate_found;
+    end
+end
+
+always @(posedge core_clk) begin
+    if (last_stage[8]) begin
+        best_sum <= winner_sum;
+        best_hyp <= winner_hyp;
+    end
+end
+
+// best chain stage
+// the first tile of a row has no west neighbour, so it sends the winner of pass 1 straight
+// from the lanes and the chain gains a cycle
+wire row_first = tile_index[1:0] == 2'd0;
+wire request_done = last_stage[8] && pass_stage[8];
+wire east_load = row_first ? request_done : west_valid;
+wire own_wins = (best_found && !west_found) || (best_found == west_found && {best_sum, best_hyp} < {west_sum, west_hyp});
+
+always @(posedge core_clk) begin
+    if (!rst_n) begin
+        east_best_valid <= 1'b0;
+        east_best_found <= 1'b0;
+    end else begin
+        east_best_valid <= east_load;
+        if (east_load) begin
+            east_best_found <= row_first ? |candidate_found : best_found || west_found;
+        end
+    end
+end
+
+always @(posedge core_clk) begin
+    if (east_load) begin
+        if (row_first) begin
+            east_best_sum <= winner_sum;
+            east_best_hyp <= winner_hyp;
+        end else begin
+            east_best_sum <= own_wins ? best_sum : west_sum;
+            east_best_hyp <= own_wins ? best_hyp : west_hyp;
+        end
+    end
+end
+
+endmodule
