@@ -1,0 +1,70 @@
+module tas_row_merge (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        north_valid,
+    input  wire        north_found,
+    input  wire [27:0] north_sum,
+    input  wire [5:0]  north_hyp,
+    input  wire        south_valid,
+    input  wire        south_found,
+    input  wire [27:0] south_sum,
+    input  wire [5:0]  south_hyp,
+    output reg         merged_valid,
+    output reg         merged_found,
+    output reg  [27:0] merged_sum,
+    output reg  [5:0]  merged_hyp,
+    output reg  [1:0]  merged_prefix
+);
+
+// the index below the sum breaks ties towards the lower hypothesis
+wire south_lower = {south_sum, south_hyp} < {north_sum, north_hyp};
+wire south_wins = south_found & (~north_found | south_lower);
+
+// the top two search levels run on both rows beside the compare and cost
+// no stage of their own
+wire [1:0]  north_prefix;
+wire [1:0]  south_prefix;
+wire [19:0] upper_entry;
+wire [19:0] lower_clear_entry;
+wire [19:0] lower_set_entry;
+
+tas_search_entries #(.LEVEL(7)) u_entries (
+    .prefix            (8'd0),
+    .upper_entry       (upper_entry),
+    .lower_clear_entry (lower_clear_entry),
+    .lower_set_entry   (lower_set_entry)
+);
+
+tas_search_step u_north_step (
+    .upper_entry       (upper_entry),
+    .lower_clear_entry (lower_clear_entry),
+    .lower_set_entry   (lower_set_entry),
+    .sum               (north_sum),
+    .bits              (north_prefix)
+);
+
+tas_search_step u_south_step (
+    .upper_entry       (upper_entry),
+    .lower_clear_entry (lower_clear_entry),
+    .lower_set_entry   (lower_set_entry),
+    .sum               (south_sum),
+    .bits              (south_prefix)
+);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        merged_valid <= 1'b0;
+    end
+    else begin
+        merged_valid <= north_valid & south_valid;
+    end
+end
+
+always @(posedge clk) begin
+    merged_found <= north_found | south_found;
+    merged_sum <= south_wins ? south_sum : north_sum;
+    merged_hyp <= south_wins ? south_hyp : north_hyp;
+    merged_prefix <= south_wins ? south_prefix : north_prefix;
+end
+
+endmodule
