@@ -1,0 +1,12 @@
+source $::env(FLOW_COMMON)/platform.tcl
+read_db $::env(TAS_TILE_DB)
+read_sdc $::env(TAS_TILE_SDC)
+source $::env(FLOW_COMMON)/rc.tcl
+estimate_parasitics -placement
+
+# one corner a session, so that each view keeps its own clock-to-output
+set corner $::env(FLOW_CORNERS)
+write_timing_model -library_name tas_tile_$corner $::env(TAS_VIEW_DIR)/tas_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(TAS_VIEW_DIR)/tas_tile.lef
+}

@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+"""Holds the placed top and tile to the floorplan and scan targets of the specification."""
+
+import argparse
+import re
+import sys
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[:1] == ["END"] and words[1:2] == [name]:
+                    name = None
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r"^\s*- ", match.group(1), flags=re.M) if part.strip()]
+
+
+class Design:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(v) / self.units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = die
+        self.components = {}
+        for body in statements(text, "COMPONENTS"):
+            words = body.split()
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", body)
+            if place:
+                x, y = float(place.group(2)) / self.units, float(place.group(3)) / self.units
+                self.components[words[0].replace("\\", "")] = (words[1], x, y, place.group(4))
+        self.pins = {}
+        self.supply_pin_layers = set()
+        for body in statements(text, "PINS"):
+            if "+ SPECIAL" in body:
+                self.supply_pin_layers |= set(re.findall(r"\+ LAYER (M\d)", body))
+            name = body.split()[0].replace("\\", "")
+            layer = re.search(r"\+ LAYER (\S+)", body)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", body)
+            if place:
+                self.pins[name] = (layer.group(1) if layer else None,
+                                   float(place.group(1)) / self.units, float(place.group(2)) / self.units)
+        self.nets = {}
+        for body in statements(text, "NETS"):
+            name = body.split()[0].replace("\\", "")
+            self.nets[name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", body)]
+        self.rows = [(m[0], float(m[1]) / self.units, float(m[2]) / self.units, int(m[3]), float(m[4]) / self.units)
+                     for m in re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) \S+ ;", text, re.M)]
+        self.blockages = []
+        for body in statements(text, "BLOCKAGES"):
+            if body.startswith("PLACEMENT"):
+                for rect in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body):
+                    self.blockages.append([float(v) / self.units for v in rect])
+        special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+        self.supply_layers = set(re.findall(r"(?:NEW|ROUTED) (M\d)", special.group(1))) if special else set()
+
+    def pin_side(self, name):
+        _, x, y = self.pins[name]
+        x0, y0, x1, y1 = self.die
+        gaps = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        return min(gaps, key=gaps.get)
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def item(self, name, ok, detail):
+        print("%-5s %-34s %s" % ("ok" if ok else "MISS", name, detail))
+        if not ok:
+            self.misses += 1
+
+
+def box(design, sizes, name):
+    master, x, y, orient = design.components[name]
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def setting(path, name):
+    for line in open(path):
+        match = re.match(r"\s*(?:set\s+%s\s+|\S*:?\s*export\s+%s\s*=\s*|%s\s*[:?]?=\s*)(\S+)" % (name, name, name), line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def layer_number(name):
+    return int(name[1:]) if name and re.fullmatch(r"M\d+", name) else None
+
+
+def trace_chains(design, count, blocks):
+    """Follows each scan_in[k] through scan flops, buffers and blocks (scan_in[i] to scan_out[i])."""
+    net_of = {}
+    for net, terms in design.nets.items():
+        for term in terms:
+            net_of.setdefault(term, net)
+
+    def next_stage(net):
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop(0)
+            if current in visited:
+                continue
+            visited.add(current)
+            for comp, pin in design.nets.get(current, []):
+                master = design.components.get(comp, ("",))[0]
+                if pin == "SI" and master.startswith("SDF"):
+                    return (comp, "QN"), True
+                if master in blocks and pin.startswith("scan_in["):
+                    return (comp, "scan_out[" + pin[len("scan_in["):]), False
+            for comp, pin in design.nets.get(current, []):
+                master = design.components.get(comp, ("",))[0]
+                if pin == "A" and master.startswith(("BUF", "INV", "HB")) and len(visited) < 12:
+                    queue.append(net_of.get((comp, "Y")))
+        return None, False
+
+    def reaches(net, port):
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop(0)
+            if current in visited or current is None:
+                continue
+            visited.add(current)
+            terms = design.nets.get(current, [])
+            if ("PIN", port) in terms:
+                return True
+            for comp, pin in terms:
+                if pin == "A" and design.components.get(comp, ("",))[0].startswith(("BUF", "INV", "HB")):
+                    queue.append(net_of.get((comp, "Y")))
+        return False
+
+    chains = []
+    seen = set()
+    for chain in range(count):
+        port = "scan_out[%d]" % chain
+        net = net_of.get(("PIN", "scan_in[%d]" % chain))
+        flops = 0
+        ended = False
+        for _ in range(100000):
+            if net is None:
+                break
+            if reaches(net, port):
+                ended = True
+                break
+            step, is_flop = next_stage(net)
+            if step is None or step[0] in seen:
+                break
+            if is_flop:
+                flops += 1
+                seen.add(step[0])
+            net = net_of.get(step)
+        chains.append((ended, flops))
+    scan_flops = [n for n, c in design.components.items() if c[0].startswith("SDF")]
+    return chains, len(scan_flops) - len(seen & set(scan_flops))
+
+
+def check_tile(report, tile, sizes, settings):
+    cells = 0.0
+    for name, (master, x, y, orient) in tile.components.items():
+        if master in sizes and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            cells += sizes[master][0] * sizes[master][1]
+    core_area = sum(count * step * sizes[site][1] for site, x, y, count, step in tile.rows)
+    utilization = 100.0 * cells / core_area
+    report.item("tile utilization", abs(utilization - 58.0) <= 3.0,
+                "%.1f%% of %.0f um2 (target 58 +- 3)" % (utilization, core_area))
+
+    pairs_ok = True
+    for name in tile.pins:
+        if name.startswith("west_"):
+            twin = "east_" + name[5:]
+            ok = (tile.pin_side(name) == "west" and twin in tile.pins and tile.pin_side(twin) == "east"
+                  and abs(tile.pins[name][2] - tile.pins[twin][2]) < 0.001)
+            pairs_ok &= ok
+    report.item("tile west and east pins", pairs_ok, "west_* on the west edge, east_* opposite at equal height")
+    south = [n for n in tile.pins if re.match(r"(core_clk|rst_n|tile_id|scan_en|scan_in|scan_out)", n)]
+    wrong = [n for n in south if tile.pin_side(n) != "south"]
+    report.item("tile channel-side pins", not wrong and bool(south),
+                "%d clock, reset, index and scan pins on the south edge%s" % (len(south), (", off: " + " ".join(wrong[:4])) if wrong else ""))
+
+    top = layer_number(settings["tile_layers"].split("-")[-1]) if settings["tile_layers"] else None
+    pin_layers = {layer_number(p[0]) for p in tile.pins.values() if p[0]}
+    report.item("tile routing layers", top == 6 and max(pin_layers) <= 6,
+                "flow signal layers %s, pins up to M%d" % (settings["tile_layers"], max(pin_layers)))
+
+    chains, loose = trace_chains(tile, 4, set())
+    complete = sum(1 for ended, flops in chains if ended and flops)
+    report.item("tile scan chains", complete == 4 and loose == 0,
+                "%d of 4 chains complete (%s flops), %d scan flops in no chain"
+                % (complete, "/".join(str(f) for _, f in chains), loose))
+
+
+def check_top(report, top, sizes, settings):
+    x0, y0, x1, y1 = top.die
+    width, height = x1 - x0, y1 - y0
+    report.item("outline", 1.8 <= width / height <= 2.3, "%.2f x %.2f um, aspect %.2f" % (width, height, width / height))
+
+    sides = [("est_", "west"), ("req_", "west"), ("dec_", "east"), ("ahb_", "north"), ("hclk", "north"),
+             ("hresetn", "north"), ("scan_", "south"), ("test_mode", "south"), ("core_clk", "west"),
+             ("core_rst_n", "west")]
+    for prefix, side in sides:
+        names = [n for n in top.pins if n.startswith(prefix) and n not in ("VDD", "VSS")]
+        wrong = [n for n in names if top.pin_side(n) != side]
+        report.item("pins %s*" % prefix.rstrip("_"), bool(names) and not wrong,
+                    "%d on the %s edge%s" % (len(names) - len(wrong), side, (", off: " + " ".join(wrong[:4])) if wrong else ""))
+
+    tiles = {n: box(top, sizes, n) for n in top.components if re.fullmatch(r"u_tile\d", n)}
+    srams = {n: box(top, sizes, n) for n, c in top.components.items() if c[0].startswith("fakeram")}
+    report.item("macro count", len(tiles) == 8 and len(srams) == 8, "%d tiles, %d SRAMs" % (len(tiles), len(srams)))
+
+    north = ["u_tile%d" % i for i in range(4)]
+    south = ["u_tile%d" % i for i in range(4, 8)]
+    orients = {n: top.components[n][3] for n in tiles}
+    ok = all(orients.get(n) in ("N", "R0") for n in north) and all(orients.get(n) in ("FS", "MX") for n in south)
+    ok &= min(tiles[n][1] for n in north) >= max(tiles[n][3] for n in south)
+    report.item("tile orientations", ok, "north row %s, south row %s"
+                % (" ".join(orients.get(n, "-") for n in north), " ".join(orients.get(n, "-") for n in south)))
+
+    gaps = []
+    for row in (north, south):
+        ordered = sorted(row, key=lambda n: tiles[n][0])
+        gaps += [tiles[b][0] - tiles[a][2] for a, b in zip(ordered, ordered[1:])]
+    middle = min(tiles[n][1] for n in north) - max(tiles[n][3] for n in south)
+    report.item("tile channels", all(0 < g <= 12.0 for g in gaps) and 0 < middle <= 12.0,
+                "between tiles %s um, middle %.2f um (at most 12)" % (" ".join("%.2f" % g for g in gaps), middle))
+    systolic = all(tiles["u_tile%d" % (i + 1)][0] > tiles["u_tile%d" % i][0] for i in (0, 1, 2, 4, 5, 6))
+    report.item("systolic order", systolic, "u_tile0..3 and u_tile4..7 west to east")
+
+    # An SRAM's pins are on its west edge in R0 and on its east edge in MY.
+    facing = 0
+    for name, (bx0, by0, bx1, by1) in srams.items():
+        orient = top.components[name][3]
+        for other, (ox0, oy0, ox1, oy1) in srams.items():
+            if other != name and orient in ("FN", "MY") and top.components[other][3] in ("N", "R0") \
+                    and abs(by0 - oy0) < 0.01 and ox0 > bx1 and ox0 - bx1 < 30:
+                facing += 1
+    report.item("SRAM pairs facing", facing == 4, "%d pairs with pin edges across one channel (MY then R0)" % facing)
+
+    halo = float(settings["macro_halo"])
+    intrude = []
+    channel_cells = []
+    channels = []
+    for row in (north, south):
+        ordered = sorted(row, key=lambda n: tiles[n][0])
+        channels += [(tiles[a][2], tiles[a][1], tiles[b][0], tiles[a][3]) for a, b in zip(ordered, ordered[1:])]
+    for name, (master, x, y, orient) in top.components.items():
+        if master not in sizes or master.startswith(("fakeram", "tas_tile", "TAPCELL")):
+            continue
+        cx = x + sizes[master][0] / 2
+        cy = y + sizes[master][1] / 2
+        for sram, (bx0, by0, bx1, by1) in srams.items():
+            if bx0 - halo < cx < bx1 + halo and by0 - halo < cy < by1 + halo:
+                intrude.append(name)
+        for cx0, cy0, cx1, cy1 in channels:
+            if cx0 < cx < cx1 and cy0 < cy < cy1:
+                channel_cells.append(name)
+    report.item("SRAM keep-out", not intrude, "%d cells inside the %.2f um halo" % (len(intrude), halo))
+    covered = sum(1 for cx0, cy0, cx1, cy1 in channels
+                  if any(b[0] <= cx0 + 0.01 and b[2] >= cx1 - 0.01 and b[1] <= cy0 + 0.01 and b[3] >= cy1 - 0.01
+                         for b in top.blockages))
+    report.item("tile channel blockages", covered == len(channels) and not channel_cells,
+                "%d of %d channels blocked, %d cells in them" % (covered, len(channels), len(channel_cells)))
+
+    clock_y = top.pins["core_clk"][2]
+    report.item("core_clk height", middle > 0 and max(tiles[n][3] for n in south) <= clock_y <= min(tiles[n][1] for n in north),
+                "at y %.2f, middle channel %.2f to %.2f" % (clock_y, max(tiles[n][3] for n in south), min(tiles[n][1] for n in north)))
+    for pin, clock in (("core_rst_n", "core_clk"), ("hresetn", "hclk")):
+        distance = abs(top.pins[pin][1] - top.pins[clock][1]) + abs(top.pins[pin][2] - top.pins[clock][2])
+        report.item("%s beside %s" % (pin, clock), distance <= 5.0, "%.2f um apart" % distance)
+
+    signal_top = settings["top_layers"].split("-")[-1] if settings["top_layers"] else None
+    pin_layers = {layer_number(p[0]) for n, p in top.pins.items() if p[0] and n not in ("VDD", "VSS")}
+    report.item("top routing layers", signal_top == "M7" and max(pin_layers) <= 7,
+                "flow signal layers %s, signal pins up to M%d" % (settings["top_layers"], max(pin_layers)))
+    report.item("top supply layers", {"M8", "M9"} <= top.supply_layers and "M9" in top.supply_pin_layers,
+                "grid on %s, supply pins on %s" % (" ".join(sorted(top.supply_layers)), " ".join(sorted(top.supply_pin_layers))))
+
+    chains, loose = trace_chains(top, 9, {"tas_tile"})
+    complete = sum(1 for ended, flops in chains if ended and flops)
+    report.item("top scan chains", complete == 9 and loose == 0,
+                "%d of 9 chains complete (%s top flops), %d scan flops in no chain"
+                % (complete, "/".join(str(f) for _, f in chains), loose))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="placed DEF of tas")
+    parser.add_argument("--tile", required=True, help="placed DEF of tas_tile")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the sizes of cells and macros")
+    parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    args = parser.parse_args()
+
+    settings = {
+        "tile_layers": setting("%s/tas_tile/tile.mk" % args.flow, "FLOW_SIGNAL_LAYERS"),
+        "top_layers": setting("%s/tas/tas.mk" % args.flow, "FLOW_SIGNAL_LAYERS"),
+        "macro_halo": setting("%s/tas/geometry.tcl" % args.flow, "macro_halo"),
+    }
+    for key, value in settings.items():
+        if value is None:
+            print("MISS  setting %s not found in the flow" % key)
+            return 1
+
+    sizes = read_lef_sizes(args.lef)
+    report = Report()
+    check_tile(report, Design(args.tile), sizes, settings)
+    check_top(report, Design(args.top), sizes, settings)
+    print("floorplan check: %s" % ("pass" if not report.misses else "%d misses" % report.misses))
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
