@@ -20,7 +20,24 @@ always @(posedge clk) begin
 end
 
 // scan takes both resets straight from the pin
-assign ready_rst_n = test_mode ? pin_n : pin_sync;
-assign rst_n = test_mode ? pin_n : logic_stage;
+// The bypass is a kit cell so that synthesis cannot fold the pin into the reset logic of
+// the flops. With test_mode held low, the pin then reaches nothing but the synchronizer.
+wire functional = ~test_mode;
+
+AO22x2_ASAP7_75t_R u_ready_bypass (
+    .Y  (ready_rst_n),
+    .A1 (test_mode),
+    .A2 (pin_n),
+    .B1 (functional),
+    .B2 (pin_sync)
+);
+
+AO22x2_ASAP7_75t_R u_logic_bypass (
+    .Y  (rst_n),
+    .A1 (test_mode),
+    .A2 (pin_n),
+    .B1 (functional),
+    .B2 (logic_stage)
+);
 
 endmodule

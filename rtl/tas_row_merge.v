@@ -11,9 +11,9 @@ module tas_row_merge (
     input  wire [5:0]  south_hyp,
     output reg         merged_valid,
     output reg         merged_found,
-    output reg  [27:0] merged_sum,
-    output reg  [5:0]  merged_hyp,
-    output reg  [1:0]  merged_prefix
+    output wire [27:0] merged_sum,
+    output wire [5:0]  merged_hyp,
+    output wire [1:0]  merged_prefix
 );
 
 // the index below the sum breaks ties towards the lower hypothesis
@@ -60,11 +60,30 @@ always @(posedge clk) begin
     end
 end
 
+// Both rows are registered beside the compare result, and the select follows the register.
+// The compare then ends in one flop instead of the select of 36 bits, and the mux lands in the
+// first conversion stage, which has the room for it.
+reg        south_selected;
+reg [27:0] north_sum_held;
+reg [5:0]  north_hyp_held;
+reg [1:0]  north_prefix_held;
+reg [27:0] south_sum_held;
+reg [5:0]  south_hyp_held;
+reg [1:0]  south_prefix_held;
+
 always @(posedge clk) begin
     merged_found <= north_found | south_found;
-    merged_sum <= south_wins ? south_sum : north_sum;
-    merged_hyp <= south_wins ? south_hyp : north_hyp;
-    merged_prefix <= south_wins ? south_prefix : north_prefix;
+    south_selected <= south_wins;
+    north_sum_held <= north_sum;
+    north_hyp_held <= north_hyp;
+    north_prefix_held <= north_prefix;
+    south_sum_held <= south_sum;
+    south_hyp_held <= south_hyp;
+    south_prefix_held <= south_prefix;
 end
+
+assign merged_sum = south_selected ? south_sum_held : north_sum_held;
+assign merged_hyp = south_selected ? south_hyp_held : north_hyp_held;
+assign merged_prefix = south_selected ? south_prefix_held : north_prefix_held;
 
 endmodule

@@ -74,13 +74,21 @@ always @(posedge clk) begin
     end
 end
 
+// The slot and count load without the start condition, which holds the late estimate
+// handshake. The slot is only used under the read valid bits, and the count wraps from
+// 511 to 0 at the end of a request.
 always @(posedge clk) begin
-    if (start) begin
+    if (engine_free) begin
         read_slot <= source_slot;
-        read_count <= 9'd0;
     end
-    else if (read_active) begin
+end
+
+always @(posedge clk) begin
+    if (read_active) begin
         read_count <= read_count + 9'd1;
+    end
+    else begin
+        read_count <= 9'd0;
     end
 end
 

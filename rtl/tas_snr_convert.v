@@ -17,32 +17,32 @@ module tas_snr_convert (
 // reaches the sum, found two bits per stage from the top
 reg        valid_b;
 reg        found_b;
-reg [19:0] needed_b;
+reg [20:0] coarse_b;
 reg [5:0]  hyp_b;
 reg [7:0]  tag_b;
 reg [3:0]  prefix_b;
-reg [59:0] entries_c;
 
 reg        valid_c;
 reg        found_c;
-reg [19:0] needed_c;
+reg [20:0] coarse_c;
 reg [5:0]  hyp_c;
 reg [7:0]  tag_c;
 reg [5:0]  prefix_c;
-reg [59:0] entries_d;
 
-wire [59:0]    entries_b;
-wire [19:0]    needed;
-wire [4*60-1:0] candidates_c;
-wire [4*60-1:0] candidates_d;
-wire [1:0]     bits_b;
-wire [1:0]     bits_c;
-wire [1:0]     bits_d;
+wire [20:0] coarse;
+wire [59:0] entries_b;
+wire [59:0] entries_c;
+wire [59:0] entries_d;
+wire [1:0]  bits_b;
+wire [1:0]  bits_c;
+wire [1:0]  bits_d;
 
-// the later stages compare against the smallest entry that still fits,
-// which keeps the low sum bits out of their compare paths. the increment
-// cannot overflow because sums stay below 256 times the largest entry
-assign needed = in_sum[27:8] + {19'd0, |in_sum[7:0]};
+// An entry times 256 is compared with the sum, so the low byte of the sum matters only
+// through whether it is zero. The later stages carry that one bit in its place.
+assign coarse = {in_sum[27:8], |in_sum[7:0]};
+
+// Each stage looks its entries up from the registered prefix and then compares, so no select
+// of table entries follows a compare in the same cycle.
 
 // levels 5 and 4
 tas_search_entries #(.LEVEL(5)) u_entries_b (
@@ -60,44 +60,35 @@ tas_search_step u_step_b (
     .bits              (bits_b)
 );
 
-// each stage looks up the next stage's entries for all four outcomes of its
-// own two bits, which keeps the table lookups out of the compare paths
-genvar x;
-generate
-    for (x = 0; x < 4; x = x + 1) begin : outcome
-        localparam [1:0] BITS = x;
-
-        tas_search_entries #(.LEVEL(3)) u_entries_c (
-            .prefix            ({in_prefix, BITS, 4'd0}),
-            .upper_entry       (candidates_c[60*x+40 +: 20]),
-            .lower_clear_entry (candidates_c[60*x+20 +: 20]),
-            .lower_set_entry   (candidates_c[60*x +: 20])
-        );
-
-        tas_search_entries #(.LEVEL(1)) u_entries_d (
-            .prefix            ({prefix_b, BITS, 2'd0}),
-            .upper_entry       (candidates_d[60*x+40 +: 20]),
-            .lower_clear_entry (candidates_d[60*x+20 +: 20]),
-            .lower_set_entry   (candidates_d[60*x +: 20])
-        );
-    end
-endgenerate
-
 // levels 3 and 2
+tas_search_entries #(.LEVEL(3)) u_entries_c (
+    .prefix            ({prefix_b, 4'd0}),
+    .upper_entry       (entries_c[59:40]),
+    .lower_clear_entry (entries_c[39:20]),
+    .lower_set_entry   (entries_c[19:0])
+);
+
 tas_search_step u_step_c (
     .upper_entry       (entries_c[59:40]),
     .lower_clear_entry (entries_c[39:20]),
     .lower_set_entry   (entries_c[19:0]),
-    .sum               ({needed_b, 8'd0}),
+    .sum               ({coarse_b[20:1], 7'd0, coarse_b[0]}),
     .bits              (bits_c)
 );
 
 // levels 1 and 0
+tas_search_entries #(.LEVEL(1)) u_entries_d (
+    .prefix            ({prefix_c, 2'd0}),
+    .upper_entry       (entries_d[59:40]),
+    .lower_clear_entry (entries_d[39:20]),
+    .lower_set_entry   (entries_d[19:0])
+);
+
 tas_search_step u_step_d (
     .upper_entry       (entries_d[59:40]),
     .lower_clear_entry (entries_d[39:20]),
     .lower_set_entry   (entries_d[19:0]),
-    .sum               ({needed_c, 8'd0}),
+    .sum               ({coarse_c[20:1], 7'd0, coarse_c[0]}),
     .bits              (bits_d)
 );
 
@@ -114,20 +105,18 @@ end
 
 always @(posedge clk) begin
     found_b <= in_found;
-    needed_b <= needed;
+    coarse_b <= coarse;
     hyp_b <= in_hyp;
     tag_b <= in_tag;
     prefix_b <= {in_prefix, bits_b};
-    entries_c <= candidates_c[60*bits_b +: 60];
 end
 
 always @(posedge clk) begin
     found_c <= found_b;
-    needed_c <= needed_b;
+    coarse_c <= coarse_b;
     hyp_c <= hyp_b;
     tag_c <= tag_b;
     prefix_c <= {prefix_b, bits_c};
-    entries_d <= candidates_d[60*bits_c +: 60];
 end
 
 // decision register, with the reserved index when nothing was enabled

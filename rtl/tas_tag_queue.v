@@ -7,25 +7,50 @@ module tas_tag_queue (
     output wire [7:0] head_tag
 );
 
-reg [1:0] count;
-reg [7:0] entry0;
-reg [7:0] entry1;
-reg [7:0] entry2;
+// The push is written at the west edge and the queue sits in the east strip, so it crosses
+// the die in three register hops. A pop comes more than 500 cycles after its push.
+reg [2:0] push_stage;
+reg [7:0] tag_stage0;
+reg [7:0] tag_stage1;
+reg [7:0] tag_stage2;
 
-wire [1:0] free_entry = pop ? count - 2'd1 : count;
+always @(posedge clk) begin
+    if (!rst_n) begin
+        push_stage <= 3'd0;
+    end
+    else begin
+        push_stage <= {push_stage[1:0], push};
+    end
+end
+
+always @(posedge clk) begin
+    tag_stage0 <= push_tag;
+    tag_stage1 <= tag_stage0;
+    tag_stage2 <= tag_stage1;
+end
+
+// Two entries suffice. The ready rule accepts a request only in the last seven reads of the
+// one before, so the request after next is accepted at least 1,017 cycles after a request's
+// first read, and by then its decision, about 530 cycles after that read, has left.
+wire       delayed_push = push_stage[2];
+reg  [1:0] count;
+reg  [7:0] entry0;
+reg  [7:0] entry1;
+
+wire push_to_head = pop ? count == 2'd1 : count == 2'd0;
 
 always @(posedge clk) begin
     if (!rst_n) begin
         count <= 2'd0;
     end
     else begin
-        count <= count + {1'b0, push} - {1'b0, pop};
+        count <= count + {1'b0, delayed_push} - {1'b0, pop};
     end
 end
 
 always @(posedge clk) begin
-    if (push && (free_entry == 2'd0)) begin
-        entry0 <= push_tag;
+    if (delayed_push && push_to_head) begin
+        entry0 <= tag_stage2;
     end
     else if (pop) begin
         entry0 <= entry1;
@@ -33,17 +58,8 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (push && (free_entry == 2'd1)) begin
-        entry1 <= push_tag;
-    end
-    else if (pop) begin
-        entry1 <= entry2;
-    end
-end
-
-always @(posedge clk) begin
-    if (push && (free_entry == 2'd2)) begin
-        entry2 <= push_tag;
+    if (delayed_push) begin
+        entry1 <= tag_stage2;
     end
 end
 

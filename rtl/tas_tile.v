@@ -51,10 +51,6 @@ reg [103:0] tone_data;
 reg upd_valid;
 reg [5:0] upd_addr;
 reg [15:0] upd_def;
-reg west_valid;
-reg west_found;
-reg [27:0] west_sum;
-reg [5:0] west_hyp;
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -64,8 +60,6 @@ always @(posedge core_clk) begin
         tone_last <= 1'b0;
         tone_pass <= 1'b0;
         upd_valid <= 1'b0;
-        west_valid <= 1'b0;
-        west_found <= 1'b0;
     end else begin
         tone_valid <= west_tone_valid;
         tone_start <= west_tone_start;
@@ -73,8 +67,6 @@ always @(posedge core_clk) begin
         tone_last <= west_tone_last;
         tone_pass <= west_tone_pass;
         upd_valid <= west_upd_valid;
-        west_valid <= west_best_valid;
-        west_found <= west_best_found;
     end
 end
 
@@ -83,8 +75,6 @@ always @(posedge core_clk) begin
     tone_data <= west_tone_data;
     upd_addr <= west_upd_addr;
     upd_def <= west_upd_def;
-    west_sum <= west_best_sum;
-    west_hyp <= west_best_hyp;
 end
 
 assign east_tone_valid = tone_valid;
@@ -118,7 +108,7 @@ end
 // lanes
 localparam [5:0] LANE_COUNT = LANES[5:0];
 localparam [5:0] PASS_STRIDE = LANE_COUNT * 6'd8;
-localparam CANDIDATES = LANES + 1;
+localparam CANDIDATES = LANES + 2;
 
 // tile_id is tied at the top, so its register is static after the first cycle
 reg [2:0] tile_index;
@@ -173,14 +163,23 @@ generate
     end
 endgenerate
 
-// tile best over both passes
+// candidates are the lanes, the best of pass 0 and the west key
 reg best_found;
 reg [27:0] best_sum;
 reg [5:0] best_hyp;
 
+localparam WEST = LANES + 1;
+
 assign candidate_found[LANES] = best_found && pass_stage[8];
 assign candidate_sum[28*LANES +: 28] = best_sum;
 assign candidate_hyp[6*LANES +: 6] = best_hyp;
+
+// The west key comes straight from the pins, without the input register. The tile to the
+// west sees the last tone a cycle earlier, so its key arrives in the cycle that the lanes
+// here finish pass 1.
+assign candidate_found[WEST] = west_best_valid && west_best_found;
+assign candidate_sum[28*WEST +: 28] = west_best_sum;
+assign candidate_hyp[6*WEST +: 6] = west_best_hyp;
 
 // a found key beats one not found, then the smaller {sum, hyp} wins
 wire [CANDIDATES*CANDIDATES-1:0] beats;
@@ -201,15 +200,21 @@ endgenerate
 
 // keys are equal only between candidates not found, and the lower one takes them
 reg [CANDIDATES-1:0] winner;
+reg [LANES-1:0] lane_winner;
 reg [27:0] winner_sum;
 reg [5:0] winner_hyp;
+reg [27:0] lane_sum;
+reg [5:0] lane_hyp;
 integer c;
 integer d;
 
 always @(*) begin
     winner = {CANDIDATES{1'b1}};
+    lane_winner = {LANES{1'b1}};
     winner_sum = 28'd0;
     winner_hyp = 6'd0;
+    lane_sum = 28'd0;
+    lane_hyp = 6'd0;
     for (c = 0; c < CANDIDATES; c = c + 1) begin
         for (d = 0; d < CANDIDATES; d = d + 1) begin
             if (d < c) begin
@@ -221,30 +226,43 @@ always @(*) begin
         winner_sum = winner_sum | ({28{winner[c]}} & candidate_sum[28*c +: 28]);
         winner_hyp = winner_hyp | ({6{winner[c]}} & candidate_hyp[6*c +: 6]);
     end
+    for (c = 0; c < LANES; c = c + 1) begin
+        for (d = 0; d < LANES; d = d + 1) begin
+            if (d < c) begin
+                lane_winner[c] = lane_winner[c] && beats[CANDIDATES*c + d];
+            end else if (d > c) begin
+                lane_winner[c] = lane_winner[c] && !beats[CANDIDATES*d + c];
+            end
+        end
+        lane_sum = lane_sum | ({28{lane_winner[c]}} & candidate_sum[28*c +: 28]);
+        lane_hyp = lane_hyp | ({6{lane_winner[c]}} & candidate_hyp[6*c +: 6]);
+    end
 end
+
+// best of pass 0
+// it is taken from the lanes alone, which keeps the west pins out of its cone
+wire pass0_done = last_stage[8] && !pass_stage[8];
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
         best_found <= 1'b0;
-    end else if (last_stage[8]) begin
-        best_found <= |candidate_found;
+    end else if (pass0_done) begin
+        best_found <= |candidate_found[LANES-1:0];
     end
 end
 
 always @(posedge core_clk) begin
-    if (last_stage[8]) begin
-        best_sum <= winner_sum;
-        best_hyp <= winner_hyp;
+    if (pass0_done) begin
+        best_sum <= lane_sum;
+        best_hyp <= lane_hyp;
     end
 end
 
 // best chain stage
-// the first tile of a row has no west neighbour, so it sends the winner of pass 1 straight
-// from the lanes and the chain gains a cycle
+// the first tile of a row has no west neighbour and starts the chain at the end of pass 1
 wire row_first = tile_index[1:0] == 2'd0;
 wire request_done = last_stage[8] && pass_stage[8];
-wire east_load = row_first ? request_done : west_valid;
-wire own_wins = (best_found && !west_found) || (best_found == west_found && {best_sum, best_hyp} < {west_sum, west_hyp});
+wire east_load = row_first ? request_done : west_best_valid;
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -253,20 +271,15 @@ always @(posedge core_clk) begin
     end else begin
         east_best_valid <= east_load;
         if (east_load) begin
-            east_best_found <= row_first ? |candidate_found : best_found || west_found;
+            east_best_found <= |candidate_found;
         end
     end
 end
 
 always @(posedge core_clk) begin
     if (east_load) begin
-        if (row_first) begin
-            east_best_sum <= winner_sum;
-            east_best_hyp <= winner_hyp;
-        end else begin
-            east_best_sum <= own_wins ? best_sum : west_sum;
-            east_best_hyp <= own_wins ? best_hyp : west_hyp;
-        end
+        east_best_sum <= winner_sum;
+        east_best_hyp <= winner_hyp;
     end
 end
 
