@@ -1,0 +1,9 @@
+set core_period 892.8
+
+# core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan_en is left free here, so that placement and repair also time the shift paths.
+source constraints/tas_tile_budgets.sdc

@@ -1,0 +1,90 @@
+include flow/common/platform.mk
+include tools/tools.mk
+
+TILE_BUILD = build/tas_tile
+TILE_SOURCES ?= rtl/tas_tile.v
+TILE_LIBRARY_DIRS ?= rtl
+TILE_PARAMETERS ?=
+TILE_SDC = constraints/tas_tile_func.sdc
+TILE_FLOW = flow/tas_tile
+
+# synthesis
+tile_synth = $(TILE_BUILD)/1_synth.v
+$(tile_synth): export SYNTH_TOP = tas_tile
+$(tile_synth): export SYNTH_SOURCES = $(TILE_SOURCES)
+$(tile_synth): export SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
+$(tile_synth): export SYNTH_PARAMETERS = $(TILE_PARAMETERS)
+$(tile_synth): export SYNTH_SDC = $(TILE_SDC)
+$(tile_synth): export SYNTH_SDC_DIRS = /opt/signoff
+$(tile_synth): export SYNTH_STAGES = $(TILE_BUILD)/synth_stages
+$(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
+$(tile_synth): $(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) \
+    $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk
+	rm -rf $(TILE_BUILD)/synth_stages
+	$(run_synthesis)
+	tclsh flow/common/flavours.tcl $@ > $(TILE_BUILD)/reports/synth_flavours.txt
+	@cat $(TILE_BUILD)/reports/synth_flavours.txt
+
+# layout stages, each from the database of the one before
+$(TILE_BUILD)/%.odb: export FLOW_COMMON = flow/common
+$(TILE_BUILD)/%.odb: export FLOW_SDC = $(TILE_SDC)
+$(TILE_BUILD)/%.odb: export FLOW_NETLIST = $(TILE_BUILD)/1_synth.v
+$(TILE_BUILD)/%.odb: export FLOW_STAGE_OUT = $@
+$(TILE_BUILD)/%.odb: export FLOW_STAGE_IN = $<
+$(TILE_BUILD)/%.odb: export FLOW_SIGNAL_LAYERS = M2-M6
+$(TILE_BUILD)/%.odb: export FLOW_CLOCK_LAYERS = M4-M6
+
+tile_stage_deps = flow/common/platform.mk flow/common/platform.tcl flow/common/load.tcl \
+  flow/common/stage.tcl flow/common/rc.tcl flow/common/checks.tcl flow/common/scan.tcl \
+  $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/tools.mk tools/layout_stage.tcl
+
+tile_stages = 2_setup 3_floorplan 4_scan 5_pins 6_grid 7_global 8_repair 9_placed 10_clock
+$(foreach stage,$(tile_stages),$(TILE_BUILD)/$(stage).odb): $(tile_stage_deps)
+
+$(TILE_BUILD)/2_setup.odb: $(TILE_BUILD)/1_synth.v $(TILE_FLOW)/setup.tcl
+	$(call run_layout,$(TILE_FLOW)/setup.tcl)
+$(TILE_BUILD)/3_floorplan.odb: $(TILE_BUILD)/2_setup.odb $(TILE_FLOW)/floorplan.tcl
+	$(call run_layout,$(TILE_FLOW)/floorplan.tcl)
+$(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/3_floorplan.odb $(TILE_FLOW)/scan.tcl flow/common/scan.tcl
+	$(call run_layout,$(TILE_FLOW)/scan.tcl)
+$(TILE_BUILD)/5_pins.odb: $(TILE_BUILD)/4_scan.odb $(TILE_FLOW)/pins.tcl
+	$(call run_layout,$(TILE_FLOW)/pins.tcl)
+$(TILE_BUILD)/6_grid.odb: $(TILE_BUILD)/5_pins.odb $(TILE_FLOW)/grid.tcl
+	$(call run_layout,$(TILE_FLOW)/grid.tcl)
+$(TILE_BUILD)/7_global.odb: $(TILE_BUILD)/6_grid.odb $(TILE_FLOW)/place.tcl
+	$(call run_layout,$(TILE_FLOW)/place.tcl)
+$(TILE_BUILD)/8_repair.odb: $(TILE_BUILD)/7_global.odb $(TILE_FLOW)/repair.tcl
+	$(call run_layout,$(TILE_FLOW)/repair.tcl)
+$(TILE_BUILD)/9_placed.odb: $(TILE_BUILD)/8_repair.odb $(TILE_FLOW)/detail.tcl
+	$(call run_layout,$(TILE_FLOW)/detail.tcl)
+
+# hold is repaired at the fast corner, so the tree stage reads both
+$(TILE_BUILD)/10_clock.odb: private export FLOW_CORNERS = slow fast
+$(TILE_BUILD)/10_clock.odb: $(TILE_BUILD)/9_placed.odb $(TILE_FLOW)/clock.tcl
+	$(call run_layout,$(TILE_FLOW)/clock.tcl)
+
+.PHONY: tile-synth tile-global tile-placed tile-clock tile-equiv tile-equiv-global tile-early tile-ci
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-global: $(TILE_BUILD)/7_global.odb
+tile-placed: $(TILE_BUILD)/9_placed.odb
+tile-clock: $(TILE_BUILD)/10_clock.odb
+
+# proof of the synthesized netlist against the RTL, in functional mode
+tile-equiv: SYNTH_SOURCES = $(TILE_SOURCES)
+tile-equiv: SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
+tile-equiv: SYNTH_PARAMETERS = $(TILE_PARAMETERS)
+tile-equiv: $(TILE_BUILD)/1_synth.v
+	$(call run_equivalence,$(TILE_BUILD)/equiv,tas_tile,$<,$(TILE_BUILD)/synth_stages,'core_clk',scan_en: 0,)
+
+# the same for the last netlist through global placement, with the chains stitched
+tile-equiv-global: SYNTH_SOURCES = $(TILE_SOURCES)
+tile-equiv-global: SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
+tile-equiv-global: SYNTH_PARAMETERS = $(TILE_PARAMETERS)
+tile-equiv-global: $(TILE_BUILD)/7_global.odb
+	$(call run_equivalence,$(TILE_BUILD)/equiv_global,tas_tile,$(TILE_BUILD)/7_global.v,$(TILE_BUILD)/synth_stages,'core_clk',scan_en: 0,scan_out)
+
+tile-early: $(TILE_BUILD)/9_placed.odb
+	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/9_placed.def --out build/signoff/tile_early
+
+# continuous integration: the flow through global placement, then the proof
+tile-ci: tile-global tile-equiv-global
