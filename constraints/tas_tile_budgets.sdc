@@ -21,11 +21,19 @@ set hop_min 20
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# systolic chain and best chain
-set_input_delay {*}$outside -max $hop_max [get_ports west_*]
-set_input_delay {*}$outside -min $hop_min [get_ports west_*]
-set_output_delay {*}$outside -max $hop_max [get_ports east_*]
-set_output_delay {*}$outside -min [expr {-$hop_min}] [get_ports east_*]
+# systolic chain
+set chain_inputs [get_ports {west_tone_* west_upd_*}]
+set chain_outputs [get_ports {east_tone_* east_upd_*}]
+set_input_delay {*}$outside -max $hop_max $chain_inputs
+set_input_delay {*}$outside -min $hop_min $chain_inputs
+set_output_delay {*}$outside -max $hop_max $chain_outputs
+set_output_delay {*}$outside -min [expr {-$hop_min}] $chain_outputs
+
+# best key, split by the mode file
+set_input_delay {*}$outside -max $best_max [get_ports west_best_*]
+set_input_delay {*}$outside -min $hop_min [get_ports west_best_*]
+set_output_delay {*}$outside -max [expr {$core_period - $best_max}] [get_ports east_best_*]
+set_output_delay {*}$outside -min [expr {-$hop_min}] [get_ports east_best_*]
 
 # reset, tile index, scan enable and chains
 set_input_delay {*}$outside -max $hop_max [get_ports {rst_n tile_id* scan_en scan_in*}]

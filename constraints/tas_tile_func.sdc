@@ -1,5 +1,9 @@
 set core_period 892.8
 
+# The best key enters the compare straight from the pins, so the sender keeps only its
+# clock-to-output and the channel (165 ps) and the receiver gets the rest of the period.
+set best_max 165
+
 # core clock
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]

@@ -1,4 +1,5 @@
 set core_period 10000
+set best_max [expr {$core_period / 2}]
 
 # core clock, shifting
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -146,19 +146,19 @@ def tie_lanes(rng):
 
 
 def tie_tiles_passes(rng):
-    return tie_case(rng, [(3, 0x1, (0, 1, 2, 3)), (26, 0x1, (0, 9, 5, 14))])
+    return tie_case(rng, [(4, 0x1, (0, 1, 2, 3)), (34, 0x1, (0, 9, 5, 14))])
 
 
 def tie_same_lane(rng):
-    return tie_case(rng, [(5, 0x2, (0, 12, 0, 0)), (29, 0x4, (0, 0, 4, 0))])
+    return tie_case(rng, [(5, 0x2, (0, 12, 0, 0)), (37, 0x4, (0, 0, 4, 0))])
 
 
 def tie_rows_east(rng):
-    return tie_case(rng, [(13, 0x2, (0, 12, 1, 1)), (27, 0x4, (0, 5, 0, 2)), (40, 0x2, (0, 8, 6, 6))])
+    return tie_case(rng, [(17, 0x2, (0, 12, 1, 1)), (36, 0x4, (0, 5, 0, 2)), (21, 0x2, (0, 8, 6, 6))])
 
 
 def tie_rows_west(rng):
-    return tie_case(rng, [(11, 0x1, (0, 0, 0, 0)), (12, 0x1, (0, 15, 15, 15)), (47, 0x1, (0, 3, 7, 11))])
+    return tie_case(rng, [(15, 0x1, (0, 0, 0, 0)), (16, 0x1, (0, 15, 15, 15)), (31, 0x1, (0, 3, 7, 11))])
 
 
 # table steps
@@ -223,10 +223,10 @@ CASES = [
     ("four_chain", four_chain, "mask 15, every delay on every chain"),
     ("delay_sweep", delay_sweep, "two- and three-chain masks, every delay on every chain"),
     ("tie_lanes", tie_lanes, "equal sums in lanes 1 and 2 of tile 0"),
-    ("tie_tiles_passes", tie_tiles_passes, "equal sums in 3 (tile 1, pass 0) and 26 (tile 0, pass 1)"),
-    ("tie_same_lane", tie_same_lane, "equal sums in one lane over both passes (5 and 29)"),
-    ("tie_rows_east", tie_rows_east, "equal sums in 13 (tile 4) against 27 (tile 1) and 40 (tile 5)"),
-    ("tie_rows_west", tie_rows_west, "equal sums in 11 (tile 3) against 12 (tile 4) and 47 (tile 7)"),
+    ("tie_tiles_passes", tie_tiles_passes, "equal sums in 4 (tile 1, pass 0) and 34 (tile 0, pass 1)"),
+    ("tie_same_lane", tie_same_lane, "equal sums in one lane over both passes (5 and 37)"),
+    ("tie_rows_east", tie_rows_east, "equal sums in 17 (tile 4) against 36 (tile 1) and 21 (tile 5)"),
+    ("tie_rows_west", tie_rows_west, "equal sums in 15 (tile 3) against 16 (tile 4) and 31 (tile 7)"),
     ("step_exact", step_exact, "winning sum exactly 256 * E[112]"),
     ("step_above", step_above, "one tone at index 111 and the rest at 112"),
     ("step_below", step_below, "one tone at index 113 and the rest at 112"),

@@ -199,6 +199,12 @@ def test_ties(rng):
             failures += 1
     check("decision is the smallest sum and index", failures == 0, f"{failures} failures")
 
+    lanes = [tas.hypothesis_index(lane, tile, pass_number)
+             for pass_number in range(tas.PASSES) for tile in range(tas.TILES) for lane in range(tas.LANES)]
+    used = sorted(hypothesis for hypothesis in lanes if hypothesis < tas.HYPOTHESES)
+    check("every hypothesis has exactly one lane", used == list(range(tas.HYPOTHESES)),
+          f"{len(lanes) - len(used)} idle lanes")
+
     check("no enabled hypothesis gives the reserved index",
           tas.decide([0] * tas.HYPOTHESES, [0xFFF0] * tas.HYPOTHESES) == (63, 0))
 
@@ -285,8 +291,8 @@ def test_cases():
                      or not filecmp.cmp(pathlib.Path(directory) / name, ROOT / "tests" / "cases" / name, shallow=False)]
     check("regenerated cases match tests/cases", not different, f"differ {different}")
 
-    ties = {"tie_lanes": (1, 2), "tie_tiles_passes": (3, 26), "tie_same_lane": (5, 29),
-            "tie_rows_east": (13, 27, 40), "tie_rows_west": (11, 12, 47)}
+    ties = {"tie_lanes": (1, 2), "tie_tiles_passes": (4, 34), "tie_same_lane": (5, 37),
+            "tie_rows_east": (17, 36, 21), "tie_rows_west": (15, 16, 31)}
     broken = []
     for name, _, _, sums, hypothesis, _ in results_built:
         if name in ties:
@@ -294,6 +300,28 @@ def test_cases():
             if len({sums[n] for n in members}) != 1 or min(sums) != sums[members[0]] or hypothesis != members[0]:
                 broken.append(name)
     check("tie cases hold equal winning sums", not broken, f"broken {broken}")
+
+    # each tie must still meet where its name says under the lane count
+    def where(hypothesis):
+        pass_number, rest = divmod(hypothesis, 8 * tas.LANES)
+        tile, lane = divmod(rest, tas.LANES)
+        return {"row": tile // tas.TILES_PER_ROW, "tile": tile, "pass": pass_number, "lane": lane}
+
+    def same(first, second, *fields):
+        return all(where(first)[field] == where(second)[field] for field in fields)
+
+    def differ(first, second, *fields):
+        return all(where(first)[field] != where(second)[field] for field in fields)
+
+    rules = {
+        "tie_lanes": lambda a, b: same(a, b, "tile", "pass") and differ(a, b, "lane"),
+        "tie_tiles_passes": lambda a, b: same(a, b, "row") and differ(a, b, "tile", "pass"),
+        "tie_same_lane": lambda a, b: same(a, b, "tile", "lane") and differ(a, b, "pass"),
+        "tie_rows_east": lambda a, b, c: differ(a, b, "row") and same(a, c, "row", "pass") and differ(a, c, "tile"),
+        "tie_rows_west": lambda a, b, c: differ(a, b, "row") and same(b, c, "row") and differ(b, c, "tile"),
+    }
+    misplaced = [name for name, rule in rules.items() if not rule(*ties[name])]
+    check("tie cases sit where their names say", not misplaced, f"misplaced {misplaced}")
 
 
 def main():

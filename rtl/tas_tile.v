@@ -1,5 +1,5 @@
 module tas_tile #(
-    parameter LANES = 3
+    parameter LANES = 4
 ) (
     input  wire         core_clk,
     input  wire         rst_n,
@@ -108,7 +108,7 @@ end
 // lanes
 localparam [5:0] LANE_COUNT = LANES[5:0];
 localparam [5:0] PASS_STRIDE = LANE_COUNT * 6'd8;
-localparam CANDIDATES = LANES + 2;
+localparam CANDIDATES = LANES + 1;
 
 // tile_id is tied at the top, so its register is static after the first cycle
 reg [2:0] tile_index;
@@ -163,23 +163,14 @@ generate
     end
 endgenerate
 
-// candidates are the lanes, the best of pass 0 and the west key
+// candidates are the lanes and the best so far
 reg best_found;
 reg [27:0] best_sum;
 reg [5:0] best_hyp;
 
-localparam WEST = LANES + 1;
-
 assign candidate_found[LANES] = best_found && pass_stage[8];
 assign candidate_sum[28*LANES +: 28] = best_sum;
 assign candidate_hyp[6*LANES +: 6] = best_hyp;
-
-// The west key comes straight from the pins, without the input register. The tile to the
-// west sees the last tone a cycle earlier, so its key arrives in the cycle that the lanes
-// here finish pass 1.
-assign candidate_found[WEST] = west_best_valid && west_best_found;
-assign candidate_sum[28*WEST +: 28] = west_best_sum;
-assign candidate_hyp[6*WEST +: 6] = west_best_hyp;
 
 // a found key beats one not found, then the smaller {sum, hyp} wins
 wire [CANDIDATES*CANDIDATES-1:0] beats;
@@ -200,21 +191,15 @@ endgenerate
 
 // keys are equal only between candidates not found, and the lower one takes them
 reg [CANDIDATES-1:0] winner;
-reg [LANES-1:0] lane_winner;
 reg [27:0] winner_sum;
 reg [5:0] winner_hyp;
-reg [27:0] lane_sum;
-reg [5:0] lane_hyp;
 integer c;
 integer d;
 
 always @(*) begin
     winner = {CANDIDATES{1'b1}};
-    lane_winner = {LANES{1'b1}};
     winner_sum = 28'd0;
     winner_hyp = 6'd0;
-    lane_sum = 28'd0;
-    lane_hyp = 6'd0;
     for (c = 0; c < CANDIDATES; c = c + 1) begin
         for (d = 0; d < CANDIDATES; d = d + 1) begin
             if (d < c) begin
@@ -226,43 +211,43 @@ always @(*) begin
         winner_sum = winner_sum | ({28{winner[c]}} & candidate_sum[28*c +: 28]);
         winner_hyp = winner_hyp | ({6{winner[c]}} & candidate_hyp[6*c +: 6]);
     end
-    for (c = 0; c < LANES; c = c + 1) begin
-        for (d = 0; d < LANES; d = d + 1) begin
-            if (d < c) begin
-                lane_winner[c] = lane_winner[c] && beats[CANDIDATES*c + d];
-            end else if (d > c) begin
-                lane_winner[c] = lane_winner[c] && !beats[CANDIDATES*d + c];
-            end
-        end
-        lane_sum = lane_sum | ({28{lane_winner[c]}} & candidate_sum[28*c +: 28]);
-        lane_hyp = lane_hyp | ({6{lane_winner[c]}} & candidate_hyp[6*c +: 6]);
-    end
 end
 
-// best of pass 0
-// it is taken from the lanes alone, which keeps the west pins out of its cone
-wire pass0_done = last_stage[8] && !pass_stage[8];
+// tile best
+// One register holds the best of the lanes after pass 0, when the running best is masked
+// off, and the best of both passes after pass 1. The next request's pass 0 ends 256 cycles
+// later, long after the chain stage has read it.
+wire pass_done = last_stage[8];
+wire request_done = pass_done && pass_stage[8];
+reg best_ready;
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
+        best_ready <= 1'b0;
         best_found <= 1'b0;
-    end else if (pass0_done) begin
-        best_found <= |candidate_found[LANES-1:0];
+    end else begin
+        best_ready <= request_done;
+        if (pass_done) begin
+            best_found <= |candidate_found;
+        end
     end
 end
 
 always @(posedge core_clk) begin
-    if (pass0_done) begin
-        best_sum <= lane_sum;
-        best_hyp <= lane_hyp;
+    if (pass_done) begin
+        best_sum <= winner_sum;
+        best_hyp <= winner_hyp;
     end
 end
 
 // best chain stage
-// the first tile of a row has no west neighbour and starts the chain at the end of pass 1
+// The tile best of tile t is ready in the cycle that the key of tile t-1 arrives, because
+// tile t sees every tone one cycle later. The pins then meet one compare and a 2:1 select.
 wire row_first = tile_index[1:0] == 2'd0;
-wire request_done = last_stage[8] && pass_stage[8];
-wire east_load = row_first ? request_done : west_best_valid;
+wire west_found = !row_first && west_best_valid && west_best_found;
+wire west_lower = {west_best_sum, west_best_hyp} < {best_sum, best_hyp};
+wire west_wins = west_found && (!best_found || west_lower);
+wire east_load = row_first ? best_ready : west_best_valid;
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -271,15 +256,15 @@ always @(posedge core_clk) begin
     end else begin
         east_best_valid <= east_load;
         if (east_load) begin
-            east_best_found <= |candidate_found;
+            east_best_found <= best_found || west_found;
         end
     end
 end
 
 always @(posedge core_clk) begin
     if (east_load) begin
-        east_best_sum <= winner_sum;
-        east_best_hyp <= winner_hyp;
+        east_best_sum <= west_wins ? west_best_sum : best_sum;
+        east_best_hyp <= west_wins ? west_best_hyp : best_hyp;
     end
 end
 
