@@ -5,11 +5,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # neighbours
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {west_* rst_n tile_id* scan_en scan_in*}]
 set_load 4.0 [get_ports {east_* scan_out*}]
 
-# Timing views must be written without this line, or every arc of the view counts the driver.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+# The timing views are written without drivers, or every arc of a view counts them.
+if {![info exists ::env(TILE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {west_* rst_n tile_id* scan_en scan_in*}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 
 # Every data port is one register hop from its partner across a channel of at most 12 um.
 # Each side gets half of the period, and both charge the channel's 15 ps to the outside.

@@ -5,7 +5,7 @@ proc port_names {patterns} {
     lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]
 }
 
-# M4 tracks for pins on the west and east edges, M5 tracks for the north and south edges
+# M4 tracks for pins on the west and east edges, M5 and M7 tracks for the north and south edges
 proc on_track {value offset pitch} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
@@ -34,6 +34,6 @@ set_io_pin_constraint -pin_names [port_names dec_*] -region right:[expr {$middle
 # scan and test on the south edge, under the west region and the sequencer strip
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:2-[expr {$tile_west - 2}]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.384
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.384
 
 save_stage

@@ -8,7 +8,7 @@ TAS_LIBRARY_DIRS ?= rtl
 TAS_SDC = constraints/tas_func.sdc
 
 # views of the hardened tile, taken from its placed database
-TAS_TILE_DB ?= build/tas_tile/9_placed.odb
+TAS_TILE_DB ?= build/tas_tile/10_clock.odb
 TAS_TILE_SDC = constraints/tas_tile_func.sdc
 TAS_VIEW_DIR = $(TAS_BUILD)/tile
 TAS_TILE_LEF = $(TAS_VIEW_DIR)/tas_tile.lef

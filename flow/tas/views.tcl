@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/platform.tcl
 read_db $::env(TAS_TILE_DB)
+set ::env(TILE_VIEW) 1
 read_sdc $::env(TAS_TILE_SDC)
 source $::env(FLOW_COMMON)/rc.tcl
 estimate_parasitics -placement
