@@ -15,10 +15,8 @@ if {![info exists ::env(TILE_VIEW)]} {
 
 # Every data port is one register hop from its partner across a channel of at most 12 um.
 # Each side gets half of the period, and both charge the channel's 15 ps to the outside.
-# A port changes no earlier than 20 ps after the edge, which the sender's clock-to-QN covers.
 set channel_delay 15
 set hop_max [expr {$core_period / 2 + $channel_delay}]
-set hop_min 20
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

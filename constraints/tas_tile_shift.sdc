@@ -1,5 +1,6 @@
 set core_period 10000
 set best_max [expr {$core_period / 2}]
+set hop_min 0
 
 # core clock, shifting
 create_clock -name core_clk -period $core_period [get_ports core_clk]

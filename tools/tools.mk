@@ -1,3 +1,6 @@
+ifndef tools_mk_included
+tools_mk_included := 1
+
 SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr
 SIM_TOOL = poppy
@@ -54,3 +57,11 @@ define run_equivalence
 	  || { tail -30 check.log; exit 1; }
 	@tail -3 $(1)/check.log
 endef
+
+# every tool that the flow calls must be on the path
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+endif

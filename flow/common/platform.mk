@@ -1,3 +1,6 @@
+ifndef platform_mk_included
+platform_mk_included := 1
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -40,3 +43,5 @@ FLOW_TAP_CELL = TAPCELL_ASAP7_75t_L
 FLOW_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 FLOW_TIE_LOW = TIELOx1_ASAP7_75t_L L
 export FLOW_TAP_CELL FLOW_TIE_HIGH FLOW_TIE_LOW
+
+endif

@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+PYTHON ?= python3
+
+# A stage depends on the content of its inputs, not on their dates, so that a new checkout
+# over a kept build folder redoes only the stages whose inputs changed.
+content = $(patsubst %,build/content/%.sha,$(1))
+build/content/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $* | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+FORCE:
+
+include flow/tas_tile/tile.mk
+include flow/tas/tas.mk
+
+# model and generated files
+.PHONY: model-test check-generated
+model-test:
+	$(PYTHON) model/test_model.py
+
+check-generated:
+	rm -rf build/generated
+	mkdir -p build/generated/rtl build/generated/tests/cases
+	$(PYTHON) model/gen_tables.py build/generated
+	$(PYTHON) model/gen_cases.py --out build/generated/tests/cases
+	for file in rtl/tas_log_rom.v rtl/tas_map_rom.v; do cmp build/generated/$$file $$file; done
+	for file in build/generated/tests/cases/*.memh; do cmp $$file tests/cases/$$(basename $$file); done
+
+# sign-off command, by level
+SIGNOFF_OUT = build/signoff
+
+.PHONY: function-tile function-top early-tile early-top signoff-tile signoff-top
+function-tile:
+	signoff run signoff/tas_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tile_function
+
+function-top:
+	signoff run signoff/tas.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+early-tile: $(TILE_BUILD)/7_global.odb
+	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/7_global.def --out $(SIGNOFF_OUT)/tile_early
+
+early-top: $(TAS_BUILD)/8_global.odb
+	signoff run signoff/tas.toml --early $(TAS_BUILD)/8_global.def --out $(SIGNOFF_OUT)/top_early
+
+signoff-tile:
+	signoff run signoff/tas_tile.toml --out $(SIGNOFF_OUT)/tas_tile
+
+signoff-top: signoff-tile
+	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
+
+# continuous integration
+.PHONY: ci
+ci: model-test check-generated function-tile function-top tile-ci early-tile tas-ci early-top
