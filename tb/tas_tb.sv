@@ -1,0 +1,2015 @@
+`timescale 1ns/1ps
+
+module tas_tb;
+  import tas_reference_pkg::*;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int CUT = 2;
+  localparam int LATENCY_LIMIT = 544;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int MAX_CHOICES = 64;
+  localparam int MAX_CASES = 64;
+  // A definition write must not wait for the requests, which take 183 bus cycles each. The bound
+  // is the bench's own choice.
+  localparam int WAIT_RUN_LIMIT = 40;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // clocks and resets
+  real core_period = 0.8928;
+  real bus_period = 2.5;
+  real bus_phase = 0.0;
+  real core_first_edge = 0.0;
+  bit clocks_running = 1'b0;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // estimate, request and decision ports
+  logic est_valid = 1'b0;
+  wire est_ready;
+  logic [2:0] est_slot = 3'd0;
+  logic [7:0] est_tone = 8'd0;
+  logic [103:0] est_data = '0;
+  logic req_valid = 1'b0;
+  wire req_ready;
+  logic [2:0] req_slot = 3'd0;
+  logic [7:0] req_tag = 8'd0;
+  wire dec_valid;
+  wire [5:0] dec_hyp;
+  wire [7:0] dec_snr;
+  wire [7:0] dec_tag;
+
+  // AHB-Lite bus, HREADY from the slave that owns the data phase
+  logic ahb_hsel = 1'b0;
+  logic [7:0] ahb_haddr = 8'd0;
+  logic [1:0] ahb_htrans = IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic data_to_dut = 1'b0;
+  logic other_ready = 1'b1;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  assign ahb_hready = data_to_dut ? ahb_hreadyout : other_ready;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = 9'd0;
+  wire [8:0] scan_out;
+
+  tas dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .est_valid(est_valid),
+    .est_ready(est_ready),
+    .est_slot(est_slot),
+    .est_tone(est_tone),
+    .est_data(est_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_slot(req_slot),
+    .req_tag(req_tag),
+    .dec_valid(dec_valid),
+    .dec_hyp(dec_hyp),
+    .dec_snr(dec_snr),
+    .dec_tag(dec_tag),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name = "";
+  int seed = 1;
+  int errors = 0;
+  int tag_counter = 0;
+
+  // loop bounds are variables so that the simulator does not unroll the large bodies
+  int tone_count = 256;
+  int hypothesis_count = 48;
+  int word_count = 2048;
+  int case_limit = MAX_CASES;
+  int chain_count = 4;
+  bit run_over = 1'b0;
+
+  // core side bookkeeping
+  longint core_cycle = 0;
+  bit core_judge = 1'b0;
+  longint core_reset_drive = NEVER;
+  longint core_first_low = NEVER;
+  longint core_release = NEVER;
+  longint last_request_handshake = -10;
+  bit last_request_waits = 1'b0;
+  longint seq_free_min = 0;
+  longint seq_free_max = 0;
+  int core_reset_count = 0;
+  int est_accepted = 0;
+  int est_stalls = 0;
+  longint last_estimate_accepted = -1;
+
+  typedef struct {
+    int slot;
+    int tone;
+    tone_word_t data;
+    longint not_before;
+  } est_item_t;
+
+  typedef struct {
+    int slot;
+    int tag;
+    longint not_before;
+  } req_item_t;
+
+  typedef struct {
+    int slot;
+    int tag;
+    longint handshake;
+    real handshake_time;
+    longint start_min;
+    longint start_max;
+    longint end_min;
+    longint end_max;
+    bit dropped;
+    bit done;
+    longint decided;
+    int choice_count;
+    decision_t choices[MAX_CHOICES];
+    decision_t seen;
+  } request_t;
+
+  typedef struct {
+    int key;
+    tone_word_t data;
+    longint accepted;
+    int held_by;
+    int prior_count;
+    tone_word_t prior[4];
+  } est_write_t;
+
+  typedef struct {
+    real fall_time;
+    real enter_time;
+    real rise_time;
+    real exit_time;
+  } core_reset_t;
+
+  est_item_t est_queue[$];
+  req_item_t req_queue[$];
+  request_t requests[$];
+  int pending[$];
+  est_write_t unsettled[$];
+  core_reset_t core_resets[$];
+
+  // shadow slots and definitions
+  // an entry keeps every value it may hold until a read or a later write settles it
+  tone_word_t word_values[2048][4];
+  int word_known[2048];
+  definition_t def_values[48][8];
+  int def_known[48];
+
+  // decision statistics
+  int decisions = 0;
+  int open_requests = 0;
+  int lost_words = 0;
+  int unsure_words = 0;
+  int held_words = 0;
+  int crossing_writes = 0;
+  int reserved_decisions = 0;
+  int max_latency = 0;
+  longint first_decision = -1;
+  longint last_decision = -1;
+  int timed_decisions = 0;
+  longint idle_latency = -1;
+  bit measure_throughput = 1'b0;
+
+  // bus side bookkeeping
+  longint bus_edge = 0;
+  bit bus_judge = 1'b0;
+  longint fabric_reset_drive = NEVER;
+  longint fabric_first_low = NEVER;
+  longint fabric_release = NEVER;
+  longint fabric_last_release = -100;
+  int fabric_reset_count = 0;
+
+  typedef struct {
+    bit sel;
+    logic [1:0] trans;
+    logic [7:0] addr;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    real not_before;
+    int other_waits;
+    int reset_after;
+    bit driven;
+    real drive_time;
+    longint drive_edge;
+    bit sampled;
+    real sample_time;
+    longint sample_edge;
+    bit done;
+    real complete_time;
+    int resp;
+    logic [31:0] rdata;
+    int waits;
+    int read_count;
+    definition_t read_values[8];
+  } bus_item_t;
+
+  bus_item_t bus_items[$];
+  int bus_next = 0;
+  int bus_open = 0;
+  int address_index = -1;
+  int data_index = -1;
+  bit data_idle_check = 1'b0;
+  bit data_dut = 1'b0;
+  bit error_first = 1'b0;
+  int other_left = 0;
+  int max_wait_run = 0;
+  int bus_errors_seen = 0;
+
+  // case vectors
+  tone_word_t case_words[MAX_CASES * 256];
+  definition_t case_defs[MAX_CASES * 48];
+  logic [27:0] case_sums[MAX_CASES * 48];
+  logic [15:0] case_expect[MAX_CASES];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR core cycle %0d, bus edge %0d, %0.3f ns: %s", core_cycle, bus_edge, $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("note: %s", text);
+  endfunction
+
+  function automatic real core_edge_time(longint cycle);
+    return core_first_edge + real'(cycle - 1) * core_period;
+  endfunction
+
+  function automatic int next_tag();
+    tag_counter = (tag_counter + 1) % 256;
+    return tag_counter;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit map_ok(logic [7:0] addr, logic [2:0] size);
+    return addr < 8'hc0 && addr[1:0] == 2'b00 && size == 3'd2;
+  endfunction
+
+  function automatic void set_definition(int h, definition_t value);
+    def_values[h][0] = value;
+    def_known[h] = 1;
+  endfunction
+
+  function automatic bit has_definition(int h, definition_t value);
+    for (int j = 0; j < def_known[h]; j++)
+      if (def_values[h][j] == value) return 1;
+    return 0;
+  endfunction
+
+  function automatic void add_definition(int h, definition_t value);
+    if (has_definition(h, value)) return;
+    if (def_known[h] == 8) fail($sformatf("bench: too many possible values of definition %0d", h));
+    else begin
+      def_values[h][def_known[h]] = value;
+      def_known[h]++;
+    end
+  endfunction
+
+  function automatic void set_word(int key, tone_word_t value);
+    word_values[key][0] = value;
+    word_known[key] = 1;
+  endfunction
+
+  function automatic void add_word(int key, tone_word_t value);
+    for (int j = 0; j < word_known[key]; j++)
+      if (word_values[key][j] == value) return;
+    if (word_known[key] == 4) fail("bench: too many possible contents for one word");
+    else begin
+      word_values[key][word_known[key]] = value;
+      word_known[key]++;
+    end
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real next_edge;
+    next_edge = 0.0;
+    wait (clocks_running);
+    next_edge = $realtime + core_period / 2.0;
+    core_first_edge = next_edge;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  initial begin : bus_clock
+    real next_edge;
+    next_edge = 0.0;
+    wait (clocks_running);
+    next_edge = $realtime + bus_phase;
+    forever begin
+      #(next_edge - $realtime);
+      hclk = ~hclk;
+      next_edge = next_edge + bus_period / 2.0;
+    end
+  end
+
+  // reset scheduling
+  function automatic void schedule_core_reset(longint drive_edge, int length);
+    core_reset_t record;
+    core_reset_drive = drive_edge;
+    core_first_low = drive_edge + 1;
+    core_release = drive_edge + 1 + length;
+    record.fall_time = core_edge_time(drive_edge);
+    record.enter_time = core_edge_time(drive_edge + 4);
+    record.rise_time = core_edge_time(drive_edge + length);
+    record.exit_time = core_edge_time(drive_edge + length + 4);
+    core_resets.push_back(record);
+    core_reset_count++;
+  endfunction
+
+  function automatic void schedule_fabric_reset(longint drive_edge, int length);
+    fabric_reset_drive = drive_edge;
+    fabric_first_low = drive_edge + 1;
+    fabric_release = drive_edge + 1 + length;
+    fabric_reset_count++;
+  endfunction
+
+  function automatic bit core_reset_overlaps(real from_time, real to_time);
+    foreach (core_resets[r])
+      if (from_time <= core_resets[r].exit_time + 5.0 * bus_period && to_time >= core_resets[r].fall_time - core_period)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_reset_certain(real sample_time);
+    foreach (core_resets[r])
+      if (sample_time >= core_resets[r].enter_time + 4.0 * bus_period && sample_time <= core_resets[r].rise_time)
+        return 1;
+    return 0;
+  endfunction
+
+  // writes still in the ingest or hold register
+  function automatic int holding_request(int slot, longint accepted);
+    for (int i = requests.size() - 1; i >= 0; i--) begin
+      if (!requests[i].dropped && requests[i].slot == slot && requests[i].handshake < accepted) begin
+        if (accepted <= requests[i].end_max + 1) return i;
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint written_by_min(est_write_t write);
+    if (write.held_by < 0) return write.accepted + 1;
+    return requests[write.held_by].end_min + 1;
+  endfunction
+
+  function automatic longint written_by_max(est_write_t write);
+    if (write.held_by < 0) return write.accepted + 3;
+    return requests[write.held_by].end_max + 3;
+  endfunction
+
+  function automatic void accept_estimate(est_item_t item);
+    est_write_t write;
+    int key;
+    key = item.slot * 256 + item.tone;
+    write.key = key;
+    write.data = item.data;
+    write.accepted = core_cycle;
+    write.held_by = holding_request(item.slot, core_cycle);
+    if (write.held_by >= 0) held_words++;
+    write.prior_count = word_known[key];
+    for (int i = 0; i < 4; i++) write.prior[i] = word_values[key][i];
+    unsettled.push_back(write);
+    set_word(key, item.data);
+    est_accepted++;
+    last_estimate_accepted = core_cycle;
+  endfunction
+
+  function automatic void prune_unsettled();
+    est_write_t kept[$];
+    foreach (unsettled[i])
+      if (written_by_max(unsettled[i]) >= core_cycle) kept.push_back(unsettled[i]);
+    unsettled = kept;
+  endfunction
+
+  // core logic enters reset
+  function automatic void core_enter_reset();
+    longint n;
+    int keys[$];
+    n = core_first_low;
+    foreach (unsettled[i]) begin
+      bit known;
+      known = 0;
+      foreach (keys[j])
+        if (keys[j] == unsettled[i].key) known = 1;
+      if (!known) keys.push_back(unsettled[i].key);
+    end
+    foreach (keys[j]) begin
+      bit started;
+      started = 0;
+      foreach (unsettled[i]) begin
+        if (unsettled[i].key == keys[j]) begin
+          if (!started) begin
+            word_known[keys[j]] = unsettled[i].prior_count;
+            for (int p = 0; p < 4; p++) word_values[keys[j]][p] = unsettled[i].prior[p];
+            started = 1;
+          end
+          if (written_by_max(unsettled[i]) <= n + 2) set_word(keys[j], unsettled[i].data);
+          else if (written_by_min(unsettled[i]) < n + 4) begin
+            add_word(keys[j], unsettled[i].data);
+            unsure_words++;
+          end else begin
+            lost_words++;
+          end
+        end
+      end
+    end
+    unsettled.delete();
+    for (int h = 0; h < hypothesis_count; h++) set_definition(h, 16'd0);
+    seq_free_min = core_release + 3;
+    seq_free_max = core_release + 3;
+  endfunction
+
+  function automatic void drop_pending_requests();
+    foreach (pending[i]) requests[pending[i]].dropped = 1;
+    pending.delete();
+  endfunction
+
+  // expected decisions
+  // every combination of unsettled words and definitions is allowed, and a definition write
+  // still crossing at the handshake may or may not be seen
+  function automatic void expect_request(int index);
+    int slot;
+    int word_tones[$];
+    int def_hyps[$];
+    int flight_hyp[$];
+    definition_t flight_value[$];
+    int word_combos;
+    int def_combos;
+    word_tones.delete();
+    def_hyps.delete();
+    flight_hyp.delete();
+    flight_value.delete();
+    slot = requests[index].slot;
+    requests[index].choice_count = 0;
+    word_combos = 1;
+    def_combos = 1;
+    for (int k = 0; k < tone_count; k++) begin
+      int key;
+      key = slot * 256 + k;
+      if (word_known[key] == 0) begin
+        fail($sformatf("bench: slot %0d tone %0d requested before it was written", slot, k));
+        return;
+      end
+      if (word_known[key] > 1) begin
+        word_tones.push_back(k);
+        word_combos *= word_known[key];
+      end
+    end
+    for (int h = 0; h < hypothesis_count; h++) begin
+      if (def_known[h] > 1) begin
+        def_hyps.push_back(h);
+        def_combos *= def_known[h];
+      end
+    end
+    for (int i = bus_open; i < bus_items.size(); i++) begin
+      if (bus_items[i].driven && !bus_items[i].done && bus_items[i].sel && bus_items[i].write &&
+          bus_items[i].trans[1] && map_ok(bus_items[i].addr, bus_items[i].size)) begin
+        flight_hyp.push_back(int'(bus_items[i].addr[7:2]));
+        flight_value.push_back(bus_items[i].wdata[15:0]);
+      end
+    end
+    def_combos *= flight_hyp.size() + 1;
+    crossing_writes += flight_hyp.size();
+    if (word_combos * def_combos > 256) begin
+      fail($sformatf("bench: %0d possible outcomes for one request", word_combos * def_combos));
+      return;
+    end
+    for (int wc = 0; wc < word_combos; wc++) begin
+      int rest;
+      int cached;
+      definition_t cache_defs[64];
+      int cache_sums[64];
+      cached = 0;
+      rest = wc;
+      for (int k = 0; k < tone_count; k++) reference_words[k] = word_values[slot * 256 + k][0];
+      foreach (word_tones[j]) begin
+        int key;
+        int count;
+        key = slot * 256 + word_tones[j];
+        count = word_known[key];
+        reference_words[word_tones[j]] = word_values[key][rest % count];
+        rest = rest / count;
+      end
+      for (int dc = 0; dc < def_combos; dc++) begin
+        decision_t result;
+        bit known;
+        for (int h = 0; h < hypothesis_count; h++) reference_defs[h] = def_values[h][0];
+        rest = dc;
+        foreach (def_hyps[j]) begin
+          int count;
+          count = def_known[def_hyps[j]];
+          reference_defs[def_hyps[j]] = def_values[def_hyps[j]][rest % count];
+          rest = rest / count;
+        end
+        for (int p = 0; p < rest; p++) reference_defs[flight_hyp[p]] = flight_value[p];
+        for (int h = 0; h < hypothesis_count; h++) begin
+          int found;
+          found = -1;
+          for (int c = 0; c < cached; c++)
+            if (cache_defs[c] == reference_defs[h]) found = c;
+          if (reference_defs[h][3:0] == 4'd0) reference_sums[h] = 0;
+          else if (found >= 0) reference_sums[h] = cache_sums[found];
+          else begin
+            reference_sums[h] = hypothesis_sum(reference_defs[h]);
+            if (cached < 64) begin
+              cache_defs[cached] = reference_defs[h];
+              cache_sums[cached] = reference_sums[h];
+              cached++;
+            end
+          end
+        end
+        result = pick_winner();
+        known = 0;
+        for (int c = 0; c < requests[index].choice_count; c++)
+          if (requests[index].choices[c] == result) known = 1;
+        if (!known && requests[index].choice_count < MAX_CHOICES) begin
+          requests[index].choices[requests[index].choice_count] = result;
+          requests[index].choice_count++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void accept_request(req_item_t item);
+    request_t record;
+    longint bound;
+    record.slot = item.slot;
+    record.tag = item.tag;
+    record.handshake = core_cycle;
+    record.handshake_time = $realtime;
+    record.start_min = (core_cycle + 1 > seq_free_min) ? core_cycle + 1 : seq_free_min;
+    record.start_max = ((core_cycle + 1 > seq_free_max) ? core_cycle + 1 : seq_free_max) + 3;
+    bound = core_cycle + 12;
+    if (record.start_max > bound) record.start_max = bound;
+    if (record.start_min > record.start_max) record.start_min = record.start_max;
+    record.end_min = record.start_min + 511;
+    record.end_max = record.start_max + 511;
+    record.dropped = 0;
+    record.done = 0;
+    record.decided = -1;
+    record.choice_count = 0;
+    for (int c = 0; c < MAX_CHOICES; c++) record.choices[c] = '0;
+    record.seen = '0;
+    // est_ready must stay low while the request waits for its first read
+    last_request_waits = record.start_min > core_cycle + 1;
+    foreach (unsettled[i])
+      if (unsettled[i].key / 256 == item.slot && (unsettled[i].accepted == core_cycle ||
+          unsettled[i].held_by >= 0 && written_by_min(unsettled[i]) > core_cycle))
+        last_request_waits = 1'b1;
+    seq_free_min = record.end_min + 1;
+    seq_free_max = record.end_max + 1;
+    requests.push_back(record);
+    expect_request(requests.size() - 1);
+    if (requests[$].choice_count > 1) open_requests++;
+    pending.push_back(requests.size() - 1);
+  endfunction
+
+  function automatic void take_decision();
+    int index;
+    decision_t got;
+    bit matched;
+    longint latency;
+    string options;
+    got.hyp = dec_hyp;
+    got.snr = dec_snr;
+    if ($isunknown({dec_hyp, dec_snr, dec_tag})) fail("decision carries unknown bits");
+    if (pending.size() == 0) begin
+      fail($sformatf("decision hyp %0d snr %0d tag %0d with no request outstanding", dec_hyp, dec_snr, dec_tag));
+      return;
+    end
+    index = pending.pop_front();
+    requests[index].done = 1;
+    requests[index].decided = core_cycle - 1;
+    requests[index].seen = got;
+    latency = core_cycle - 1 - requests[index].handshake;
+    if (latency > max_latency) max_latency = int'(latency);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("request tag %0d: latency %0d cycles, above %0d", requests[index].tag, latency, LATENCY_LIMIT));
+    if (dec_tag != 8'(requests[index].tag))
+      fail($sformatf("decision tag %0d, expected %0d (request accepted at cycle %0d)",
+                     dec_tag, requests[index].tag, requests[index].handshake));
+    matched = 0;
+    options = "";
+    for (int c = 0; c < requests[index].choice_count; c++) begin
+      if (requests[index].choices[c] == got) matched = 1;
+      options = {options, $sformatf(" %0d/%0d", requests[index].choices[c].hyp, requests[index].choices[c].snr)};
+    end
+    if (!matched)
+      fail($sformatf("request tag %0d slot %0d accepted at cycle %0d: decision hyp %0d snr %0d, expected hyp/snr%s",
+                     requests[index].tag, requests[index].slot, requests[index].handshake, got.hyp, got.snr, options));
+    decisions++;
+    if (got.hyp == 6'(RESERVED_HYP)) reserved_decisions++;
+    if (measure_throughput) begin
+      if (first_decision < 0) first_decision = core_cycle - 1;
+      last_decision = core_cycle - 1;
+      timed_decisions++;
+    end
+  endfunction
+
+  // core clock side
+  always @(posedge core_clk) begin : core_side
+    bit in_ready_window;
+    bit in_decision_window;
+    bit est_fire;
+    bit req_fire;
+    core_cycle = core_cycle + 1;
+
+    if (core_cycle == core_reset_drive) core_rst_n <= 1'b0;
+    if (core_cycle == core_release - 1) core_rst_n <= 1'b1;
+    if (core_cycle == core_first_low + 3) core_enter_reset();
+    if (core_cycle == core_first_low + 4) drop_pending_requests();
+    if (core_cycle == core_release + 3) core_judge = 1'b1;
+
+    in_ready_window = core_cycle >= core_first_low + 3 && core_cycle <= core_release + 2;
+    in_decision_window = core_cycle >= core_first_low + 4 && core_cycle <= core_release + 3;
+
+    if (in_ready_window) begin
+      if (est_ready !== 1'b0) fail("est_ready not low while the core is in reset");
+      if (req_ready !== 1'b0) fail("req_ready not low while the core is in reset");
+    end else if (core_judge) begin
+      if ($isunknown({est_ready, req_ready, dec_valid})) fail("unknown est_ready, req_ready or dec_valid");
+      if (last_request_handshake == core_cycle - 1) begin
+        if (last_request_waits && est_ready !== 1'b0)
+          fail("est_ready high in the cycle after the handshake of a request that could not start at once");
+        if (req_ready !== 1'b0) fail("req_ready high in the cycle after a request handshake");
+      end
+    end
+
+    // ready again after reset
+    if (core_cycle == core_release + 6 && last_request_handshake < core_release) begin
+      if (req_ready !== 1'b1) fail("req_ready still low 6 cycles after a core reset ended");
+      if (est_ready !== 1'b1) fail("est_ready still low 6 cycles after a core reset ended");
+    end
+
+    est_fire = est_valid && est_ready === 1'b1;
+    req_fire = req_valid && req_ready === 1'b1;
+    if (core_judge && est_valid && est_ready === 1'b0 && !in_ready_window) est_stalls++;
+
+    if (est_fire) begin
+      if (est_queue.size() == 0) fail("bench: estimate handshake with an empty queue");
+      else begin
+        accept_estimate(est_queue[0]);
+        void'(est_queue.pop_front());
+      end
+    end
+    if (req_fire) begin
+      if (req_queue.size() == 0) fail("bench: request handshake with an empty queue");
+      else begin
+        accept_request(req_queue[0]);
+        void'(req_queue.pop_front());
+      end
+      last_request_handshake = core_cycle;
+    end
+
+    if (in_decision_window) begin
+      if (dec_valid !== 1'b0) fail("dec_valid not low while the core is in reset");
+    end else if (core_judge && dec_valid === 1'b1) begin
+      take_decision();
+    end
+
+    if (pending.size() > 0 && core_cycle - requests[pending[0]].handshake > 2 * LATENCY_LIMIT) begin
+      fail($sformatf("request tag %0d accepted at cycle %0d got no decision", requests[pending[0]].tag,
+                     requests[pending[0]].handshake));
+      requests[pending[0]].dropped = 1;
+      void'(pending.pop_front());
+    end
+
+    if (core_cycle % 64 == 0) prune_unsettled();
+
+    if (est_queue.size() > 0 && est_queue[0].not_before <= core_cycle + 1) begin
+      est_valid <= 1'b1;
+      est_slot <= 3'(est_queue[0].slot);
+      est_tone <= 8'(est_queue[0].tone);
+      est_data <= est_queue[0].data;
+    end else begin
+      est_valid <= 1'b0;
+    end
+    if (req_queue.size() > 0 && req_queue[0].not_before <= core_cycle + 1) begin
+      req_valid <= 1'b1;
+      req_slot <= 3'(req_queue[0].slot);
+      req_tag <= 8'(req_queue[0].tag);
+    end else begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // bus transfer results
+  function automatic void bus_sampled(int i);
+    int h;
+    bus_items[i].sampled = 1;
+    bus_items[i].sample_time = $realtime;
+    bus_items[i].sample_edge = bus_edge;
+    bus_items[i].read_count = 0;
+    if (bus_items[i].sel && !bus_items[i].write && bus_items[i].trans[1] && map_ok(bus_items[i].addr, bus_items[i].size)) begin
+      h = int'(bus_items[i].addr[7:2]);
+      for (int j = 0; j < def_known[h]; j++) bus_items[i].read_values[j] = def_values[h][j];
+      bus_items[i].read_count = def_known[h];
+    end
+  endfunction
+
+  function automatic void bus_complete(int i, int resp, logic [31:0] rdata);
+    bit overlap;
+    bit certain;
+    bit mapped;
+    int h;
+    string what;
+    bus_items[i].done = 1;
+    bus_items[i].complete_time = $realtime;
+    bus_items[i].resp = resp;
+    bus_items[i].rdata = rdata;
+    if (!bus_items[i].sel || !bus_items[i].trans[1]) return;
+    mapped = map_ok(bus_items[i].addr, bus_items[i].size);
+    overlap = core_reset_overlaps(bus_items[i].sample_time - bus_period, $realtime);
+    certain = core_reset_certain(bus_items[i].sample_time);
+    what = $sformatf("%s of 0x%02h size %0d sampled at %0.3f ns", bus_items[i].write ? "write" : "read",
+                     bus_items[i].addr, bus_items[i].size, bus_items[i].sample_time);
+    if (resp == ERROR) bus_errors_seen++;
+
+    if (resp != CUT) begin
+      if (!mapped && resp != ERROR) fail({what, ": OKAY, expected ERROR"});
+      if (mapped && certain && resp != ERROR) fail({what, ": OKAY while the core was in reset, expected ERROR"});
+      if (mapped && !overlap && resp != OKAY) fail({what, ": ERROR, expected OKAY"});
+    end
+    if (!mapped) return;
+    h = int'(bus_items[i].addr[7:2]);
+
+    if (bus_items[i].write) begin
+      definition_t value;
+      value = bus_items[i].wdata[15:0];
+      if (resp == OKAY && !overlap) begin
+        set_definition(h, value);
+      end else if (resp == OKAY || (resp == ERROR && overlap) || resp == CUT) begin
+        add_definition(h, value);
+        if (overlap) add_definition(h, 16'd0);
+      end
+    end else if (resp == OKAY) begin
+      bit allowed;
+      bit same;
+      allowed = 0;
+      if ($isunknown(rdata)) fail({what, ": read data has unknown bits"});
+      if (rdata[31:16] != 16'd0) fail($sformatf("%s: bits 31:16 read 0x%04h, expected zero", what, rdata[31:16]));
+      for (int j = 0; j < bus_items[i].read_count; j++)
+        if (bus_items[i].read_values[j] == rdata[15:0]) allowed = 1;
+      if (has_definition(h, rdata[15:0])) allowed = 1;
+      if (overlap && rdata[15:0] == 16'd0) allowed = 1;
+      if (!allowed) begin
+        string options;
+        options = "";
+        for (int j = 0; j < def_known[h]; j++) options = {options, $sformatf(" 0x%04h", def_values[h][j])};
+        fail($sformatf("%s: definition %0d read 0x%04h, expected one of%s", what, h, rdata[15:0], options));
+      end
+      same = bus_items[i].read_count == def_known[h];
+      if (!overlap && same && def_known[h] > 1 && bus_edge > fabric_last_release + 6) set_definition(h, rdata[15:0]);
+    end
+  endfunction
+
+  function automatic void bus_cut(int i);
+    bus_complete(i, CUT, 32'd0);
+  endfunction
+
+  function automatic void drive_bus_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+  endfunction
+
+  // bus clock side
+  always @(posedge hclk) begin : bus_side
+    logic ready_seen;
+    logic readyout_seen;
+    logic resp_seen;
+    logic [31:0] rdata_seen;
+    bit hold;
+    bus_edge = bus_edge + 1;
+    ready_seen = ahb_hready;
+    readyout_seen = ahb_hreadyout;
+    resp_seen = ahb_hresp;
+    rdata_seen = ahb_hrdata;
+
+    if (bus_edge == fabric_reset_drive) hresetn <= 1'b0;
+    if (bus_edge == fabric_release - 1) begin
+      hresetn <= 1'b1;
+      fabric_last_release = fabric_release;
+    end
+    if (bus_edge == fabric_release + 3) bus_judge = 1'b1;
+    hold = bus_edge >= fabric_reset_drive && bus_edge <= fabric_release - 2;
+
+    if (bus_edge >= fabric_first_low + 4 && bus_edge <= fabric_release) begin
+      if (readyout_seen !== 1'b1 || resp_seen !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b while the fabric is in reset, expected 1 and 0", readyout_seen, resp_seen));
+    end else if (bus_judge && $isunknown({readyout_seen, resp_seen})) begin
+      fail("unknown hreadyout or hresp");
+    end
+
+    if (ready_seen === 1'b1 || hold) begin
+      // end of the data phase
+      if (ready_seen !== 1'b1 && data_index >= 0) bus_cut(data_index);
+      if (ready_seen === 1'b1) begin
+        if (data_index >= 0) begin
+          if (data_dut) begin
+            if (resp_seen === 1'b1 && !error_first) fail("ERROR response without its first cycle");
+            if (resp_seen === 1'b0 && error_first) fail("ERROR response ended as OKAY");
+            bus_complete(data_index, resp_seen === 1'b1 ? ERROR : OKAY, rdata_seen);
+          end else begin
+            bus_complete(data_index, OKAY, 32'd0);
+          end
+        end
+        if (data_idle_check && resp_seen !== 1'b0) fail("IDLE or BUSY transfer did not get OKAY");
+        if (address_index >= 0) bus_sampled(address_index);
+      end
+      error_first = 1'b0;
+      data_idle_check = 1'b0;
+      data_index = -1;
+      data_dut = 1'b0;
+
+      if (hold) begin
+        // The pin is low in the next cycle, so the transfer is dropped. The write data stays
+        // on the bus because the slave may still be capturing it.
+        if (address_index >= 0) begin
+          if (ready_seen === 1'b1 && bus_items[address_index].trans[1]) begin
+            if (bus_items[address_index].write) ahb_hwdata <= bus_items[address_index].wdata;
+            bus_cut(address_index);
+          end else begin
+            bus_items[address_index].driven = 0;
+            bus_items[address_index].done = 1;
+            bus_items[address_index].resp = CUT;
+          end
+        end
+        address_index = -1;
+        drive_bus_idle();
+        data_to_dut <= 1'b0;
+        other_ready <= 1'b1;
+      end else begin
+        // address phase into data phase
+        if (address_index >= 0) begin
+          if (bus_items[address_index].trans[1]) begin
+            data_index = address_index;
+            data_dut = bus_items[address_index].sel;
+            if (bus_items[address_index].write) ahb_hwdata <= bus_items[address_index].wdata;
+            if (!data_dut) begin
+              other_left = bus_items[address_index].other_waits;
+              other_ready <= other_left == 0;
+            end else begin
+              other_ready <= 1'b1;
+            end
+          end else begin
+            bus_complete(address_index, OKAY, 32'd0);
+            data_idle_check = bus_items[address_index].sel;
+            data_dut = bus_items[address_index].sel;
+            other_ready <= 1'b1;
+          end
+        end else begin
+          other_ready <= 1'b1;
+        end
+        data_to_dut <= data_dut;
+
+        // next address phase
+        address_index = -1;
+        if (bus_next < bus_items.size() && bus_items[bus_next].not_before <= $realtime) begin
+          address_index = bus_next;
+          bus_next++;
+          bus_items[address_index].driven = 1;
+          bus_items[address_index].drive_time = $realtime;
+          bus_items[address_index].drive_edge = bus_edge;
+          ahb_hsel <= bus_items[address_index].sel;
+          ahb_haddr <= bus_items[address_index].addr;
+          ahb_htrans <= bus_items[address_index].trans;
+          ahb_hwrite <= bus_items[address_index].write;
+          ahb_hsize <= bus_items[address_index].size;
+          if (bus_items[address_index].reset_after >= 0)
+            schedule_fabric_reset(bus_edge + 1 + bus_items[address_index].reset_after, FABRIC_RESET_CYCLES);
+        end else begin
+          drive_bus_idle();
+        end
+      end
+    end else begin
+      // wait state
+      if (data_dut) begin
+        if (data_idle_check) fail("IDLE or BUSY transfer got a wait state");
+        if ($isunknown(resp_seen)) fail("unknown hresp in a wait state");
+        if (resp_seen === 1'b1) begin
+          if (error_first) fail("ERROR first cycle repeated");
+          error_first = 1'b1;
+        end else begin
+          if (error_first) fail("ERROR response broken by a wait state");
+          if (data_index >= 0) begin
+            bus_items[data_index].waits++;
+            if (bus_items[data_index].waits > max_wait_run) max_wait_run = bus_items[data_index].waits;
+            if (bus_items[data_index].waits == 400) fail("AHB-Lite transfer stalled for 400 cycles");
+          end
+        end
+      end else begin
+        if (other_left > 0) other_left--;
+        other_ready <= other_left == 0;
+      end
+    end
+
+    while (bus_open < bus_items.size() && bus_items[bus_open].done) bus_open++;
+  end
+
+  // stimulus
+  function automatic int push_bus(bit sel, logic [1:0] trans, logic [7:0] addr, bit write, logic [2:0] size,
+                                  logic [31:0] wdata, real not_before = 0.0, int other_waits = 0, int reset_after = -1);
+    bus_item_t item;
+    item.sel = sel;
+    item.trans = trans;
+    item.addr = addr;
+    item.write = write;
+    item.size = size;
+    item.wdata = wdata;
+    item.not_before = not_before;
+    item.other_waits = other_waits;
+    item.reset_after = reset_after;
+    item.driven = 0;
+    item.drive_time = 0.0;
+    item.drive_edge = 0;
+    item.sampled = 0;
+    item.sample_time = 0.0;
+    item.sample_edge = 0;
+    item.done = 0;
+    item.complete_time = 0.0;
+    item.resp = OKAY;
+    item.rdata = '0;
+    item.waits = 0;
+    item.read_count = 0;
+    for (int i = 0; i < 8; i++) item.read_values[i] = '0;
+    bus_items.push_back(item);
+    return bus_items.size() - 1;
+  endfunction
+
+  function automatic int write_definition(int h, definition_t value, real not_before = 0.0);
+    return push_bus(1, NONSEQ, 8'(4 * h), 1, 3'd2, {16'($urandom), value}, not_before);
+  endfunction
+
+  function automatic int read_definition(int h, real not_before = 0.0);
+    return push_bus(1, NONSEQ, 8'(4 * h), 0, 3'd2, $urandom, not_before);
+  endfunction
+
+  function automatic void push_est(int slot, int tone, tone_word_t data, longint not_before = 0);
+    est_item_t item;
+    item.slot = slot;
+    item.tone = tone;
+    item.data = data;
+    item.not_before = not_before;
+    est_queue.push_back(item);
+  endfunction
+
+  function automatic void push_request(int slot, int tag, longint not_before = 0);
+    req_item_t item;
+    item.slot = slot;
+    item.tag = tag;
+    item.not_before = not_before;
+    req_queue.push_back(item);
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic core_wait_until(longint cycle);
+    while (core_cycle < cycle) @(negedge core_clk);
+  endtask
+
+  task automatic wait_estimates();
+    while (est_queue.size() > 0) @(negedge core_clk);
+  endtask
+
+  task automatic wait_requests();
+    while (req_queue.size() > 0 || pending.size() > 0) @(negedge core_clk);
+  endtask
+
+  task automatic wait_bus();
+    while (bus_next < bus_items.size() || address_index >= 0 || data_index >= 0) @(negedge hclk);
+  endtask
+
+  task automatic wait_bus_item(int id);
+    while (!bus_items[id].done) @(negedge hclk);
+  endtask
+
+  task automatic wait_handshake(int count);
+    int target;
+    target = count;
+    while (requests.size() < target) @(negedge core_clk);
+  endtask
+
+  // channel estimates
+  real slot_amplitude[8][4];
+  real slot_delay[8][4];
+  real slot_phase[8][4];
+  int slot_noise[8];
+
+  function automatic void new_channel(int slot);
+    real level;
+    level = 200.0 + real'($urandom % 1000);
+    for (int c = 0; c < chain_count; c++) begin
+      slot_amplitude[slot][c] = level * (0.4 + real'($urandom % 600) / 1000.0);
+      slot_delay[slot][c] = real'($urandom % 3000) / 100.0;
+      slot_phase[slot][c] = real'($urandom % 6283) / 1000.0;
+    end
+    slot_noise[slot] = int'(40.0 * $log10(2.0 * level * level)) - 125 + random_range(-20, 20);
+    if (slot_noise[slot] < 0) slot_noise[slot] = 0;
+    if (slot_noise[slot] > 255) slot_noise[slot] = 255;
+  endfunction
+
+  function automatic int clip12(real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 2047) return 2047;
+    if (rounded < -2048) return -2048;
+    return rounded;
+  endfunction
+
+  function automatic tone_word_t channel_word(int slot, int tone);
+    tone_word_t word;
+    int noise;
+    for (int c = 0; c < chain_count; c++) begin
+      real angle;
+      angle = slot_phase[slot][c] - 6.283185307 * real'(tone) * slot_delay[slot][c] / 256.0;
+      word[24 * c +: 12] = 12'(clip12(slot_amplitude[slot][c] * $cos(angle) + real'(random_range(-30, 30))));
+      word[24 * c + 12 +: 12] = 12'(clip12(slot_amplitude[slot][c] * $sin(angle) + real'(random_range(-30, 30))));
+    end
+    noise = slot_noise[slot] + random_range(-6, 6);
+    if (noise < 0) noise = 0;
+    if (noise > 255) noise = 255;
+    word[103:96] = 8'(noise);
+    return word;
+  endfunction
+
+  // Marker slots make one word visible in the decision. Every tone is strong on chain 0 alone,
+  // so its entry is zero for any hypothesis with chain 0, and each zero word adds E[0] to the sum
+  // and moves the effective SNR.
+  function automatic tone_word_t strong_word();
+    tone_word_t word;
+    word = '0;
+    word[11:0] = ($urandom % 2) ? 12'h7ff : 12'h801;
+    word[23:12] = ($urandom % 2) ? 12'h7ff : 12'h801;
+    return word;
+  endfunction
+
+  function automatic tone_word_t marker_word();
+    return {8'd255, 96'd0};
+  endfunction
+
+  function automatic void fill_marker_slot(int slot);
+    for (int k = 0; k < tone_count; k++) push_est(slot, k, strong_word());
+  endfunction
+
+  function automatic tone_word_t flip_word(int slot, int tone);
+    if (word_known[slot * 256 + tone] > 0 && word_values[slot * 256 + tone][0] == marker_word()) return strong_word();
+    return marker_word();
+  endfunction
+
+  function automatic tone_word_t random_word();
+    tone_word_t word;
+    for (int i = 0; i < 4; i++) word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic definition_t random_definition(int disabled_percent = 10);
+    definition_t value;
+    value = 16'($urandom);
+    if (random_range(0, 99) < disabled_percent) value[3:0] = 4'd0;
+    else if (value[3:0] == 4'd0) value[3:0] = 4'(random_range(1, 15));
+    return value;
+  endfunction
+
+  function automatic void fill_slot(int slot, longint not_before = 0);
+    new_channel(slot);
+    for (int k = 0; k < tone_count; k++) push_est(slot, k, channel_word(slot, k), not_before);
+  endfunction
+
+  task automatic program_definitions(input definition_t values[48]);
+    for (int h = 0; h < hypothesis_count; h++)
+      if (def_known[h] != 1 || def_values[h][0] != values[h]) void'(write_definition(h, values[h]));
+    wait_bus();
+  endtask
+
+  task automatic program_random_definitions(int disabled_percent = 10);
+    definition_t values[48];
+    for (int h = 0; h < hypothesis_count; h++) values[h] = random_definition(disabled_percent);
+    program_definitions(values);
+  endtask
+
+  // settle unknown definitions and words
+  task automatic settle();
+    if (core_resets.size() > 0)
+      while ($realtime < core_resets[$].exit_time + 6.0 * bus_period) @(negedge hclk);
+    while (bus_edge < fabric_last_release + 8) @(negedge hclk);
+    wait_bus();
+    for (int h = 0; h < hypothesis_count; h++)
+      if (def_known[h] > 1) void'(read_definition(h));
+    wait_bus();
+    for (int h = 0; h < hypothesis_count; h++)
+      if (def_known[h] > 1) fail($sformatf("bench: definition %0d still unknown after a read", h));
+    for (int key = 0; key < word_count; key++)
+      if (word_known[key] != 1) push_est(key / 256, key % 256, channel_word(key / 256, key % 256));
+    wait_estimates();
+  endtask
+
+  task automatic request_and_wait(int slot, int tag = -1);
+    push_request(slot, tag < 0 ? next_tag() : tag);
+    wait_requests();
+  endtask
+
+  task automatic measure_idle_latency(int slot);
+    int index;
+    wait_requests();
+    core_wait(4);
+    push_request(slot, next_tag());
+    wait_requests();
+    index = requests.size() - 1;
+    if (requests[index].done) idle_latency = requests[index].decided - requests[index].handshake;
+    else fail("bench: no decision for the latency measurement");
+    note($sformatf("idle request latency %0d cycles", idle_latency));
+  endtask
+
+  // power-up
+  // A reset not named here starts with its pin high, so its domain runs from a random state until
+  // its own reset is applied later.
+  task automatic power_up(bit core_first, bit fabric_first);
+    core_rst_n = core_first ? 1'b0 : 1'b1;
+    hresetn = fabric_first ? 1'b0 : 1'b1;
+    if (core_first) schedule_core_reset(0, CORE_RESET_CYCLES);
+    if (fabric_first) schedule_fabric_reset(0, FABRIC_RESET_CYCLES);
+    clocks_running = 1'b1;
+    if (!fabric_first) begin
+      core_wait(30);
+      schedule_fabric_reset(bus_edge + 2, FABRIC_RESET_CYCLES);
+    end
+    if (!core_first) begin
+      while (bus_edge < fabric_release + 4) @(negedge hclk);
+      schedule_core_reset(core_cycle + 2, CORE_RESET_CYCLES);
+      core_wait_until(core_release - 2);
+      first_access_after_core_reset(0);
+    end
+    while (!core_judge || !bus_judge) @(negedge core_clk);
+    core_wait(4);
+  endtask
+
+  task automatic fill_all_slots();
+    for (int s = 0; s < 8; s++) fill_slot(s);
+    wait_estimates();
+  endtask
+
+  task automatic finish_run();
+    longint limit;
+    limit = core_cycle + 4000;
+    while ((est_queue.size() > 0 || req_queue.size() > 0 || pending.size() > 0) && core_cycle < limit)
+      @(negedge core_clk);
+    if (est_queue.size() > 0) fail($sformatf("%0d estimate writes never accepted", est_queue.size()));
+    if (req_queue.size() > 0) fail($sformatf("%0d requests never accepted", req_queue.size()));
+    if (pending.size() > 0) fail($sformatf("%0d requests without a decision at the end", pending.size()));
+    wait_bus();
+    core_wait(20);
+    $display("summary: %0d decisions (%0d reserved), %0d requests, %0d estimates, %0d bus transfers, %0d bus errors",
+             decisions, reserved_decisions, requests.size(), est_accepted, bus_items.size(), bus_errors_seen);
+    $display("summary: %0d core resets, %0d fabric resets, largest latency %0d, longest wait-state run %0d",
+             core_reset_count, fabric_reset_count, max_latency, max_wait_run);
+    $display("summary: %0d requests with more than one allowed decision, %0d definition writes crossing at a handshake",
+             open_requests, crossing_writes);
+    $display("summary: %0d words held, %0d lost and %0d either way at resets", held_words, lost_words, unsure_words);
+    run_over = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // model cases
+  task automatic test_vectors();
+    int count;
+    int first_request;
+    definition_t defs[48];
+    decision_t model;
+    decision_t reference;
+    $readmemh("tests/cases/case_words.memh", case_words);
+    $readmemh("tests/cases/case_defs.memh", case_defs);
+    $readmemh("tests/cases/case_sums.memh", case_sums);
+    $readmemh("tests/cases/case_expect.memh", case_expect);
+    count = 0;
+    while (count < MAX_CASES && case_expect[count] != 16'hffff) count++;
+    if (count == 0) begin
+      fail("no cases in tests/cases/case_expect.memh");
+      return;
+    end
+    note($sformatf("%0d model cases", count));
+
+    // the bench reference against the model
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < tone_count; k++) reference_words[k] = case_words[256 * i + k];
+      for (int h = 0; h < hypothesis_count; h++) begin
+        reference_defs[h] = case_defs[48 * i + h];
+        reference_sums[h] = hypothesis_sum(reference_defs[h]);
+        if (28'(reference_sums[h]) != case_sums[48 * i + h])
+          fail($sformatf("case %0d hypothesis %0d: reference sum 0x%07h, model 0x%07h", i, h, reference_sums[h],
+                         case_sums[48 * i + h]));
+      end
+      reference = pick_winner();
+      model.hyp = case_expect[i][13:8];
+      model.snr = case_expect[i][7:0];
+      if (case_expect[i][15:14] != 2'b00 || reference != model)
+        fail($sformatf("case %0d: reference hyp %0d snr %0d, model word 0x%04h", i, reference.hyp, reference.snr, case_expect[i]));
+    end
+
+    // the same cases through the design
+    power_up(1, 1);
+    first_request = requests.size();
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < tone_count; k++) push_est(i % 8, k, case_words[256 * i + k]);
+      for (int h = 0; h < hypothesis_count; h++) defs[h] = case_defs[48 * i + h];
+      wait_handshake(first_request + i);
+      program_definitions(defs);
+      wait_estimates();
+      push_request(i % 8, i % 256);
+      wait_handshake(first_request + i + 1);
+    end
+    wait_requests();
+    for (int i = 0; i < count; i++) begin
+      int index;
+      index = first_request + i;
+      if (!requests[index].done)
+        fail($sformatf("case %0d: no decision", i));
+      else if (requests[index].seen != decision_t'(case_expect[i][13:0]))
+        fail($sformatf("case %0d: design hyp %0d snr %0d, model hyp %0d snr %0d", i, requests[index].seen.hyp,
+                       requests[index].seen.snr, case_expect[i][13:8], case_expect[i][7:0]));
+    end
+  endtask
+
+  // sustained back-to-back requests with estimates and definition traffic beside them
+  task automatic test_workload();
+    int count;
+    int planned[$];
+    int first_request;
+    real rate;
+    count = 24;
+    power_up(1, 1);
+    fill_all_slots();
+    program_random_definitions(10);
+    planned.push_back(random_range(0, 7));
+    for (int i = 1; i < count; i++) begin
+      int slot;
+      slot = random_range(0, 6);
+      if (slot >= planned[i - 1]) slot++;
+      planned.push_back(slot);
+    end
+    first_request = requests.size();
+    measure_throughput = 1'b1;
+    foreach (planned[i]) push_request(planned[i], next_tag());
+    fork
+      begin
+        // no estimate goes to a slot whose request has not started, so no write is drained
+        while (requests.size() < first_request + count) begin
+          int avoid_next;
+          int avoid_last;
+          int slot;
+          avoid_next = req_queue.size() > 0 ? req_queue[0].slot : -1;
+          avoid_last = (requests.size() > 0 && requests[$].handshake >= core_cycle - 14) ? requests[$].slot : -1;
+          slot = random_range(0, 7);
+          if (slot != avoid_next && slot != avoid_last) begin
+            push_est(slot, random_range(0, 255), channel_word(slot, random_range(0, 255)));
+            wait_estimates();
+          end
+          core_wait(random_range(0, 2));
+        end
+      end
+      begin
+        while (requests.size() < first_request + count) begin
+          int h;
+          h = random_range(0, HYPOTHESES - 1);
+          if (random_range(0, 4) == 0) void'(read_definition(h));
+          else void'(write_definition(h, random_definition(10)));
+          wait_bus();
+          repeat (random_range(0, 6)) @(negedge hclk);
+        end
+      end
+    join
+    wait_requests();
+    measure_throughput = 1'b0;
+    if (timed_decisions < 2 || last_decision <= first_decision) begin
+      fail("workload: too few decisions to measure throughput");
+      rate = 0.0;
+    end else begin
+      rate = real'(timed_decisions - 1) * real'(HYPOTHESES * TONES) / real'(last_decision - first_decision);
+    end
+    if (reserved_decisions == decisions) fail("workload: every decision was the reserved index");
+    $display("FIGURE hypothesis_tones_per_cycle %0.2f", rate);
+    $display("FIGURE request_latency_cycles %0d", max_latency);
+  endtask
+
+  // slot collisions
+  task automatic test_collisions();
+    longint handshake;
+    longint stalls;
+    int index;
+    power_up(1, 1);
+    fill_all_slots();
+    fill_marker_slot(2);
+    fill_marker_slot(3);
+    fill_marker_slot(5);
+    fill_marker_slot(6);
+    wait_estimates();
+    program_random_definitions(5);
+    measure_idle_latency(0);
+
+    // writes to the slot under evaluation
+    push_request(3, next_tag());
+    wait_handshake(requests.size() + 1);
+    handshake = requests[$].handshake;
+    push_est(3, 10, flip_word(3, 10), handshake + 100);
+    wait_estimates();
+    stalls = est_stalls;
+    for (int i = 0; i < 40; i++) begin
+      int slot;
+      slot = random_range(0, 6);
+      if (slot >= 3) slot++;
+      push_est(slot, random_range(0, 255), channel_word(slot, random_range(0, 255)));
+    end
+    wait_estimates();
+    if (est_stalls != stalls)
+      fail($sformatf("writes to other slots stalled %0d cycles while one word was held", est_stalls - stalls));
+    push_est(3, 11, flip_word(3, 11), handshake + 200);
+    push_est(3, 12, flip_word(3, 12), handshake + 200);
+    push_est(3, 255, flip_word(3, 255), handshake + 200);
+    push_est(5, 0, flip_word(5, 0), handshake + 200);
+    push_request(3, next_tag());
+    for (int i = 0; i < 30; i++) push_est(5, 100 + i, flip_word(5, 100 + i), handshake + 480);
+
+    // next request's slot written up to its handshake
+    push_request(5, next_tag());
+    for (int i = 0; i < 30; i++) push_est(5, 140 + i, flip_word(5, 140 + i), handshake + 1000);
+    wait_requests();
+    wait_estimates();
+
+    // same-cycle write and request for one idle slot
+    for (int i = 0; i < 5; i++) begin
+      int tones[5];
+      longint when;
+      tones = '{0, 1, 127, 254, 255};
+      core_wait(4);
+      when = core_cycle + 4;
+      push_est(6, tones[i], flip_word(6, tones[i]), when);
+      push_request(6, next_tag(), when);
+      wait_requests();
+      index = requests.size() - 1;
+      if (requests[index].handshake != when || last_estimate_accepted != when)
+        fail($sformatf("same-cycle write and request did not meet at cycle %0d", when));
+    end
+
+    // writes just before and after a handshake
+    core_wait(4);
+    push_est(6, 3, flip_word(6, 3), core_cycle + 3);
+    push_request(6, next_tag(), core_cycle + 4);
+    push_est(6, 4, flip_word(6, 4), core_cycle + 5);
+    wait_requests();
+
+    // estimate stream to the requested slot
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      core_wait(4);
+      start = core_cycle + 2;
+      for (int i = 0; i < 60; i++) push_est(2, (7 * i + round) % 256, flip_word(2, (7 * i + round) % 256), start);
+      push_request(2, next_tag(), start + 10 + round);
+      if (round == 2) for (int i = 0; i < 20; i++) push_est((i % 7) < 2 ? i % 7 : (i % 7) + 1, i, random_word(), start);
+      wait_requests();
+      wait_estimates();
+      index = requests.size() - 1;
+      if (requests[index].done && requests[index].decided - requests[index].handshake > idle_latency + 2)
+        fail($sformatf("request under an estimate stream started late: latency %0d, idle latency %0d",
+                       requests[index].decided - requests[index].handshake, idle_latency));
+    end
+
+    // est_ready back soon after a handshake
+    core_wait(4);
+    push_request(1, next_tag(), core_cycle + 3);
+    for (int i = 0; i < 20; i++) push_est(0, i, random_word(), core_cycle + 3);
+    wait_handshake(requests.size() + 1);
+    handshake = requests[$].handshake;
+    while (core_cycle < handshake + 12 && !(est_valid && est_ready === 1'b1)) @(negedge core_clk);
+    if (!(est_ready === 1'b1)) fail("est_ready still low 12 cycles after a request handshake on an idle sequencer");
+    wait_requests();
+  endtask
+
+  // definition traffic beside requests
+  task automatic test_definitions();
+    int first_request;
+    longint gap;
+    int write_cycles;
+    real write_time;
+    int id;
+    int changed;
+    changed = 0;
+    power_up(1, 1);
+    fill_all_slots();
+    program_random_definitions(10);
+
+    // back-to-back requests under bus traffic
+    first_request = requests.size();
+    for (int i = 0; i < 8; i++) push_request(random_range(0, 7), next_tag());
+    while (requests.size() < first_request + 8) begin
+      int h;
+      h = random_range(0, HYPOTHESES - 1);
+      if (random_range(0, 3) == 0) void'(read_definition(h));
+      else void'(write_definition(h, random_definition(20)));
+      wait_bus();
+    end
+    wait_requests();
+    $display("FIGURE ahb_wait_states_max %0d", max_wait_run);
+    if (max_wait_run > WAIT_RUN_LIMIT)
+      fail($sformatf("longest AHB-Lite wait-state run %0d cycles, above %0d", max_wait_run, WAIT_RUN_LIMIT));
+
+    // length of one write
+    id = write_definition(0, random_definition(0));
+    wait_bus_item(id);
+    write_time = bus_items[id].complete_time - bus_items[id].drive_time;
+    write_cycles = int'(write_time / core_period) + 1;
+    note($sformatf("a definition write takes %0.2f ns", write_time));
+
+    // changes between back-to-back requests
+    for (int h = 0; h < hypothesis_count; h++)
+      if (h != 7 && h != 31 && h != 47 && random_range(0, 2) != 0) void'(write_definition(h, 16'd0));
+    wait_bus();
+    gap = 0;
+    for (int round = 0; round < 12; round++) begin
+      longint start;
+      longint target;
+      int slot;
+      definition_t value31;
+      slot = round % 8;
+      push_request(slot, next_tag());
+      wait_handshake(requests.size() + 1);
+      start = requests[$].handshake;
+      push_request(slot, next_tag());
+      if (gap == 0) target = start + 505;
+      else target = start + gap;
+      value31 = def_values[31][0][3:0] == 4'd0 ? strongest_definition(slot, 24) : 16'h0000;
+      if (round < 4) begin
+        // well inside the first request
+        core_wait_until(start + 200);
+        void'(write_definition(31, value31));
+        void'(write_definition(7, random_definition(30)));
+        void'(write_definition(47, random_definition(30)));
+      end else begin
+        // completion swept across the second handshake
+        core_wait_until(target - write_cycles - 12 + 4 * (round - 4));
+        void'(write_definition(31, value31));
+      end
+      wait_handshake(requests.size() + 1);
+      if (gap == 0) gap = requests[$].handshake - start;
+      wait_bus();
+    end
+    wait_requests();
+    for (int i = requests.size() - 24; i < requests.size(); i += 2)
+      if (requests[i].seen != requests[i + 1].seen) changed++;
+    note($sformatf("%0d of 12 request pairs decided differently after the change", changed));
+  endtask
+
+  // request life cycle
+  task automatic test_lifecycle();
+    int index;
+    power_up(1, 1);
+    fill_all_slots();
+    program_random_definitions(10);
+
+    // a lone request with no successor
+    request_and_wait(1);
+    core_wait(300);
+
+    // reset between requests
+    schedule_core_reset(core_cycle + 5, CORE_RESET_CYCLES);
+    core_wait_until(core_release + 8);
+    for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
+    wait_bus();
+    request_and_wait(2);
+    index = requests.size() - 1;
+    if (requests[index].seen.hyp != 6'(RESERVED_HYP) || requests[index].seen.snr != 8'd0)
+      fail("request after a core reset without programming did not return the reserved index");
+
+    // partial programming
+    for (int i = 0; i < 5; i++) void'(write_definition(random_range(0, 47), random_definition(0)));
+    void'(write_definition(47, random_definition(0)));
+    wait_bus();
+    request_and_wait(2);
+    program_random_definitions(10);
+    request_and_wait(4);
+
+    // reset in mid-request
+    for (int round = 0; round < 3; round++) begin
+      longint start;
+      push_request(round + 3, next_tag());
+      wait_handshake(requests.size() + 1);
+      index = requests.size() - 1;
+      start = requests[index].handshake;
+      if (round == 0) schedule_core_reset(start + 200, CORE_RESET_CYCLES);
+      else if (round == 1) schedule_core_reset(start + idle_latency_or(520) - 12, CORE_RESET_CYCLES);
+      else begin
+        push_request(round + 4, next_tag());
+        schedule_core_reset(start + 530, CORE_RESET_CYCLES);
+      end
+      core_wait_until(core_release + 8);
+      if (requests[index].done && round == 0) fail("a request cut by a core reset still returned a decision");
+      settle();
+      for (int i = 0; i < 8; i++) void'(write_definition(random_range(0, 47), random_definition(0)));
+      wait_bus();
+      request_and_wait(round);
+      push_request(round + 1, next_tag());
+      push_request(round + 2, next_tag());
+      wait_requests();
+    end
+
+    // last hypothesis alone
+    for (int h = 0; h < hypothesis_count; h++) void'(write_definition(h, h == 47 ? random_definition(0) : 16'd0));
+    wait_bus();
+    request_and_wait(5);
+    index = requests.size() - 1;
+    if (requests[index].seen.hyp != 6'd47) fail("hypothesis 47 alone did not win");
+  endtask
+
+  // strongest of a few random definitions
+  function automatic definition_t strongest_definition(int slot, int tries);
+    definition_t best;
+    int best_sum;
+    for (int k = 0; k < tone_count; k++) reference_words[k] = word_values[slot * 256 + k][0];
+    best = 16'h000f;
+    best_sum = hypothesis_sum(best);
+    for (int i = 0; i < tries; i++) begin
+      definition_t value;
+      int sum;
+      value = random_definition(0);
+      sum = hypothesis_sum(value);
+      if (sum < best_sum) begin
+        best = value;
+        best_sum = sum;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic longint idle_latency_or(longint fallback);
+    return idle_latency > 0 ? idle_latency : fallback;
+  endfunction
+
+  // equal sums
+  task automatic test_ties();
+    int groups[$];
+    int previous[$];
+    int position;
+    int first_request;
+    power_up(1, 1);
+    fill_all_slots();
+    for (int h = 0; h < hypothesis_count; h++) void'(write_definition(h, 16'd0));
+    wait_bus();
+
+    // tie groups across lanes, tiles, passes and rows, each ended by -1, with -2 for all
+    groups = '{1, 2, -1, 0, 1, 2, -1, 3, 26, -1, 2, 3, -1, 5, 29, -1, 11, 12, -1, 12, 35, -1,
+               13, 27, 40, -1, 11, 12, 47, -1, 23, 24, -1, 35, 36, -1, 20, 44, -1, 9, 33, 46, -1,
+               14, 15, 16, -1, -2, -1, -2, -1};
+    position = 0;
+    for (int round = 0; position < groups.size(); round++) begin
+      definition_t value;
+      int slot;
+      int members[$];
+      bit single_chain;
+      slot = round % 8;
+      single_chain = round % 2;
+      while (groups[position] != -1) begin
+        if (groups[position] == -2) for (int h = 0; h < hypothesis_count; h++) members.push_back(h);
+        else members.push_back(groups[position]);
+        position++;
+      end
+      position++;
+      foreach (previous[i]) void'(write_definition(previous[i], 16'd0));
+      value = random_definition(0);
+      foreach (members[i]) begin
+        if (single_chain) begin
+          // one chain alone has the same power at any delay
+          value = {4'(random_range(0, 15)), 4'(random_range(0, 15)), 4'(random_range(0, 15)), 4'b0010};
+        end
+        void'(write_definition(members[i], value));
+      end
+      if (round % 4 == 3) begin
+        for (int h = 0; h < hypothesis_count; h++) begin
+          bit member;
+          member = 0;
+          foreach (members[i]) if (members[i] == h) member = 1;
+          if (!member) begin
+            void'(write_definition(h, {12'h000, 4'b1000}));
+            members.push_back(h);
+          end
+        end
+      end
+      previous = members;
+      wait_bus();
+      push_request(slot, next_tag());
+      wait_handshake(requests.size() + 1);
+    end
+    wait_requests();
+
+    // each hypothesis alone
+    foreach (previous[i]) void'(write_definition(previous[i], 16'd0));
+    wait_bus();
+    first_request = requests.size();
+    for (int h = 0; h < hypothesis_count; h++) begin
+      if (h > 0) void'(write_definition(h - 1, 16'd0));
+      void'(write_definition(h, random_definition(0)));
+      wait_bus();
+      push_request(h % 8, next_tag());
+      wait_handshake(requests.size() + 1);
+    end
+    wait_requests();
+    for (int h = 0; h < hypothesis_count; h++)
+      if (requests[first_request + h].seen.hyp != 6'(h))
+        fail($sformatf("hypothesis %0d alone came back as %0d", h, requests[first_request + h].seen.hyp));
+  endtask
+
+  // core reset alone
+  task automatic test_core_reset();
+    int first_request;
+    power_up(0, 1);
+    for (int s = 0; s < 8; s++) fill_marker_slot(s);
+    wait_estimates();
+    program_random_definitions(10);
+    measure_idle_latency(0);
+
+    // resets in mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      first_request = requests.size();
+      for (int i = 0; i < 3; i++) push_request(random_range(0, 7), next_tag());
+      wait_handshake(first_request + 1 + round % 2);
+      schedule_core_reset(core_cycle + random_range(20, 400), CORE_RESET_CYCLES);
+      for (int i = 0; i < 6; i++) begin
+        push_est(random_range(0, 7), random_range(0, 255), random_word(), core_cycle + random_range(1, 30));
+      end
+      void'(write_definition(random_range(0, 47), random_definition(0), core_edge_time(core_reset_drive - 3)));
+      core_wait_until(core_release - 2);
+      first_access_after_core_reset(1);
+      core_wait_until(core_release + 10);
+      wait_requests();
+      settle();
+      program_random_definitions(10);
+      request_and_wait(random_range(0, 7));
+    end
+
+    // offsets against each kind of transfer
+    for (int round = 0; round < 15; round++) begin
+      int offset;
+      int bus_offset;
+      int word_slot;
+      int decision_slot;
+      int request_slot;
+      int decision_index;
+      longint drive;
+      longint n;
+      offset = -3 + round % 9;
+      bus_offset = -6 + round;
+      word_slot = round % 8;
+      decision_slot = (round + 7) % 8;
+      request_slot = (round + 3) % 8;
+      wait_requests();
+      settle();
+      for (int i = 0; i < 6; i++) void'(write_definition(random_range(0, 47), random_definition(0)));
+      wait_bus();
+      drive = core_cycle + idle_latency_or(540) + 40;
+      n = drive + 1;
+      push_request(decision_slot, next_tag(), n + offset - 1 - idle_latency_or(540));
+      wait_handshake(requests.size() + 1);
+      decision_index = requests.size() - 1;
+      schedule_core_reset(drive, CORE_RESET_CYCLES);
+      push_est(word_slot, round, flip_word(word_slot, round), n + offset);
+      push_request(request_slot, next_tag(), n + offset);
+      void'(write_definition(random_range(0, 47), random_definition(0), core_edge_time(drive) + bus_offset * bus_period));
+      core_wait_until(core_release + 6);
+      if (offset <= 1 && !requests[decision_index].done)
+        fail($sformatf("decision due %0d cycles before a core reset was lost", 2 - offset));
+      if (offset >= 5 && requests[decision_index].done)
+        fail($sformatf("decision due %0d cycles into a core reset still left", offset - 1));
+      wait_requests();
+    end
+    settle();
+    program_random_definitions(10);
+    for (int s = 0; s < 8; s++) push_request(s, next_tag());
+    wait_requests();
+  endtask
+
+  task automatic first_access_after_core_reset(bit with_request);
+    int slot;
+    slot = random_range(0, 7);
+    push_est(slot, random_range(0, 255), channel_word(slot, 1), core_release);
+    if (with_request) push_request(random_range(0, 7), next_tag(), core_release);
+    void'(read_definition(random_range(0, 47), core_edge_time(core_release - 1)));
+  endtask
+
+  // fabric reset alone
+  task automatic test_fabric_reset();
+    int write_id;
+    int first;
+    power_up(1, 0);
+    fill_all_slots();
+    program_random_definitions(10);
+
+    for (int round = 0; round < 16; round++) begin
+      int h;
+      h = (5 * round + 1) % HYPOTHESES;
+      if (round % 3 == 0) push_request(random_range(0, 7), next_tag());
+      write_id = push_bus(1, NONSEQ, 8'(4 * h), 1, 3'd2, {16'hffff, random_definition(0)}, 0.0, 0, round);
+      wait_bus_item(write_id);
+      while (bus_edge < fabric_reset_drive) @(negedge hclk);
+      if (round % 2 == 1) first = write_definition((h + 1) % HYPOTHESES, random_definition(0));
+      else first = read_definition(h);
+      if (round % 2 == 1) void'(read_definition(h));
+      void'(read_definition(0));
+      void'(read_definition((h + 1) % HYPOTHESES));
+      wait_bus();
+      if (bus_items[first].drive_edge != fabric_release - 1)
+        fail("bench: the first transfer did not start in the first cycle after hresetn rose");
+      repeat (4) @(negedge hclk);
+    end
+    for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
+    wait_bus();
+    wait_requests();
+    for (int s = 0; s < 4; s++) push_request(s, next_tag());
+    wait_requests();
+  endtask
+
+  // both resets
+  task automatic test_both_resets();
+    int index;
+    longint start;
+    tone_word_t old7;
+    tone_word_t old8;
+    power_up(1, 1);
+    fill_all_slots();
+    fill_marker_slot(4);
+    fill_marker_slot(6);
+    wait_estimates();
+    program_random_definitions(10);
+
+    // held and ingested words lost
+    old7 = word_values[4 * 256 + 7][0];
+    old8 = word_values[4 * 256 + 8][0];
+    push_request(4, next_tag());
+    wait_handshake(requests.size() + 1);
+    start = requests[$].handshake;
+    push_est(4, 7, flip_word(4, 7), start + 100);
+    push_est(4, 8, flip_word(4, 8), start + 101);
+    push_est(4, 9, flip_word(4, 9), start + 102);
+    schedule_core_reset(start + 200, CORE_RESET_CYCLES);
+    core_wait_until(core_release + 8);
+    if (word_known[4 * 256 + 7] != 1 || word_values[4 * 256 + 7][0] != old7 ||
+        word_known[4 * 256 + 8] != 1 || word_values[4 * 256 + 8][0] != old8)
+      fail("bench: held words not taken as lost");
+    wait_estimates();
+    settle();
+    program_random_definitions(10);
+    request_and_wait(4);
+
+    // words accepted as the reset begins
+    start = core_cycle + 10;
+    for (int i = 0; i < 6; i++) push_est(6, 20 + i, flip_word(6, 20 + i), start + i);
+    schedule_core_reset(start + 1, CORE_RESET_CYCLES);
+    core_wait_until(core_release + 8);
+    wait_estimates();
+    push_request(6, next_tag());
+    wait_requests();
+
+    // both pins at several offsets
+    for (int round = 0; round < 8; round++) begin
+      int offsets[8];
+      longint drive;
+      real fall;
+      offsets = '{0, 0, -3, -1, 1, 2, 4, -6};
+      settle();
+      program_random_definitions(10);
+      push_request(random_range(0, 7), next_tag());
+      push_request(random_range(0, 7), next_tag());
+      wait_handshake(requests.size() + 1);
+      drive = core_cycle + random_range(30, 300);
+      fall = core_edge_time(drive) + offsets[round] * bus_period;
+      for (int i = 0; i < 10; i++) push_est(random_range(0, 7), random_range(0, 255), random_word(), core_cycle + 5 * i);
+      for (int i = 0; i < 6; i++) void'(write_definition(random_range(0, 47), random_definition(0)));
+      schedule_core_reset(drive, CORE_RESET_CYCLES);
+      while ($realtime < fall - bus_period) @(negedge hclk);
+      schedule_fabric_reset(bus_edge + 1, FABRIC_RESET_CYCLES);
+      core_wait_until(core_release - 2);
+      first_access_after_core_reset(1);
+      while (bus_edge < fabric_release + 4) @(negedge hclk);
+      core_wait(10);
+      wait_requests();
+    end
+    settle();
+    program_random_definitions(10);
+    for (int s = 0; s < 8; s++) push_request(s, next_tag());
+    wait_requests();
+  endtask
+
+  // tags and register map
+  task automatic test_ports();
+    int first_request;
+    int tags[8];
+    int id;
+    power_up(1, 1);
+    fill_all_slots();
+
+    // upper halves written with junk
+    for (int h = 0; h < hypothesis_count; h++) void'(push_bus(1, NONSEQ, 8'(4 * h), 1, 3'd2, $urandom | 32'h0001_0000));
+    for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
+    wait_bus();
+
+    // distinct tags
+    tags = '{8'h00, 8'hff, 8'h5a, 8'ha5, 8'h01, 8'h80, 8'h7f, 8'h3c};
+    first_request = requests.size();
+    foreach (tags[i]) push_request(i, tags[i]);
+    wait_requests();
+
+    // unmapped, size and alignment errors
+    for (int a = 8'hc0; a <= 8'hfc; a += 4) begin
+      void'(push_bus(1, NONSEQ, 8'(a), 1, 3'd2, $urandom));
+      void'(push_bus(1, NONSEQ, 8'(a), 0, 3'd2, 32'd0));
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (s != 2) begin
+        void'(push_bus(1, NONSEQ, 8'(4 * s), 1, 3'(s), $urandom));
+        void'(push_bus(1, NONSEQ, 8'(4 * s), 0, 3'(s), 32'd0));
+      end
+    end
+    for (int a = 1; a < 4; a++) begin
+      void'(push_bus(1, NONSEQ, 8'(a + 16), 1, 3'd2, $urandom));
+      void'(push_bus(1, NONSEQ, 8'(a + 16), 0, 3'd2, 32'd0));
+    end
+    void'(push_bus(1, NONSEQ, 8'hbf, 1, 3'd2, $urandom));
+    void'(push_bus(1, SEQ, 8'hc0, 0, 3'd2, 32'd0));
+
+    // IDLE, BUSY, another slave, SEQ
+    void'(push_bus(1, IDLE, 8'h10, 1, 3'd2, $urandom));
+    void'(push_bus(1, BUSY, 8'h14, 1, 3'd2, $urandom));
+    void'(push_bus(1, BUSY, 8'h18, 0, 3'd2, 32'd0));
+    void'(push_bus(1, IDLE, 8'hc4, 0, 3'd1, 32'd0));
+    void'(push_bus(0, NONSEQ, 8'h04, 1, 3'd2, $urandom, 0.0, 3));
+    void'(push_bus(1, NONSEQ, 8'h08, 1, 3'd2, $urandom));
+    void'(push_bus(0, NONSEQ, 8'h0c, 1, 3'd2, $urandom, 0.0, 2));
+    void'(push_bus(1, NONSEQ, 8'h08, 0, 3'd2, 32'd0));
+    void'(push_bus(0, NONSEQ, 8'h0c, 0, 3'd2, 32'd0, 0.0, 0));
+    void'(push_bus(1, NONSEQ, 8'h20, 0, 3'd2, 32'd0));
+    void'(push_bus(1, SEQ, 8'h24, 0, 3'd2, 32'd0));
+    void'(push_bus(1, SEQ, 8'h28, 1, 3'd2, $urandom));
+    void'(push_bus(1, SEQ, 8'h2c, 0, 3'd2, 32'd0));
+    for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
+    wait_bus();
+
+    // accesses during a long core reset
+    schedule_core_reset(core_cycle + 4, 80);
+    for (int i = 0; i < 6; i++) begin
+      void'(write_definition(i, random_definition(0), core_edge_time(core_reset_drive + 24)));
+      void'(read_definition(i, core_edge_time(core_reset_drive + 24)));
+    end
+    void'(push_bus(1, NONSEQ, 8'hc0, 0, 3'd2, 32'd0));
+    void'(push_bus(1, IDLE, 8'h00, 0, 3'd2, 32'd0));
+    core_wait_until(core_release + 8);
+    wait_bus();
+    for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
+    wait_bus();
+    program_random_definitions(10);
+    for (int i = 0; i < 4; i++) push_request(i + 4, next_tag());
+    wait_requests();
+  endtask
+
+  // limit cases
+  task automatic test_extremes();
+    definition_t sweep[48];
+    definition_t none[48];
+    power_up(1, 1);
+    for (int k = 0; k < tone_count; k++) begin
+      tone_word_t word;
+      push_est(0, k, '0);
+      push_est(1, k, {8'd0, {8{12'h800}}});
+      push_est(2, k, {8'd255, {8{12'h800}}});
+      for (int c = 0; c < 8; c++) word[12 * c +: 12] = ($urandom % 2) ? 12'h7ff : 12'h800;
+      word[103:96] = 8'(k);
+      push_est(3, k, word);
+      push_est(4, k, {8'd255, 96'd0});
+      push_est(5, k, {8'd0, {4{12'h7ff, 12'h800}}});
+      for (int c = 0; c < 8; c++) word[12 * c +: 12] = 12'(random_range(-2, 2));
+      word[103:96] = 8'd0;
+      push_est(6, k, word);
+      for (int c = 0; c < 8; c++) word[12 * c +: 12] = ($urandom % 2) ? 12'h7ff : 12'h800;
+      word[103:96] = 8'(255 - k);
+      push_est(7, k, word);
+    end
+    wait_estimates();
+    for (int h = 0; h < hypothesis_count; h++) begin
+      sweep[h] = {4'(15 - h % 16), 4'(h % 16), 4'((h * 7) % 16), 4'(h % 15 + 1)};
+      none[h] = {4'(h % 16), 4'(15 - h % 16), 4'(h % 4), 4'd0};
+    end
+    sweep[0] = 16'hfff0 | 16'hf;
+    program_definitions(sweep);
+    for (int s = 0; s < 8; s++) push_request(s, next_tag());
+    wait_requests();
+    program_definitions(none);
+    for (int s = 0; s < 8; s += 3) push_request(s, next_tag());
+    wait_requests();
+    foreach (requests[i])
+      if (i >= requests.size() - 3 && (requests[i].seen.hyp != 6'(RESERVED_HYP) || requests[i].seen.snr != 8'd0))
+        fail("every hypothesis disabled did not give the reserved index and SNR 0");
+    for (int h = 0; h < hypothesis_count; h++) sweep[h] = {4'd15, 4'd15, 4'd15, 4'(h % 15 + 1)};
+    program_definitions(sweep);
+    for (int s = 0; s < 8; s++) push_request(s, next_tag());
+    wait_requests();
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    #(250_000.0);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    real period;
+    period = 0.8928;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    bus_phase = 0.05 + real'($urandom % 2400) / 1000.0;
+    for (int key = 0; key < word_count; key++) begin
+      word_known[key] = 0;
+      for (int j = 0; j < 4; j++) word_values[key][j] = '0;
+    end
+    for (int h = 0; h < hypothesis_count; h++) begin
+      for (int j = 0; j < 8; j++) def_values[h][j] = '0;
+      set_definition(h, 16'd0);
+    end
+    for (int s = 0; s < 8; s++) new_channel(s);
+    for (int i = 0; i < case_limit; i++) case_expect[i] = 16'hffff;
+    for (int i = 0; i < case_limit * 256; i++) case_words[i] = '0;
+    for (int i = 0; i < case_limit * 48; i++) begin
+      case_defs[i] = '0;
+      case_sums[i] = '0;
+    end
+    load_tables();
+    if (!tables_valid()) fail("mapping or log table did not load from tests/cases");
+    $display("test %s, seed %0d, core period %0.4f ns, hclk phase %0.3f ns", test_name, seed, core_period, bus_phase);
+
+    case (test_name)
+      "vectors": test_vectors();
+      "workload": test_workload();
+      "collisions": test_collisions();
+      "definitions": test_definitions();
+      "lifecycle": test_lifecycle();
+      "ties": test_ties();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
+      "ports": test_ports();
+      "extremes": test_extremes();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
