@@ -4,14 +4,6 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 
-# A stage depends on the content of its inputs, not on their dates, so that a new checkout
-# over a kept build folder redoes only the stages whose inputs changed.
-content = $(patsubst %,build/content/%.sha,$(1))
-build/content/%.sha: FORCE
-	@mkdir -p $(@D)
-	@sum=$$(sha256sum $* | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
-FORCE:
-
 include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 

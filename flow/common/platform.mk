@@ -1,6 +1,14 @@
 ifndef platform_mk_included
 platform_mk_included := 1
 
+# A stage depends on the content of its inputs, not on their dates, so that a new checkout
+# over a kept build folder redoes only the stages whose inputs changed.
+content = $(patsubst %,build/content/%.sha,$(1))
+build/content/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $* | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+FORCE:
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR

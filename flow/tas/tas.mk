@@ -23,11 +23,11 @@ $(tas_views): export TAS_TILE_SDC := $(TAS_TILE_SDC)
 $(tas_views): export TAS_VIEW_DIR := $(TAS_VIEW_DIR)
 $(tas_views): export FLOW_LIBS_SLOW = $(call corner_libs,SS)
 $(TAS_TILE_LIB_SLOW) $(TAS_TILE_LEF) &: export FLOW_CORNERS = slow
-$(TAS_TILE_LIB_SLOW) $(TAS_TILE_LEF) &: $(TAS_TILE_DB) $(TAS_FLOW)/views.tcl $(TAS_TILE_SDC)
+$(TAS_TILE_LIB_SLOW) $(TAS_TILE_LEF) &: $(TAS_TILE_DB) $(call content,$(TAS_FLOW)/views.tcl $(TAS_TILE_SDC))
 	$(call run_layout,$(TAS_FLOW)/views.tcl)
 $(TAS_TILE_LIB_TYPICAL): export FLOW_CORNERS = typical
 $(TAS_TILE_LIB_FAST): export FLOW_CORNERS = fast
-$(TAS_TILE_LIB_TYPICAL) $(TAS_TILE_LIB_FAST): $(TAS_TILE_DB) $(TAS_FLOW)/views.tcl $(TAS_TILE_SDC)
+$(TAS_TILE_LIB_TYPICAL) $(TAS_TILE_LIB_FAST): $(TAS_TILE_DB) $(call content,$(TAS_FLOW)/views.tcl $(TAS_TILE_SDC))
 	$(call run_layout,$(TAS_FLOW)/views.tcl)
 
 # SRAM views, typical only
@@ -45,8 +45,7 @@ $(tas_synth): export SYNTH_SDC = $(TAS_SDC)
 $(tas_synth): export SYNTH_SDC_DIRS = /opt/signoff
 $(tas_synth): export SYNTH_STAGES = $(TAS_BUILD)/synth_stages
 $(tas_synth): export SYNTH_REPORTS = $(TAS_BUILD)/reports
-$(tas_synth): $(TAS_SOURCES) $(wildcard $(addsuffix /*.v,$(TAS_LIBRARY_DIRS))) $(TAS_SDC) \
-    $(TAS_TILE_LIB_SLOW) tools/synth.tcl
+$(tas_synth): $(TAS_TILE_LIB_SLOW) $(call content,$(TAS_SOURCES) $(wildcard $(addsuffix /*.v,$(TAS_LIBRARY_DIRS))) $(TAS_SDC) tools/synth.tcl)
 	rm -rf $(TAS_BUILD)/synth_stages
 	$(run_synthesis)
 	tclsh flow/common/flavours.tcl $@ > $(TAS_BUILD)/reports/synth_flavours.txt
@@ -67,22 +66,21 @@ $(TAS_BUILD)/%.odb: export FLOW_CLOCK_LAYERS = M4-M7
 tas_stage_deps = flow/common/platform.tcl flow/common/load.tcl flow/common/stage.tcl \
   flow/common/rc.tcl flow/common/checks.tcl $(TAS_SDC) $(TAS_FLOW)/geometry.tcl
 
-$(TAS_BUILD)/2_setup.odb: $(tas_synth) $(TAS_TILE_LEF) $(TAS_FLOW)/setup.tcl $(tas_stage_deps)
+$(TAS_BUILD)/2_setup.odb: $(tas_synth) $(TAS_TILE_LEF) $(call content,$(TAS_FLOW)/setup.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/setup.tcl)
-$(TAS_BUILD)/3_floorplan.odb: $(TAS_BUILD)/2_setup.odb $(TAS_FLOW)/floorplan.tcl $(tas_stage_deps)
+$(TAS_BUILD)/3_floorplan.odb: $(TAS_BUILD)/2_setup.odb $(call content,$(TAS_FLOW)/floorplan.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/floorplan.tcl)
-$(TAS_BUILD)/4_macros.odb: $(TAS_BUILD)/3_floorplan.odb $(TAS_FLOW)/macros.tcl $(tas_stage_deps)
+$(TAS_BUILD)/4_macros.odb: $(TAS_BUILD)/3_floorplan.odb $(call content,$(TAS_FLOW)/macros.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/macros.tcl)
-$(TAS_BUILD)/5_scan.odb: $(TAS_BUILD)/4_macros.odb $(TAS_FLOW)/scan.tcl flow/common/scan.tcl
+$(TAS_BUILD)/5_scan.odb: $(TAS_BUILD)/4_macros.odb $(call content,$(TAS_FLOW)/scan.tcl flow/common/scan.tcl)
 	$(call run_layout,$(TAS_FLOW)/scan.tcl)
-$(TAS_BUILD)/6_pins.odb: $(TAS_BUILD)/5_scan.odb $(TAS_FLOW)/pins.tcl $(tas_stage_deps)
+$(TAS_BUILD)/6_pins.odb: $(TAS_BUILD)/5_scan.odb $(call content,$(TAS_FLOW)/pins.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/pins.tcl)
-$(TAS_BUILD)/7_grid.odb: $(TAS_BUILD)/6_pins.odb $(TAS_FLOW)/grid.tcl $(TAS_FLOW)/bumps.tcl $(tas_stage_deps)
+$(TAS_BUILD)/7_grid.odb: $(TAS_BUILD)/6_pins.odb $(call content,$(TAS_FLOW)/grid.tcl $(TAS_FLOW)/bumps.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/grid.tcl)
-$(TAS_BUILD)/8_global.odb: $(TAS_BUILD)/7_grid.odb $(TAS_FLOW)/place.tcl $(TAS_FLOW)/chains.tcl \
-    flow/common/scan.tcl $(tas_stage_deps)
+$(TAS_BUILD)/8_global.odb: $(TAS_BUILD)/7_grid.odb $(call content,$(TAS_FLOW)/place.tcl $(TAS_FLOW)/chains.tcl flow/common/scan.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/place.tcl)
-$(TAS_BUILD)/9_placed.odb: $(TAS_BUILD)/8_global.odb $(TAS_FLOW)/detail.tcl $(tas_stage_deps)
+$(TAS_BUILD)/9_placed.odb: $(TAS_BUILD)/8_global.odb $(call content,$(TAS_FLOW)/detail.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/detail.tcl)
 
 .PHONY: tas-views tas-synth tas-floorplan tas-global tas-placed tas-check tas-early tas-ci

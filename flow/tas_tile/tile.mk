@@ -18,8 +18,7 @@ $(tile_synth): export SYNTH_SDC = $(TILE_SDC)
 $(tile_synth): export SYNTH_SDC_DIRS = /opt/signoff
 $(tile_synth): export SYNTH_STAGES = $(TILE_BUILD)/synth_stages
 $(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
-$(tile_synth): $(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) \
-    $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk
+$(tile_synth): $(call content,$(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk)
 	rm -rf $(TILE_BUILD)/synth_stages
 	$(run_synthesis)
 	tclsh flow/common/flavours.tcl $@ > $(TILE_BUILD)/reports/synth_flavours.txt
@@ -39,28 +38,28 @@ tile_stage_deps = flow/common/platform.mk flow/common/platform.tcl flow/common/l
   $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/tools.mk tools/layout_stage.tcl
 
 tile_stages = 2_setup 3_floorplan 4_scan 5_pins 6_grid 7_global 8_repair 9_placed 10_clock
-$(foreach stage,$(tile_stages),$(TILE_BUILD)/$(stage).odb): $(tile_stage_deps)
+$(foreach stage,$(tile_stages),$(TILE_BUILD)/$(stage).odb): $(call content,$(tile_stage_deps))
 
-$(TILE_BUILD)/2_setup.odb: $(TILE_BUILD)/1_synth.v $(TILE_FLOW)/setup.tcl
+$(TILE_BUILD)/2_setup.odb: $(TILE_BUILD)/1_synth.v $(call content,$(TILE_FLOW)/setup.tcl)
 	$(call run_layout,$(TILE_FLOW)/setup.tcl)
-$(TILE_BUILD)/3_floorplan.odb: $(TILE_BUILD)/2_setup.odb $(TILE_FLOW)/floorplan.tcl
+$(TILE_BUILD)/3_floorplan.odb: $(TILE_BUILD)/2_setup.odb $(call content,$(TILE_FLOW)/floorplan.tcl)
 	$(call run_layout,$(TILE_FLOW)/floorplan.tcl)
-$(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/3_floorplan.odb $(TILE_FLOW)/scan.tcl flow/common/scan.tcl
+$(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/3_floorplan.odb $(call content,$(TILE_FLOW)/scan.tcl flow/common/scan.tcl)
 	$(call run_layout,$(TILE_FLOW)/scan.tcl)
-$(TILE_BUILD)/5_pins.odb: $(TILE_BUILD)/4_scan.odb $(TILE_FLOW)/pins.tcl
+$(TILE_BUILD)/5_pins.odb: $(TILE_BUILD)/4_scan.odb $(call content,$(TILE_FLOW)/pins.tcl)
 	$(call run_layout,$(TILE_FLOW)/pins.tcl)
-$(TILE_BUILD)/6_grid.odb: $(TILE_BUILD)/5_pins.odb $(TILE_FLOW)/grid.tcl
+$(TILE_BUILD)/6_grid.odb: $(TILE_BUILD)/5_pins.odb $(call content,$(TILE_FLOW)/grid.tcl)
 	$(call run_layout,$(TILE_FLOW)/grid.tcl)
-$(TILE_BUILD)/7_global.odb: $(TILE_BUILD)/6_grid.odb $(TILE_FLOW)/place.tcl
+$(TILE_BUILD)/7_global.odb: $(TILE_BUILD)/6_grid.odb $(call content,$(TILE_FLOW)/place.tcl)
 	$(call run_layout,$(TILE_FLOW)/place.tcl)
-$(TILE_BUILD)/8_repair.odb: $(TILE_BUILD)/7_global.odb $(TILE_FLOW)/repair.tcl
+$(TILE_BUILD)/8_repair.odb: $(TILE_BUILD)/7_global.odb $(call content,$(TILE_FLOW)/repair.tcl)
 	$(call run_layout,$(TILE_FLOW)/repair.tcl)
-$(TILE_BUILD)/9_placed.odb: $(TILE_BUILD)/8_repair.odb $(TILE_FLOW)/detail.tcl
+$(TILE_BUILD)/9_placed.odb: $(TILE_BUILD)/8_repair.odb $(call content,$(TILE_FLOW)/detail.tcl)
 	$(call run_layout,$(TILE_FLOW)/detail.tcl)
 
 # hold is repaired at the fast corner, so the tree stage reads both
 $(TILE_BUILD)/10_clock.odb: private export FLOW_CORNERS = slow fast
-$(TILE_BUILD)/10_clock.odb: $(TILE_BUILD)/9_placed.odb $(TILE_FLOW)/clock.tcl
+$(TILE_BUILD)/10_clock.odb: $(TILE_BUILD)/9_placed.odb $(call content,$(TILE_FLOW)/clock.tcl)
 	$(call run_layout,$(TILE_FLOW)/clock.tcl)
 
 .PHONY: tile-synth tile-global tile-placed tile-clock tile-equiv tile-equiv-global tile-early tile-ci
