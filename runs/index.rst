@@ -1,0 +1,68 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
+corner. Before the clock tree the clocks are ideal. Area is standard-cell area without
+taps. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 16 8 8 8 8 6 10 10
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - t1
+     - tas_tile
+     - 1a0c6e4
+     - clock tree, 3 lanes
+     - -3.3
+     - -16.9
+     - +10.0
+     - -
+     - -
+     - 2,449
+     - `t1 <t1_tile_three_lanes.rst>`_
+   * - t2
+     - tas
+     - 5d15d4e
+     - placement
+     - +15.7
+     - 0
+     - +6.4
+     - -
+     - -
+     - 1,607
+     - `t2 <t2_top_first_placement.rst>`_
+   * - t3
+     - tas_tile
+     - 833ccb7
+     - clock tree, 4 lanes
+     - +11.1
+     - 0
+     - +10.0
+     - -
+     - -
+     - 3,185
+     - `t3 <t3_tile_four_lanes.rst>`_
+   * - t4
+     - tas
+     - 833ccb7
+     - placement
+     - +60.9
+     - 0
+     - -
+     - -
+     - -
+     - 1,445
+     - `t4 <t4_top_four_lane_views.rst>`_
