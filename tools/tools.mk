@@ -19,13 +19,27 @@ endef
 # matches nothing. STA-1556 may pass: with two corners loaded, the checks that end a stage
 # take the first one, which is the slow corner. STA-3793 may pass at the top, where the tile's
 # timing view reports the tile pins that the top ties off (tile_id, the first tiles' west_best).
-LAYOUT_ALLOW = STA-1556 STA-3793
+# DRT-9890 may pass: the router does not judge the metal density rules of M5 and the pad layer,
+# which are a matter of fill, not of routing.
+LAYOUT_ALLOW = STA-1556 STA-3793 DRT-9890
 define run_layout
 	@mkdir -p $(@D)
 	FLOW_STAGE_SCRIPT=$(1) $(LAYOUT_TOOL) -exit -no_init -no_splash --no-guess --allow $(subst $(space),$(comma),$(LAYOUT_ALLOW)) -threads $(FLOW_THREADS) \
 	  -log $(basename $@).log $(TOOLS_DIR)layout_stage.tcl > /dev/null 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 	@grep -q "^\[ERROR" $(basename $@).log && { grep "^\[ERROR" $(basename $@).log; exit 1; } || true
 endef
+
+# An analysis script in the router's timer, on one thread: $(1) is the script, $(2) its log.
+# The timer's own notes stay in the log, and the script's lines are shown.
+define run_timing
+	@mkdir -p $(dir $(2))
+	timeout 1800 $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 1 -log $(2) $(1) > /dev/null 2>&1; status=$$?; \
+	  grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' -e '^generated-by' $(2); exit $$status
+endef
+
+# The checks' simulations run on two threads, and the cell models, which set no time unit,
+# take the testbench's.
+SIM_CHECK_OPTIONS = --threads=2 --timescale=1ns/1ps
 
 # a testbench run: $(1) is the file list, $(2) the top module, $(3) the seed
 define run_simulation
