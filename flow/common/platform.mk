@@ -52,4 +52,11 @@ FLOW_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 FLOW_TIE_LOW = TIELOx1_ASAP7_75t_L L
 export FLOW_TAP_CELL FLOW_TIE_HIGH FLOW_TIE_LOW
 
+FLOW_FILL_CELLS = $(foreach tag,$(FLOW_VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+export FLOW_FILL_CELLS
+
+# cell layouts and layer map for the merged GDS
+FLOW_CELL_GDS = $(foreach tag,$(FLOW_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+FLOW_LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 endif

@@ -6,6 +6,7 @@ TILE_SOURCES ?= rtl/tas_tile.v
 TILE_LIBRARY_DIRS ?= rtl
 TILE_PARAMETERS ?=
 TILE_SDC = constraints/tas_tile_func.sdc
+TILE_SHIFT_SDC = constraints/tas_tile_shift.sdc
 TILE_FLOW = flow/tas_tile
 
 # synthesis
@@ -62,11 +63,81 @@ $(TILE_BUILD)/10_clock.odb: private export FLOW_CORNERS = slow fast
 $(TILE_BUILD)/10_clock.odb: $(TILE_BUILD)/9_placed.odb $(call content,$(TILE_FLOW)/clock.tcl)
 	$(call run_layout,$(TILE_FLOW)/clock.tcl)
 
-.PHONY: tile-synth tile-global tile-placed tile-clock tile-equiv tile-equiv-global tile-early tile-ci
+# routing stages, timed with the built tree and hold at the fast corner
+tile_routed_stages = 11_groute 12_route 13_fill 14_shift 15_eco
+$(foreach stage,$(tile_routed_stages),$(TILE_BUILD)/$(stage).odb): private export FLOW_CORNERS = slow fast
+$(foreach stage,$(tile_routed_stages),$(TILE_BUILD)/$(stage).odb): private export FLOW_CLOCK_TREE_BUILT = 1
+$(foreach stage,$(tile_routed_stages),$(TILE_BUILD)/$(stage).odb): $(call content,$(tile_stage_deps))
+
+$(TILE_BUILD)/11_groute.odb: $(TILE_BUILD)/10_clock.odb $(call content,$(TILE_FLOW)/groute.tcl)
+	$(call run_layout,$(TILE_FLOW)/groute.tcl)
+$(TILE_BUILD)/12_route.odb: $(TILE_BUILD)/11_groute.odb $(call content,$(TILE_FLOW)/route.tcl)
+	$(call run_layout,$(TILE_FLOW)/route.tcl)
+$(TILE_BUILD)/13_fill.odb: $(TILE_BUILD)/12_route.odb $(call content,$(TILE_FLOW)/fill.tcl)
+	$(call run_layout,$(TILE_FLOW)/fill.tcl)
+
+# The last misses are mended on the routed tile, first hold in scan shift, whose inputs may
+# change right at the clock edge, then whatever the functional mode still misses.
+$(TILE_BUILD)/14_shift.odb: export FLOW_SDC = $(TILE_SHIFT_SDC)
+$(TILE_BUILD)/14_shift.odb: $(TILE_BUILD)/13_fill.odb $(call content,$(TILE_FLOW)/eco.tcl $(TILE_SHIFT_SDC))
+	$(call run_layout,$(TILE_FLOW)/eco.tcl)
+$(TILE_BUILD)/15_eco.odb: $(TILE_BUILD)/14_shift.odb $(call content,$(TILE_FLOW)/eco.tcl)
+	$(call run_layout,$(TILE_FLOW)/eco.tcl)
+
+# final database, DEF and netlist
+tile_final = $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v
+$(tile_final) &: private export FLOW_CORNERS = slow fast
+$(tile_final) &: private export FLOW_CLOCK_TREE_BUILT = 1
+$(tile_final) &: export FLOW_STAGE_OUT = $(TILE_BUILD)/final.odb
+$(tile_final) &: export FLOW_STAGE_IN = $(TILE_BUILD)/15_eco.odb
+$(tile_final) &: export FLOW_COMMON = flow/common
+$(tile_final) &: export FLOW_SDC = $(TILE_SDC)
+$(tile_final) &: export FLOW_SIGNAL_LAYERS = M2-M6
+$(tile_final) &: export FLOW_CLOCK_LAYERS = M4-M6
+$(tile_final) &: $(TILE_BUILD)/15_eco.odb $(call content,$(TILE_FLOW)/final.tcl $(tile_stage_deps))
+	$(call run_layout,$(TILE_FLOW)/final.tcl)
+
+# GDS from the platform's cell layouts, placed as the DEF has them
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(call content,flow/common/merge_gds.py)
+	klayout -zz -r flow/common/merge_gds.py -rd design=tas_tile -rd def_file=$< -rd out_file=$@ \
+	  -rd lefs="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS)" -rd cell_gds="$(FLOW_CELL_GDS)" \
+	  -rd layer_tech=$(FLOW_LAYER_TECH) > $(basename $@).gds.log 2>&1 || { tail -20 $(basename $@).gds.log; exit 1; }
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def $(call content,flow/common/picture.tcl)
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  flow/common/picture.tcl > $(basename $@).png.log 2>&1 || { tail -20 $(basename $@).png.log; exit 1; }
+
+# hand-off views of the routed tile, one corner a session, from the constraints without drivers
+TILE_VIEWS = $(TILE_BUILD)/views
+tile_view_files = $(addprefix $(TILE_VIEWS)/,tas_tile.lef tas_tile_slow.lib tas_tile_slow.spef \
+  tas_tile_typical.lib tas_tile_typical.spef tas_tile_fast.lib tas_tile_fast.spef)
+$(tile_view_files): export FLOW_COMMON = flow/common
+$(tile_view_files): export FLOW_SDC = $(TILE_SDC)
+$(tile_view_files): export FLOW_STAGE_IN = $(TILE_BUILD)/final.odb
+$(tile_view_files): export FLOW_VIEW_DIR = $(TILE_VIEWS)
+$(tile_view_files): export TILE_VIEW = 1
+$(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: export FLOW_CORNERS = slow
+$(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: \
+  $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
+	$(call run_layout,$(TILE_FLOW)/views.tcl)
+$(TILE_VIEWS)/tas_tile_typical.lib $(TILE_VIEWS)/tas_tile_typical.spef &: export FLOW_CORNERS = typical
+$(TILE_VIEWS)/tas_tile_typical.lib $(TILE_VIEWS)/tas_tile_typical.spef &: \
+  $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
+	$(call run_layout,$(TILE_FLOW)/views.tcl)
+$(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: export FLOW_CORNERS = fast
+$(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: \
+  $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
+	$(call run_layout,$(TILE_FLOW)/views.tcl)
+
+.PHONY: tile-synth tile-global tile-placed tile-clock tile-groute tile-route tile-final tile-views tile-equiv tile-equiv-global tile-early tile-ci
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-global: $(TILE_BUILD)/7_global.odb
 tile-placed: $(TILE_BUILD)/9_placed.odb
 tile-clock: $(TILE_BUILD)/10_clock.odb
+tile-groute: $(TILE_BUILD)/11_groute.odb
+tile-route: $(TILE_BUILD)/12_route.odb
+tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.png
+tile-views: $(tile_view_files)
 
 # proof of the synthesized netlist against the RTL, in functional mode
 tile-equiv: SYNTH_SOURCES = $(TILE_SOURCES)
