@@ -1,0 +1,146 @@
+==========================
+Lungwort-TAS design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show, each with its failing case. A second review of the
+plan added three cases on ordering and reset. Every fix below is part of the
+Lungwort-TAS specification or the Lungwort-TAS interface. The covering tests are
+runs of the top-level testbench (``+test=NAME``) and the layout runs of the Runs
+table (t1 to t4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A request reads slot 3 while an estimate for slot 3 waits. The next
+       request for slot 3 starts on the following cycle, so the held write never
+       gets the port, the request reads a stale word and ``est_ready`` stays low
+       for about 1,000 cycles. A write and a request for one idle slot in the
+       same cycle meet the same way.
+     - high
+     - A request sees every write accepted up to its handshake. Every waiting
+       write to the requested slot is written before the first read, one cycle
+       each. A write to the slot under evaluation waits in a one-entry hold
+       register, so writes to other slots go on.
+     - ``+test=collisions``
+   * - DR-2
+     - Definition writes applied only between requests wait without bound while
+       requests run back to back, at best one write per 512 cycles.
+     - high
+     - A write goes into the core register at once and launches an update word
+       into staging copies in the lanes. Lanes load their active copies on the
+       start tone of each request.
+     - ``+test=workload``, ``+test=definitions``
+   * - DR-3
+     - A definition changes between two back-to-back requests. The update
+       reaches a lane while tones of the first request are still in its stages,
+       so later stages use the new mask and offset and the first sum is wrong.
+     - high
+     - Mask, subset offset and enable travel down the lane pipeline with each
+       tone, and the enable travels with the finished sum.
+     - ``+test=definitions``
+   * - DR-4
+     - The lane clock gate stopped logic that must run. Copies behind the gate
+       never load after a reset, a reset between requests leaves stale copies,
+       and the last request of a burst never completes its sums.
+     - high
+     - Copies, stage valid bits and accumulator control are on the ungated
+       clock. The gate covers the datapath and opens while a valid tone for an
+       enabled hypothesis is in any stage.
+     - ``+test=lifecycle``
+   * - DR-5
+     - With a one-entry request buffer, a request accepted two cycles after
+       another waits 511 cycles to start and its decision comes about 1,048
+       cycles after its handshake.
+     - high
+     - ``req_ready`` is high only while the sequencer is idle or in the last
+       seven reads of the running request.
+     - ``+test=workload``, largest latency 538 against 544 cycles
+   * - DR-6
+     - Definitions 3 and 26 enable one chain each and give equal sums. A
+       positional tie rule on the best chain returns 26, and the row merge has
+       the same fault.
+     - medium
+     - Every comparison is on the key of the sum above the index.
+     - ``+test=ties``
+   * - DR-7
+     - An asynchronous reset assertion into synchronous-reset flops is an
+       untimed path. Part of the SRAM interface resets and part does not, a ready
+       still high completes a handshake as the logic clears, and a decision
+       leaves partly reset.
+     - medium
+     - Both edges of each reset are synchronized by scan flops. The logic
+       enters reset a fixed number of cycles after the pin falls, and the ready
+       registers fall one cycle earlier.
+     - ``+test=core_reset``, ``+test=fabric_reset``,
+       ``+test=both_resets``
+   * - DR-8
+     - A fabric reset clears the bridge's holding register while the
+       synchronized request reaches the core, which captures address 0 and data
+       0 and disables definition 0.
+     - medium
+     - The holding register has no reset and loads only while request and
+       acknowledge are both low. The fabric reset clears the request flag alone.
+     - ``+test=fabric_reset``
+   * - DR-9
+     - A tile sized at 58% on synthesis area places at 63 to 72% once scan, clock
+       tree and repair are in, and the total reaches 240,000 to 275,000 cells
+       against 225,000.
+     - medium
+     - The estimates are placed counts, and the tile and outline are sized from
+       the trial placement.
+     - runs t1, t3 and t4
+   * - DR-10
+     - A fourth lane adds logic but no throughput for 48 hypotheses. In pass 1
+       tiles 4 to 7 are idle, and one SRAM read a cycle keeps a request at 512
+       cycles.
+     - medium
+     - The specification states the fact. ``LANES`` stays a parameter of 3 or
+       4, set by the cell count. Three lanes placed 18,361 cells a tile, so it
+       was set to 4, the count nearest the estimate of 26,000.
+     - runs t1 and t3
+   * - DR-11
+     - Request A's decision leaves a few tens of cycles after its last read,
+       while B is being read and C may already be accepted, so three tags are
+       live at once.
+     - low
+     - A tag queue that the row merge pops. With the ready rule of DR-5 the
+       request after next is accepted at least 1,017 cycles after a request's
+       first read, after that request's decision, so the queue holds two
+       tags.
+     - ``+test=ports``, ``+test=workload``
+   * - DR-12
+     - A stream of estimates to the requested slot keeps the ingest register
+       full. If every waiting write to that slot must go first, the request
+       never starts.
+     - high
+     - ``est_ready`` is low from the cycle after a request handshake until its
+       first read, so at most the ingest and hold registers are drained, one
+       cycle each.
+     - ``+test=collisions``
+   * - DR-13
+     - An AHB-Lite transfer in the first ``hclk`` cycle after ``hresetn`` rises
+       meets a slave still held by its synchronizer and is lost, a write
+       dropped or a read answered with stale data.
+     - medium
+     - The address phase is captured during the synchronizer's release cycles,
+       and the transfer is stalled with ``ahb_hreadyout`` low until the slave
+       runs.
+     - ``+test=fabric_reset``
+   * - DR-14
+     - The plan left open whether estimates accepted but not yet written are
+       written at a core reset, so the model and the testbench could not agree
+       on the SRAM after it.
+     - low
+     - The SRAM enables are gated by the logic's reset, so an estimate whose
+       write would fall at the first reset edge or later is discarded. The
+       interface gives the rule by edge.
+     - ``+test=both_resets``, ``+test=core_reset``

@@ -1,0 +1,818 @@
+==========================
+Lungwort-TAS specification
+==========================
+
+Lungwort-TAS is the transmit antenna and cyclic-shift selector of the 6 GHz
+radio. It keeps the latest uplink channel estimates of eight stations. When the
+MAC scheduler picks a station, the block predicts the SNR of every tone group
+for each of 48 transmit hypotheses, selects the best hypothesis and returns it
+with its effective SNR for rate selection. A hypothesis is a subset of the four
+transmit chains with a cyclic delay on each chain. The block sits between the
+channel estimator of the receive PHY and the transmit spatial mapper.
+
+The design is one hard macro in ASAP7, ``tas``, with a core clock of 1,120 MHz.
+The core clock is constrained at 892.8 ps, which is the 892.857 ps period
+rounded down, so the block is not timed slower than the target. The macro
+contains eight copies of the hardened partition ``tas_tile`` (instances
+``u_tile0`` to ``u_tile7``) with four lanes each, eight 256x128 single-port
+SRAMs and the logic that
+feeds the tiles and reduces their results. The ports, the registers, the
+ordering rules and the resets are specified in the Lungwort-TAS interface
+document.
+
+
+Data flow
+=========
+
+Estimates enter on the west edge and are written into the SRAM of their station
+slot. A request names a slot. The sequencer then reads that slot one tone group
+per cycle, tones 0 to 255 for pass 0 and again for pass 1, and launches each
+word, with the control fields of the tone, into the first tile of two rows of
+four. Tiles 0 to 3 form the north row and tiles 4 to 7 the south row.
+
+The tiles of a row form a systolic chain from west to east. A tile registers the
+tone word at its west edge, hands it to its lanes and drives the same register
+out of its east edge to the next tile, so every hop is one short register stage
+and no net fans out across the die. Tile ``t`` sees tone ``k`` ``t mod 4``
+cycles after the first tile of its row. Definition updates travel on a channel
+beside the tone words in the same way, and the east outputs of a tile connect
+straight to the west inputs of the next, with no logic between tiles.
+
+Each lane evaluates one hypothesis per tone per cycle and accumulates a sum over
+the tones of a pass. A tile keeps the best of its lanes over both passes. A best
+chain runs beside the tone chain, and each tile passes on the better of its own
+best and the one from the west. At the east edge the top merges the two rows,
+converts the winning sum to an effective SNR and drives the decision.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingest
+     - ``tas_ingest``
+     - ``est_*`` input register, one-entry hold register, SRAM write port
+       shared by the two, ``est_ready``
+   * - Slot memory
+     - ``tas_sram``
+     - One ``fakeram_256x128`` per slot
+   * - Read mux
+     - ``tas_read_mux``
+     - A 2:1 stage for each pair of facing SRAMs, then a 4:1 stage into the
+       launch register
+   * - Sequencer
+     - ``tas_sequencer``
+     - Request register, waiting request, pass and tone counter, read
+       selects, tone control fields and their launch register, ``req_ready``
+   * - Definitions
+     - ``tas_definitions``
+     - 48 definition registers, port to the AHB-Lite bridge, launch of update
+       words
+   * - AHB-Lite bridge
+     - ``tas_ahb_bridge``
+     - Fabric half (``u_fabric``) on ``hclk`` and core half (``u_core``),
+       joined by a four-phase request and acknowledge
+   * - Tag queue
+     - ``tas_tag_queue``
+     - Two tags in request order, pushed through three register stages on its
+       way east from the request handshake and popped when the row merge fires
+   * - Tile
+     - ``tas_tile``
+     - West input register, four lanes, tile best, east best register
+   * - Lane
+     - ``tas_lane``
+     - Definition copies, three ``tas_rotator``, combiner, power, log SNR,
+       mapping table, accumulator
+   * - Row merge
+     - ``tas_row_merge``
+     - Compare of the two rows' keys, registered with both rows and the first
+       two levels of the SNR search on each
+   * - SNR conversion
+     - ``tas_snr_convert``
+     - Select of the merge winner and the other six search levels in three
+       stages, the last of which is the decision register
+
+
+Formats
+=======
+
+A tone word holds one 1.25 MHz tone group of the 320 MHz channel. The SRAM
+address is the tone group index ``k`` (0 to 255). SRAM bits 127:104 are written
+as zero and never read.
+
+.. table:: Tone word
+
+   ===========================  ======  =========================================
+   Bits                         Width   Field
+   ===========================  ======  =========================================
+   ``24c+11:24c``, c = 0 to 3   12      I of chain ``c``, two's complement
+   ``24c+23:24c+12``            12      Q of chain ``c``, two's complement
+   ``103:96``                   8       noise estimate, unsigned, quarter dB
+   ===========================  ======  =========================================
+
+A definition is 16 bits. Bit ``c`` of the mask enables chain ``c``. The delays
+are in 50 ns steps, modulo 800 ns. Chain 0 is the phase reference and has no
+delay field, because a rotation common to every chain leaves the combined power
+unchanged. A mask of zero disables the hypothesis, and a disabled hypothesis
+never wins.
+
+.. table:: Definition
+
+   ======  ======  ===============================
+   Bits    Width   Field
+   ======  ======  ===============================
+   3:0     4       chain mask
+   7:4     4       delay of chain 1, ``d1``
+   11:8    4       delay of chain 2, ``d2``
+   15:12   4       delay of chain 3, ``d3``
+   ======  ======  ===============================
+
+
+Hypotheses, lanes and passes
+============================
+
+Each tile has ``L`` lanes, set by the parameter ``LANES`` of ``tas_tile``. Lane
+``l`` of tile ``t`` evaluates hypothesis ``h = 8*L*p + L*t + l`` in pass ``p``. A
+lane whose ``h`` is 48 or more marks no tone valid, so its result is not
+enabled. The tile index comes from the ``tile_id`` pins, which are tied at the
+top, so every tile is the same macro.
+
+``L`` is 4. Lanes 0 to 3 of tile ``t`` evaluate hypotheses ``4t`` to ``4t+3``
+in pass 0, which covers hypotheses 0 to 31, and ``32+4t`` to ``35+4t`` in the
+second pass. There only tiles 0 to 3 have work (hypotheses 32 to 47), and the
+lanes of tiles 4 to 7 are idle. The parameter also accepts 3, with which three
+lanes cover the 48 hypotheses in exactly two passes.
+
+The lane count sets the capacity, 8 tiles times ``L`` hypothesis-tones per
+cycle, but not the time of a request. One SRAM gives one tone group per cycle,
+so a request of 48 hypotheses takes two passes of 256 reads with either count,
+and delivers 24 hypothesis-tones per cycle. The fourth lane would only pay off
+for more hypotheses than the 48 definition registers hold. The count was set by
+size, as the cell estimate of 26,000 placed cells a tile asks. The tile trial
+with three lanes (run t1) placed 18,361 cells after the clock tree, and a trial
+with four lanes placed 24,231 before it, so four lanes come nearest the
+estimate. The four-lane tile then placed 23,714 cells after the clock tree
+(run t3).
+
+Definition copies
+-----------------
+
+The 48 definitions are core-domain registers, which AHB-Lite writes and reads.
+A definition write lands in its register and launches an update word (index and
+definition) down the update channel beside the tone words. Writes arrive far
+apart, so the channel has no queue. Every lane holds a staging copy and an
+active copy of the definition of each of its two hypotheses (``4t + l`` and
+``32 + 4t + l``), all four reset to zero. The first tone of every request
+carries a start flag.
+
+.. table:: Events in the tile's west input register
+
+   ===================  ===================================================
+   Event                Effect on the lane copies
+   ===================  ===================================================
+   update word          the staging copy whose index matches is written
+   start tone           both active copies are loaded from the staging
+                        copies, and the start tone itself is evaluated with
+                        the staging copy
+   both at once         the active copies take the staging copies as they
+                        were before the update, which applies from the next
+                        request
+   ===================  ===================================================
+
+Pass 0 and pass 1 therefore use the same set, and the broadcast pass bit
+selects the current definition. A write that lands in the core register in the
+cycle of a request's first read would reach the launch register together with
+the start tone, so its update word is held back one cycle. A request therefore
+uses exactly the definitions written before the cycle of its first read.
+
+
+Lane arithmetic
+===============
+
+The lane is bit exact with the reference model (``model/tas_model.py``). Every
+rescaling rounds half up, and no sum saturates. ``>>>`` below is an arithmetic
+right shift, so ``(x + 512) >>> 10`` is ``floor((x + 512) / 1024)``.
+
+Rotation
+--------
+
+A cyclic delay of 50 ns turns the phase by 2 * pi * 1.25 MHz * 50 ns = pi/8
+from one tone group to the next, so every rotation is a multiple of pi/8. For
+tone group ``k`` and chain ``c`` in 1 to 3, the rotation step is
+``r = (k * d_c) mod 16``, and tone group ``k`` of chain ``c`` is rotated by
+``-r * pi/8``. Because only ``k mod 16`` matters, the broadcast carries the
+4-bit phase ``k mod 16`` rather than ``k``. Chain 0 is not rotated and passes
+its 12-bit I and Q sign-extended.
+
+Writing ``r = 4q + m``, the coarse step multiplies by ``(-j)^q`` without
+rounding.
+
+======  ================
+``q``   Result (I, Q)
+======  ================
+0       (I, Q)
+1       (Q, -I)
+2       (-I, -Q)
+3       (-Q, I)
+======  ================
+
+The coarse result is 13 bits signed, because negating -2048 gives 2048. The
+fine step uses the cosine and sine of ``m * pi/8`` scaled by 1024 and rounded.
+
+======  ==========  ==========
+``m``   ``C[m]``    ``S[m]``
+======  ==========  ==========
+0       1024        0
+1       946         392
+2       724         724
+3       392         946
+======  ==========  ==========
+
+| ``I' = (I*C[m] + Q*S[m] + 512) >>> 10``
+| ``Q' = (Q*C[m] - I*S[m] + 512) >>> 10``
+
+For ``m = 0`` this returns the input unchanged. The largest magnitude is 2896
+(``m = 2`` with I and Q both -2048), so ``I'`` and ``Q'`` are 13 bits signed.
+
+Combine and power
+-----------------
+
+``Is`` and ``Qs`` are the sums of ``I'`` and ``Q'`` over the chains whose mask
+bit is set. Each is at most 2048 + 3 * 2896 = 10,736 in magnitude and is held
+in 15 bits signed. The power ``P = Is*Is + Qs*Qs`` is 28 bits unsigned. No
+chain has a magnitude above 2896.3, so ``P`` is at most (4 * 2896.3)^2, about
+1.34e8, which is below 2^28.
+
+Log SNR
+-------
+
+``Lg`` is ``40 * log10(P)``, which is ``10 * log10(P)`` in quarter dB.
+
+* ``P = 0`` gives ``Lg = 0``.
+* Otherwise ``e = floor(log2 P)`` (0 to 27) and ``f`` is the six bits just below
+  the leading one. For ``e >= 6`` this is ``(P >> (e - 6)) & 63``, and for
+  ``e < 6`` it is ``(P << (6 - e)) & 63``.
+* ``Lg = (e * 3083 + M[f] + 128) >> 8``, where 3083 is ``40 * log10(2)``
+  scaled by 256 and ``M[f] = floor(10240 * log10(1 + f/64) + 0.5)``.
+
+``M`` has 64 entries of 12 bits (``M[0] = 0``, ``M[63] = 3048``). ``Lg`` is 0 to
+337 and 9 bits wide.
+
+The subset power offset depends only on the number of active chains ``n``
+(the population count of the mask). It is ``-40 * log10(n)`` rounded, because
+the transmit power is shared among the active chains.
+
+=====  ======================
+``n``  ``O[n]``, quarter dB
+=====  ======================
+1      0
+2      -12
+3      -19
+4      -24
+=====  ======================
+
+The tone SNR is ``snr = Lg + O[n] - noise``, from -279 to 337. The lane forms
+the mapping index in one step as
+``(e * 3083 + M[f] + 128 + 256 * (O[n] - noise)) >> 8``, which is the same value,
+because the added term is a multiple of 256. A disabled hypothesis (mask 0)
+uses an offset of 0. Its sum is computed like any other and then discarded.
+
+Mapping table
+-------------
+
+The mapping index is ``i = clip(snr, 0, 255)``, which covers 0 to 63.75 dB in
+quarter-dB steps. The table entry is
+
+``E[i] = floor((2^20 - 1) * exp(-(10^(i/40)) / beta) + 0.5)``, with ``beta = 1024``
+
+in linear SNR (30.1 dB). Entries are 20 bits and do not increase with ``i``.
+``E[0]`` is 1,047,552, ``E[166]`` is 1 and ``E[167]`` to ``E[255]`` are 0.
+
+Both tables are written by ``model/gen_tables.py``, which produces the ROMs
+``rtl/tas_log_rom.v`` and ``rtl/tas_map_rom.v`` and the same values for the
+model and the testbench (``tests/cases/log_table.memh`` and
+``tests/cases/map_table.memh``). The generated files say so, and no table is
+typed by hand.
+
+Accumulator
+-----------
+
+The accumulator is 28 bits. It loads the entry on the tone whose ``first`` flag
+is set (tone 0 of a pass), adds the entry on every later valid tone and holds
+otherwise. A pass adds 256 entries of at most ``E[0]``, and
+256 * 1,047,552 = 268,173,312 is less than 2^28 = 268,435,456, so the sum can
+never overflow and needs no saturation.
+
+The accumulator loop contains only the registered table entry, the 28-bit
+adder and the clear and hold mux. The clear and hold selects come from
+registered control bits (the lane's stage 7 valid bit and the tile's stage 7
+first-tone bit). The accumulator has no reset, because a reset gate would sit
+inside the loop, and its value is used only together with the stage 8 valid
+bit, which is reset. After the tone whose ``last`` flag is set, the lane offers
+its result, the sum with the stage 8 valid bit as its enable, for one cycle,
+because the first tone of the next pass follows directly.
+
+
+Lane pipeline
+=============
+
+Cycles count from the cycle in which a tone is held in the tile's west input
+register. Stages 1 to 7 are clocked by the lane's clock gate. The accumulator,
+the stage valid bits and the definition copies are on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 47 30
+
+   * - Cycle
+     - Stage
+     - Operation
+     - Registered width
+   * - 0
+     - west input
+     - definition select, rotation step ``k*d mod 16``
+     - west input register
+   * - 1
+     - coarse rotate
+     - multiply by ``(-j)^q``, zero a masked chain, subset offset less noise
+     - 3 x (13 + 13 + 2), 24, 10
+   * - 2
+     - fine rotate
+     - multiply by ``C[m]`` and ``S[m]``, round half up
+     - 3 x (13 + 13), 24, 10
+   * - 3
+     - combine
+     - sum of the four masked chains
+     - 15 + 15, 10
+   * - 4
+     - power
+     - ``Is*Is + Qs*Qs``
+     - 28, 10
+   * - 5
+     - leading one
+     - ``3083 * e`` and the six fraction bits
+     - 17 + 6, 10
+   * - 6
+     - log SNR and clip
+     - mapping index, clipped to 0 to 255
+     - 8
+   * - 7
+     - table entry
+     - ``E[i]``
+     - 20
+   * - 8
+     - accumulate
+     - clear on the first tone of a pass, else add
+     - 28
+
+In the width column the first figures are the rotated chains 1 to 3 and chain 0
+(I and Q), and the 10 bits are the subset offset less the noise estimate, which
+travels with the tone to stage 6. The mask is applied in stage 1 by zeroing the
+chains that it leaves out, so it travels no further. The offset travels with the
+tone and the enable travels as the stage valid bits, so a definition change at a
+request boundary never reaches tones of the previous request still in the
+stages. Stage 5 holds ``3083 * e`` rather than ``e``, because the one-hot select
+that finds the exponent forms the product at no extra delay.
+
+A tone is valid in a lane when it is valid, its definition has a nonzero mask
+and ``h`` is below 48. The lane's clock gate is enabled while a valid tone is in
+the west input register or in any of stages 1 to 6. The enable is sampled in the
+cycle before the edge that loads a stage, so the gate opens for every edge that
+moves a valid tone into stages 1 to 7. The accumulator runs on the ungated clock
+from the stage 7 valid bit, so the gate may close while the last entry of a
+request is added.
+
+
+Selection
+=========
+
+Every comparison, in the tile, along the best chain and in the row merge, is on
+the 34-bit key ``{sum, h}``, the sum above the hypothesis index. The smaller key
+wins, and a found candidate always beats one that is not found. Ties therefore
+go to the lower index wherever the two candidates sit, across lanes, passes,
+tiles and rows.
+
+When the last tone of a pass reaches cycle 8, the tile compares its four lane
+sums with its running best and stores the winner in the tile best register,
+valid in cycle 9. In pass 0 the running best is not a candidate, so every
+request starts afresh, and after pass 1 the register holds the best of both
+passes. The index of each lane sum is registered a cycle ahead, so the compare
+starts from registers only.
+
+The east best register of a tile takes the smaller key of its tile best and the
+key on its ``west_best_*`` pins. A tile sees every tone one cycle after the tile
+to its west, so its tile best is ready in the cycle in which the west key
+arrives, and the pins meet only one 34-bit compare and a 2:1 select. The best
+chain therefore costs one cycle a tile, like the tone chain. The first tile of a
+row has no west neighbour and loads its east best from its own tile best.
+Counted from the cycle in which the last tone of pass 1 is in the west input
+register of the first tile of a row, the east best of the tile at position
+``p`` in the row (0 to 3) is valid in cycle ``10 + p``, and the last tile drives
+it in cycle 13.
+
+The row merge compares the keys of the two rows and registers the result beside
+both rows, and the select of the winner follows in the first conversion stage.
+The effective SNR of the winning sum ``S`` is the largest ``i`` in 0 to 255 with
+``E[i] * 256 >= S``, in quarter dB. This inverts the mapping for the mean entry
+``S / 256``. Index 0 always qualifies, because ``S`` is at most 256 * ``E[0]``.
+The conversion is a binary search over the table from the top bit down, two
+levels per stage. The first two levels run on both rows beside the merge
+compare, the next four take two stages, and the last two share a stage with the
+decision register. Each stage looks up its table entries from the registered
+prefix before it compares. Because an entry is compared after scaling by 256,
+the low byte of the sum matters only through whether it is zero, and later
+stages carry that one bit in its place.
+
+When no hypothesis is enabled, the decision carries the reserved index 63 and
+an SNR of 0. Index 63 cannot be a real hypothesis, because a lane with ``h``
+of 48 or more is not enabled.
+
+
+Requests and throughput
+=======================
+
+A request reads its slot 512 times, one tone group per cycle. The next request's
+first read follows the current request's last read on the next cycle, plus one
+cycle for each estimate write to the requested slot that must be drained first
+(at most two). Back-to-back requests are therefore 512 cycles apart. A request
+covers 48 hypotheses of 256 tone groups, 12,288 hypothesis-tones, in 512
+cycles, which is the specification's throughput of 24 hypothesis-tones per
+cycle. The sustained-workload run of the testbench (``+test=workload``)
+measured 24.0 at commit af6839b.
+
+The request port opens only while the sequencer is idle or in the last seven
+reads of the running request, so an accepted request does not wait long before
+it starts, and at most one request waits. The request after next is therefore
+accepted at least 505 + 512 = 1,017 cycles after a request's first read, when
+that request's decision has left, so at most two tags are live and the tag queue
+holds two. The push of a tag is registered three times on its way from the west
+edge to the queue in the east strip, which is harmless because a pop comes more
+than 500 cycles after its push. The exact rules for ``req_ready`` and
+``est_ready`` are given in the interface document.
+
+Latency budget
+--------------
+
+Latency is counted in ``core_clk`` edges, from the edge ``H`` that samples the
+request handshake to the edge that loads the decision register and raises
+``dec_valid``, as the testbench counts it. The table gives the edge at which
+each register is loaded for a request that finds the sequencer idle and no
+write to its slot waiting.
+
+.. table:: Request to decision, sequencer idle
+
+   =======  ======================================================
+   Edge     Register loaded
+   =======  ======================================================
+   H        request register, read select and counter
+   H+1      SRAM output, tone 0 of pass 0 (the first read)
+   H+2      first read mux stage
+   H+3      launch register (second read mux stage, control fields)
+   H+4      west input register of tiles 0 and 4, tone 0
+   H+515    west input register of tiles 0 and 4, tone 255 of pass 1
+   H+518    west input register of tiles 3 and 7, the last tone
+   H+523    accumulators of tiles 0 and 4, final sums
+   H+524    tile best of tiles 0 and 4
+   H+525    east best of tiles 0 and 4
+   H+528    east best of tiles 3 and 7
+   H+529    row merge compare, search levels 7 and 6
+   H+530    merge select, search levels 5 and 4
+   H+531    search levels 3 and 2
+   H+532    decision register, search levels 1 and 0
+   =======  ======================================================
+
+The idle latency is therefore 532 cycles. A request accepted at the first edge
+of the ready window behind a running request waits six cycles more, because its
+first read comes seven edges after its handshake instead of one, which gives
+538 cycles in the sustained workload. Up to two drained estimate writes add one
+cycle each, so the worst case without a reset is 532 + 6 + 2 = 540 cycles, four
+below the specification's bound of 544. The sustained-workload run measured
+538 at commit af6839b. The tile part of these figures (ten edges from the west
+input register of the first tile of a row to its east best, one for each
+further tile) belongs to the tile and moves with it.
+
+
+Clocks, clock gates and scan
+============================
+
+``core_clk`` (892.8 ps) clocks everything except the fabric half of the
+AHB-Lite bridge, which runs on ``hclk`` (2.5 ns, asynchronous to
+``core_clk``). ``core_clk`` enters on the west edge at the height of the middle
+channel between the tile rows. Its trunk runs east along that channel to the
+clock pins of the eight tiles, which all sit on the tile edges that face it. The
+top balances the tile clock pins against the insertion delay in the tile's
+Liberty views. The SRAM clock pins are taken off the macro tree and hung on the
+register tree. ``hclk`` enters on the north edge over the input strip and
+clocks only the fabric half of the bridge in the north-west corner.
+
+Clock gates, synchronizers and SRAMs sit behind wrappers.
+
+================================  ================================================
+Wrapper                           Contents
+================================  ================================================
+``tas_clock_gate``                ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+``tas_sync``                      two flops in series
+``tas_reset_sync``                a ``tas_sync`` and a third flop, with kit AO22
+                                  cells that select the raw pin in ``test_mode``
+``tas_sram``                      ``fakeram_256x128``
+================================  ================================================
+
+Every single-bit crossing between the clocks goes through ``tas_sync``. The
+only multi-bit crossings are in the bridge, the holding register towards the
+core and the core half's read data back, and the handshake keeps each stable
+while it is read. In ``func`` every path between the clocks is constrained to a
+maximum delay of 892.8 ps, one core period, without clock latency, and has no
+hold check. The reason is that each such path ends in a synchronizer or starts
+at one of these two registers, which the handshake gives more time than that.
+The holding register is used no earlier than three core cycles after the
+request rises, which leaves two core cycles (1.786 ns), and the read data is
+taken no earlier than two ``hclk`` cycles after it changes, which leaves one
+``hclk`` cycle.
+
+The block has two modes, ``func`` and ``shift``. Both clocks appear in both
+modes under the same SDC names, at 10 ns (100 MHz) in ``shift``. In ``shift``
+``test_mode`` bypasses the reset synchronizers, so each reset pin reaches the
+other domain's flops directly, and those paths are bounded by one shift period.
+
+The bypass in ``tas_reset_sync`` is built from kit cells, so that synthesis
+cannot fold the pin into the reset logic of the flops, and with ``test_mode`` low
+the raw pin reaches only the synchronizer.
+
+Every functional flop is a scan flop (``SDFH``). There are nine chains at the
+top. Chains 0 to 7 are on ``core_clk``. Chain ``c`` for ``c`` in 0 to 3 runs
+through chain ``c`` of tiles 0 to 3, and chain ``c`` for ``c`` in 4 to 7 through
+chain ``c - 4`` of tiles 4 to 7, each with a share of the top's core flops.
+Chain 8 holds the ``hclk`` flops. A tile has four chains. No chain mixes clock
+domains without a lockup latch, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` is the test enable of every clock gate. In the RTL
+the scan outputs are tied low and the scan inputs are unread. The chains are
+stitched in the layout, by location after the first global placement.
+
+
+Resets
+======
+
+``core_rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each
+pin is synchronized by a ``tas_reset_sync`` on its own clock, so assertion and
+release both reach the logic as timed synchronous signals. All functional flops
+use a synchronous reset, because no ASAP7 scan flop has an asynchronous reset
+and an asynchronous assertion into synchronous-reset flops would be an untimed
+path. The second stage of the synchronizer clears the ready registers, and the
+third stage is the logic's reset, so the ready registers fall one cycle before
+the logic enters reset. The tiles receive the core reset as a registered signal
+from the top, one cycle after the top's logic. The SRAM enables are gated by the
+core logic's reset. Each half of the bridge also takes the other domain's
+logic reset through a ``tas_sync``. The bridge's holding register and the lane
+accumulators have no reset. The cycles, the effects of each reset and the
+minimum lengths are given in the interface document.
+
+
+Floorplan
+=========
+
+The outline of ``tas`` is 431.19 by 205.2 um (88,480 um^2, a ratio of 2.10),
+long axis west to east, as placed in run t4. It is derived from the sizes of the
+two macros and from the data flow. The floorplan scripts read both macro sizes
+from their LEF, so a new tile outline moves the tile array, the strips and the
+height with it.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - Input strip
+     - x 0 to 15.12
+     - ``est_*`` and ``req_*`` input registers under their pins, and at the
+       north end the fabric half of the bridge under the ``ahb_*`` pins
+   * - SRAM block
+     - x 15.12 to 115.48
+     - Eight SRAMs in two rows of four, columns in MY, R0, MY and R0, so that
+       each pair faces a shared channel that holds its first read mux stage
+   * - Sequencer strip
+     - x 115.48 to 136.03
+     - Launch registers, definition registers, core half of the bridge
+   * - Tile array
+     - x 136.03 to 411.21
+     - ``u_tile0`` to ``u_tile3`` in the north row in R0, ``u_tile4`` to
+       ``u_tile7`` in the south row in MX, so that the clock, reset and scan
+       edges of both rows face the middle channel
+   * - East strip
+     - x 411.21 to 431.19
+     - Row merge, tag queue, SNR conversion and decision register under the
+       ``dec_*`` pins
+
+.. table:: Width of the outline
+
+   ==============================================  =========
+   Item                                            um
+   ==============================================  =========
+   input strip                                     15.12
+   four SRAM columns of 16.72                      66.88
+   two SRAM channels of 16.2                       32.40
+   gap between the backs of the middle SRAMs       1.08
+   sequencer strip                                 20.52
+   four tiles of 60.696                            242.78
+   three tile channels of 10.8                     32.40
+   east strip                                      19.98
+   total, rounded to placement sites               431.19
+   ==============================================  =========
+
+The height is the larger of two stacks. Two tiles of 97.2 um with a 10.8 um
+middle channel take 205.2 um, and two SRAM rows of 84 um with a 16.2 um channel
+between them take 184.2 um. The tile stack sets the height, 760 placement rows
+of 0.27 um. Spare height would widen the middle channel up to 12 um, and there
+is none. The SRAM rows sit flush with the north and south edges, 37.2 um apart.
+
+``fakeram_256x128`` is 16.72 by 84.0 um, with every signal pin on one long edge
+on M4 and M1 to M4 blocked over the macro. Every macro has a halo of 1.08 um
+without rows, so an SRAM channel of 16.2 um keeps 14.04 um of rows for taps, the
+pins of four SRAMs, the first read mux stage of two pairs and the hold buffers
+on the SRAM inputs. The channels between tiles carry only the hops and the M7
+straps, so they hold a placement blockage and no rows. Row pieces narrower than
+a tile channel are dropped, which also empties the gap behind the middle SRAM
+columns.
+
+Three fences keep units where the data flow puts them. The fabric half of the
+bridge is held in the north 40 um of the input strip. The sequencer, the
+definitions, the core half of the bridge and the launch register are held in the
+sequencer strip, which leaves the SRAM channels to the read mux. The row merge,
+the tag queue and the conversion are held in the east strip, so that the only
+path across the block is the push of a tag, which is registered on its way.
+
+The tile outline is 60.696 by 97.2 um with a core of 5,563 um^2. It was sized
+for 58% utilization from the three-lane trial, which grew by 11.6% in cell area
+from synthesis to the clock tree, and run t3 placed the four-lane tile at 57.2%
+and 57.8% after the clock tree. Utilization counts every placed cell, scan flops,
+clock tree and repair cells included, because synthesis area alone understates
+it. A tile has 172 signal pins on each of its west and east edges (113 for the
+tone word and its flags, 23 for the update channel, 36 for the best chain). The
+``west_*`` pins face the ``east_*`` pins of the tile before at the same heights,
+so a hop is a straight M4 wire across a channel. The clock, reset, ``tile_id``
+and scan pins are on the edge that faces the middle channel. The pin sides of
+``tas`` are listed in the Lungwort-TAS integration notes.
+
+Tiles route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M2 to M7 and its clock on M4 to M7. M7 is vertical, so the top's
+wires cross the tiles only from north to south. M8 and M9 carry only the power
+grid.
+
+
+Power grid
+==========
+
+.. table:: Grid of ``tas``
+
+   ======  ===========  ===============================  ====================
+   Layer   Direction    Straps                           Pitch of a pair (um)
+   ======  ===========  ===============================  ====================
+   M1, M2  horizontal   rails of the standard cells      0.54
+   M5      vertical     0.12 um, standard-cell areas     10.8
+   M6      horizontal   0.288 um, standard-cell areas    10.8
+   M7      vertical     0.544 um, whole block            10.8
+   M8      horizontal   2.0 um, whole block              6.75
+   M9      vertical     4.0 um, whole block              13.5
+   ======  ===========  ===============================  ====================
+
+The M7 straps meet the M6 supply pins of the tiles with V6 cuts at a pitch of
+0.34 by 0.08 um, and the V8 cuts between M8 and M9 are spread to 0.114 um to
+keep the cut spacing of the kit. Over each SRAM, M5 straps at 2.16 um cross its
+M4 supply pins and join the M6 straps. M8 and M9 in the kit are about as thin as
+M7 (about 0.4 ohm a square), so the drop is set by the mesh between bumps, and
+both layers are made wide because they carry no signals. M8 is at its width
+limit of 2 um.
+
+Power enters at an interleaved VDD and VSS bump array on M9 with a pitch of
+27 um, laid out as given in the Lungwort-TAS integration notes. The nearest
+bump of the same rail is 38.2 um away on the diagonal, and each bump feeds its
+own M9 strap over the 8 um of its pad.
+
+Static IR drop is at most 2% per rail, with every SRAM counted as active at
+6 mW. Because the drops of the two levels add, the budget is split into 0.5%
+inside a tile, from its M6 pins to its cells, and 1.5% from the bumps to the
+tile pins and the top's own cells (3.5 mV and 10.5 mV at 0.7 V). The bump pitch
+follows from the 1.5% share. A static analysis of the grid of the first
+floorplan (397.5 by 184.1 um) with the eight SRAMs alone gave the drops below.
+
+.. table:: Static drop with the SRAMs alone (estimate)
+
+   ==========  ========  ========
+   Pitch (um)  VDD (mV)  VSS (mV)
+   ==========  ========  ========
+   54          18.5      25.9
+   27          5.7       6.8
+   24          5.5       6.3
+   ==========  ========  ========
+
+Above 27 um the mesh between bumps sets the drop, which grows nearly with the
+square of the pitch. Below it the grid under the bumps sets it, so a finer pitch
+gains little, and 24 um is the finest pitch at which the M9 pairs keep the 12 um
+that straps of this width need. The SRAMs alone take more than half of the
+1.5% share before the tiles draw. These figures rest on the typical-only SRAM
+view and on an analysis that joins each macro's current at one point, so they
+are estimates. The drop with the tiles' own power is judged at sign-off.
+
+
+Sizes and margins
+=================
+
+Timing
+------
+
+Timing is closed with 5% OCV at SS, 0.63 V, 100 C, and hold is closed at FF,
+0.77 V, 0 C as well. The SRAMs are derated by 10%, because their view is typical
+only.
+
+.. table:: Setup budget of a register-to-register path
+
+   ===========================================  ============  ============
+   Item                                         ``core_clk``  ``hclk``
+   ===========================================  ============  ============
+   period                                       892.8 ps      2,500 ps
+   setup uncertainty                            27 ps         75 ps
+   available                                    865.8 ps      2,425 ps
+   path delay before the 5% late derate         824.6 ps      2,309.5 ps
+   ===========================================  ============  ============
+
+The path delay includes the launching flop's clock-to-output and the capturing
+flop's setup time. The early derate of the capture clock costs a further 10% of
+the clock path that the two flops do not share, about 1 ps for every 10 ps of
+uncommon clock latency. Hold uses 8 ps uncertainty on both clocks. In
+``shift`` both clocks are at 10 ns with 75 ps setup and 8 ps hold
+uncertainty. A hop between tiles gives each tile half a period, and the port
+budgets of both levels are given in the interface document.
+
+The accumulator loop has to close in one cycle at this budget within the SLVT
+cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
+from flat timing of the whole macro, with no timing exception on that path.
+That figure is not measured yet. In the placed three-lane trial (run t1) the
+loops had +57.3, +73.6 and +66.3 ps, and the four-lane tile closed at +11.1 ps
+after the clock tree (run t3), where the worst paths were the ``east_best``
+outputs and the lane's power register.
+
+Cells
+-----
+
+Cell counts are placed counts, with scan flops, clock tree and repair cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 26 30
+
+   * - Level
+     - Estimate
+     - SLVT limit
+     - Placed so far
+     - Run
+   * - ``tas_tile``
+     - 26,000
+     - 7,280
+     - 23,714, SLVT 22.7%
+     - t3, after the clock tree
+   * - ``tas`` own logic
+     - 16,000
+     - 4,480
+     - 9,883, SLVT 3.4%
+     - t4, placed
+   * - ``tas`` in all
+     - 224,000
+     -
+     - about 199,600
+     - t3 and t4
+   * - unique
+     - 42,000
+     -
+     - 33,597
+     - t3 and t4
+
+SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted.
+The SLVT limits in the table are 28% of the estimates and scale with the real
+counts. The counts will grow with routing and repair, and are final only at
+sign-off.
+
+Targets
+-------
+
+=========================================  ===================================
+Target                                     Value
+=========================================  ===================================
+core clock                                 1,120 MHz, constrained at 892.8 ps
+fabric clock                               400 MHz, asynchronous
+modes                                      functional, scan shift at 100 MHz
+request to decision                        at most 544 cycles
+throughput, sustained workload             24 hypothesis-tones per cycle
+outline                                    about 2:1, long axis west to east
+tile utilization                           58%
+channels between tiles                     at most 12 um
+layers                                     tiles M1 to M6, top to M7, M8 and
+                                           M9 for power
+SLVT                                       at most 28% of cells at each level
+static IR drop                             2% per rail, 0.5% in a tile
+=========================================  ===================================
+
+The sustained-workload run of the testbench measures the request-to-decision
+latency and the throughput, and gives the activity for the power analysis.
