@@ -1,0 +1,16 @@
+name,figure,value
+tas_tile,bench_ahb_wait_states_max,11
+tas_tile,bench_hypothesis_tones_per_cycle,24
+tas_tile,bench_request_latency_cycles,538
+tas_tile,cell_area_um2,3231.07
+tas_tile,core_area_um2,5563.26
+tas_tile,die_area_um2,5899.65
+tas_tile,excepted_endpoints,0
+tas_tile,exceptions,1
+tas_tile,hold_slack_ns,0.011726
+tas_tile,period_ns,0.8928
+tas_tile,power_mw,9.91121
+tas_tile,setup_slack_ns,0.023804
+tas_tile,synth_cells,22309
+tas_tile,timed_endpoints,11010
+tas_tile,wire_length_um,102318
