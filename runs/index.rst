@@ -66,3 +66,14 @@ taps. A dash means that the stage did not produce the figure.
      - -
      - 1,445
      - `t4 <t4_top_four_lane_views.rst>`_
+   * - t5
+     - tas_tile
+     - e726237
+     - routed, sign-off
+     - +23.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 3,231
+     - `t5 <t5_tile_routed.rst>`_
