@@ -208,6 +208,141 @@ def step_tail(rng):
     return step_case(rng, targets, 33)
 
 
+# low byte of the winning sum
+
+def split_index_words(rng, indices):
+    # chain 0 alone, one power on every tone, the noise field sets each tone's index
+    value = (rng.randint(900, 1400), -rng.randint(900, 1400))
+    level = tas.log_power(tas.power(*value))
+    words = []
+    for index in indices:
+        chains = [value] + [(rng.randint(-60, 60), rng.randint(-60, 60)) for _ in range(tas.CHAINS - 1)]
+        words.append(tas.pack_word(chains, level - index))
+    return words
+
+
+def low_byte_case(rng, high, low, count, winner, loser):
+    # count tones at the higher index and the rest at the lower one give a sum of
+    # 256 * E[j] + 4, whose low byte decides the conversion alone
+    indices = [low] * tas.TONES
+    for tone in rng.sample(range(tas.TONES), count):
+        indices[tone] = high
+    words = split_index_words(rng, indices)
+    definitions = [0] * tas.HYPOTHESES
+    definitions[winner] = tas.pack_definition(0x1, (0, rng.randrange(16), rng.randrange(16), rng.randrange(16)))
+    definitions[loser] = tas.pack_definition(0x2, (0, 0, rng.randrange(16), rng.randrange(16)))
+    total = tas.lane_sum(words, definitions[winner])
+    assert total % 256 == 4 and (total - 4) // 256 in tas.MAP_TABLE
+    return words, definitions
+
+
+def low_byte_north(rng):
+    return low_byte_case(rng, 70, 23, 44, 9, 22)
+
+
+def low_byte_south(rng):
+    return low_byte_case(rng, 74, 11, 12, 21, 13)
+
+
+# flat probes
+
+# one word on every tone and one enabled hypothesis with unrotated chains give a sum of
+# exactly 256 * E[i], so the decision reads back the tone's index i
+PROBE_TOP_EXPONENTS = range(22, 28)
+PROBE_IDLE = [tas.pack_definition(0, (0, (5 * n) % 16, (7 * n + 2) % 16, (3 * n + 9) % 16))
+              for n in range(tas.HYPOTHESES)]
+
+
+def value_with_exponent(rng, exponent, live):
+    # live equal chains add up, so the power is live^2 times that of one chain
+    low = -(-(1 << exponent) // (live * live))
+    high = ((1 << (exponent + 1)) - 1) // (live * live)
+    while True:
+        q = rng.randint(-2048, 2047)
+        if q * q > high:
+            continue
+        smallest = math.isqrt(max(0, low - q * q) - 1) + 1 if low > q * q else 0
+        largest = min(math.isqrt(high - q * q), 2048)
+        if smallest > largest:
+            continue
+        i = rng.randint(smallest, largest)
+        i = -i if i == 2048 or rng.random() < 0.5 else i
+        return i, q
+
+
+def least_live(exponent):
+    if exponent <= 23:
+        return 1
+    if exponent <= 25:
+        return 2
+    return 3 if exponent == 26 else 4
+
+
+def probe_case(rng, hypothesis, exponent, mask, target):
+    if mask is None:
+        need = 1 if exponent is None else least_live(exponent)
+        mask = rng.choice([m for m in range(1, 16) if bin(m).count("1") >= need])
+    members = [chain for chain in range(tas.CHAINS) if mask >> chain & 1]
+    if exponent is None:
+        live = 0
+        value = (0, 0)
+    else:
+        most = max(k for k in range(1, tas.CHAINS + 1) if k * k < 1 << (exponent + 1))
+        live = rng.randint(least_live(exponent), min(most, len(members)))
+        value = value_with_exponent(rng, exponent, live)
+
+    chains = []
+    for chain in range(tas.CHAINS):
+        if chain not in members:
+            chains.append((rng.randint(-2048, 2047), rng.randint(-2048, 2047)))
+        elif members.index(chain) < live:
+            chains.append(value)
+        else:
+            chains.append((0, 0))
+
+    total_i, total_q = tas.combine(chains, mask, (0, 0, 0, 0), 0)
+    top = tas.tone_snr(tas.log_power(tas.power(total_i, total_q)), mask, 0)
+    if target is None:
+        target = rng.randint(max(0, top - 255), max(0, min(166, top)))
+    noise = clamp(top - target, 0, 255)
+    words = [tas.pack_word(chains, noise)] * tas.TONES
+
+    delays = [0] + [0 if mask >> chain & 1 else rng.randrange(16) for chain in range(1, tas.CHAINS)]
+    definitions = list(PROBE_IDLE)
+    definitions[hypothesis] = tas.pack_definition(mask, delays)
+    return words, definitions
+
+
+def probe_plan():
+    plan = [(exponent % tas.LANES, exponent, None, None) for exponent in range(28)]
+    plan += [(lane, exponent, None, None) for lane in range(tas.LANES)
+             for exponent in PROBE_TOP_EXPONENTS if exponent % tas.LANES != lane]
+    plan += [
+        (0, None, 0x1, 0),
+        (3, None, 0xF, 0),
+        (2, 23, 0x1, 255),
+        (1, 20, 0x1, 166),
+        (2, 20, 0x3, 167),
+        (0, 27, 0xF, 46),
+    ]
+    return plan
+
+
+def probe_cases():
+    rng = random.Random(SEED + 1)
+    pools = {lane: [] for lane in range(tas.LANES)}
+    cases = []
+    for number, (lane, exponent, mask, target) in enumerate(probe_plan()):
+        if not pools[lane]:
+            pools[lane] = rng.sample([h for h in range(tas.HYPOTHESES) if h % tas.LANES == lane],
+                                     tas.HYPOTHESES // tas.LANES)
+        hypothesis = pools[lane].pop()
+        what = "zero power" if exponent is None else f"leading one at bit {exponent}"
+        cases.append((f"probe_{number}", lambda rng, h=hypothesis, e=exponent, m=mask, t=target:
+                      probe_case(rng, h, e, m, t), f"flat probe, {what}, lane {lane}"))
+    return cases
+
+
 CASES = [
     ("typical_0", typical, "random multipath channels and subsets, a tenth disabled"),
     ("typical_1", typical, "as typical_0"),
@@ -231,7 +366,9 @@ CASES = [
     ("step_above", step_above, "one tone at index 111 and the rest at 112"),
     ("step_below", step_below, "one tone at index 113 and the rest at 112"),
     ("step_tail", step_tail, "tones at 165 to 167, where the table ends"),
-]
+    ("low_byte_north", low_byte_north, "north winner at 256 * E[44] + 4"),
+    ("low_byte_south", low_byte_south, "south winner at 256 * E[28] + 4"),
+] + probe_cases()
 
 
 def build_cases():

@@ -323,6 +323,51 @@ def test_cases():
     misplaced = [name for name, rule in rules.items() if not rule(*ties[name])]
     check("tie cases sit where their names say", not misplaced, f"misplaced {misplaced}")
 
+    # the winning sum's low byte is 4 and the winner sits in the named row
+    rows = {"low_byte_north": 0, "low_byte_south": 1}
+    broken = []
+    for name, _, _, sums, hypothesis, _ in results_built:
+        if name in rows:
+            total = sums[hypothesis]
+            if total % 256 != 4 or (total - 4) // 256 not in tas.MAP_TABLE or where(hypothesis)["row"] != rows[name]:
+                broken.append(name)
+    check("low byte cases end in 4 in their row", not broken, f"broken {broken}")
+
+    # flat probes read back their own tone index
+    wrong = []
+    exponents = set()
+    top = set()
+    sizes = set()
+    noises = set()
+    for name, words, definitions, sums, hypothesis, snr in results_built:
+        if not name.startswith("probe_"):
+            continue
+        enabled = [index for index, definition in enumerate(definitions) if definition & 0xF]
+        chains, noise = tas.unpack_word(words[0])
+        mask, delays = tas.unpack_definition(definitions[hypothesis])
+        total_i, total_q = tas.combine(chains, mask, (0, 0, 0, 0), 0)
+        power = tas.power(total_i, total_q)
+        index = tas.map_index(tas.tone_snr(tas.log_power(power), mask, noise))
+        expected = index if tas.MAP_TABLE[index] else 255
+        rotated = any(delays[chain] for chain in range(1, tas.CHAINS) if mask >> chain & 1)
+        if (len(set(words)) != 1 or enabled != [hypothesis] or rotated
+                or sums[hypothesis] != 256 * tas.MAP_TABLE[index] or snr != expected):
+            wrong.append(name)
+        if power:
+            exponent = power.bit_length() - 1
+            exponents.add(exponent)
+            if exponent >= 22:
+                top.add((where(hypothesis)["lane"], exponent))
+        sizes.add(bin(mask).count("1"))
+        noises.add(noise)
+    check("probes read back their tone index", not wrong, f"wrong {wrong}")
+    check("probes reach every exponent of the leading one", exponents == set(range(28)),
+          f"missing {sorted(set(range(28)) - exponents)}")
+    every_lane = {(lane, exponent) for lane in range(tas.LANES) for exponent in range(22, 28)}
+    check("probes reach exponents 22 to 27 in every lane", top == every_lane, f"missing {sorted(every_lane - top)}")
+    check("probes use every subset size and both noise limits", sizes == {1, 2, 3, 4} and {0, 255} <= noises,
+          f"sizes {sorted(sizes)}")
+
 
 def main():
     parser = argparse.ArgumentParser()

@@ -14,10 +14,16 @@ module tas_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int MAX_CHOICES = 64;
-  localparam int MAX_CASES = 64;
+  localparam int MAX_CASES = 96;
   // A definition write must not wait for the requests, which take 183 bus cycles each. The bound
   // is the bench's own choice.
   localparam int WAIT_RUN_LIMIT = 40;
+  localparam int READ_WAIT_BOUND = 11;
+  localparam int WRITE_WAIT_BOUND = 15;
+  localparam int RELEASE_WAITS = 2;
+  // Bus edges closer than this to the core edge that moves the reset are not counted as
+  // after it, because the simulator may order the two either way.
+  localparam real VIEW_MARGIN = 0.05;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // clocks and resets
@@ -174,6 +180,8 @@ module tas_tb;
     real enter_time;
     real rise_time;
     real exit_time;
+    real logic_fall_time;
+    real logic_rise_time;
   } core_reset_t;
 
   est_item_t est_queue[$];
@@ -207,6 +215,7 @@ module tas_tb;
 
   // bus side bookkeeping
   longint bus_edge = 0;
+  real last_bus_edge_time = 0.0;
   bit bus_judge = 1'b0;
   longint fabric_reset_drive = NEVER;
   longint fabric_first_low = NEVER;
@@ -355,6 +364,8 @@ module tas_tb;
     record.enter_time = core_edge_time(drive_edge + 4);
     record.rise_time = core_edge_time(drive_edge + length);
     record.exit_time = core_edge_time(drive_edge + length + 4);
+    record.logic_fall_time = core_edge_time(drive_edge + 3);
+    record.logic_rise_time = core_edge_time(drive_edge + length + 3);
     core_resets.push_back(record);
     core_reset_count++;
   endfunction
@@ -373,9 +384,20 @@ module tas_tb;
     return 0;
   endfunction
 
-  function automatic bit core_reset_certain(real sample_time);
+  // the first bus edge clearly after a change of the core logic's reset still has the old view
+  function automatic bit core_reset_unseen(real sample_time);
     foreach (core_resets[r])
-      if (sample_time >= core_resets[r].enter_time + 4.0 * bus_period && sample_time <= core_resets[r].rise_time)
+      if (sample_time > core_resets[r].logic_fall_time + VIEW_MARGIN &&
+          sample_time <= core_resets[r].logic_fall_time + VIEW_MARGIN + bus_period)
+        return 1;
+    return 0;
+  endfunction
+
+  // a transfer held through the fabric reset's release cycles checks the view only when it starts
+  function automatic bit core_reset_certain(real sample_time, bit held);
+    foreach (core_resets[r])
+      if (sample_time >= core_resets[r].enter_time + 4.0 * bus_period &&
+          sample_time <= (held ? core_resets[r].rise_time : core_resets[r].logic_rise_time + VIEW_MARGIN + bus_period))
         return 1;
     return 0;
   endfunction
@@ -764,7 +786,8 @@ module tas_tb;
     if (!bus_items[i].sel || !bus_items[i].trans[1]) return;
     mapped = map_ok(bus_items[i].addr, bus_items[i].size);
     overlap = core_reset_overlaps(bus_items[i].sample_time - bus_period, $realtime);
-    certain = core_reset_certain(bus_items[i].sample_time);
+    certain = core_reset_certain(bus_items[i].sample_time, bus_items[i].sample_edge >= fabric_last_release &&
+                                 bus_items[i].sample_edge <= fabric_last_release + 2);
     what = $sformatf("%s of 0x%02h size %0d sampled at %0.3f ns", bus_items[i].write ? "write" : "read",
                      bus_items[i].addr, bus_items[i].size, bus_items[i].sample_time);
     if (resp == ERROR) bus_errors_seen++;
@@ -773,6 +796,19 @@ module tas_tb;
       if (!mapped && resp != ERROR) fail({what, ": OKAY, expected ERROR"});
       if (mapped && certain && resp != ERROR) fail({what, ": OKAY while the core was in reset, expected ERROR"});
       if (mapped && !overlap && resp != OKAY) fail({what, ": ERROR, expected OKAY"});
+      if (mapped && resp == ERROR && bus_items[i].waits == 0 && core_reset_unseen(bus_items[i].sample_time) &&
+          bus_items[i].sample_edge > fabric_last_release + 3)
+        fail({what, ": ERROR without a wait state, before the bus side can see the core reset"});
+    end
+
+    // wait-state bounds of a definition access
+    if (resp == OKAY && mapped && !overlap) begin
+      int bound;
+      bound = bus_items[i].write ? WRITE_WAIT_BOUND : READ_WAIT_BOUND;
+      if (bus_items[i].sample_edge >= fabric_last_release && bus_items[i].sample_edge <= fabric_last_release + 2)
+        bound += RELEASE_WAITS;
+      if (bus_items[i].waits > bound)
+        fail($sformatf("%s: %0d wait states, above %0d", what, bus_items[i].waits, bound));
     end
     if (!mapped) return;
     h = int'(bus_items[i].addr[7:2]);
@@ -824,6 +860,7 @@ module tas_tb;
     logic [31:0] rdata_seen;
     bit hold;
     bus_edge = bus_edge + 1;
+    last_bus_edge_time = $realtime;
     ready_seen = ahb_hready;
     readyout_seen = ahb_hreadyout;
     resp_seen = ahb_hresp;
@@ -1520,6 +1557,10 @@ module tas_tb;
     core_wait(300);
 
     // reset between requests
+    // The last update word before the reset is still in the tile registers after it. Here it
+    // goes to the east end of the south row, which passes it to no other tile.
+    void'(write_definition(28 + random_range(0, 3), random_definition(0)));
+    wait_bus();
     schedule_core_reset(core_cycle + 5, CORE_RESET_CYCLES);
     core_wait_until(core_release + 8);
     for (int h = 0; h < hypothesis_count; h++) void'(read_definition(h));
@@ -1729,10 +1770,42 @@ module tas_tb;
         fail($sformatf("decision due %0d cycles into a core reset still left", offset - 1));
       wait_requests();
     end
+    bus_at_reset_edges(4);
     settle();
     program_random_definitions(10);
     for (int s = 0; s < 8; s++) push_request(s, next_tag());
     wait_requests();
+  endtask
+
+  function automatic real first_bus_edge_after(real when);
+    real next_edge;
+    next_edge = last_bus_edge_time;
+    while (next_edge <= when) next_edge += bus_period;
+    return next_edge;
+  endfunction
+
+  // transfers sampled at the first bus edge after the core logic enters and after it leaves
+  // reset, where the bus side still has its old view
+  task automatic bus_at_reset_edges(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      real entering;
+      real leaving;
+      int first;
+      int second;
+      wait_requests();
+      settle();
+      // a write waits four cycles before the bus side refuses it, so its round has a longer reset
+      schedule_core_reset(core_cycle + 20 + round, CORE_RESET_CYCLES + 8 * (round % 2));
+      entering = first_bus_edge_after(core_resets[$].logic_fall_time + VIEW_MARGIN);
+      leaving = first_bus_edge_after(core_resets[$].logic_rise_time + VIEW_MARGIN);
+      first = push_bus(1, NONSEQ, 8'(4 * random_range(0, 47)), round % 2, 3'd2, $urandom, entering - bus_period - 0.01);
+      second = push_bus(1, NONSEQ, 8'(4 * random_range(0, 47)), round % 2, 3'd2, $urandom, leaving - bus_period - 0.01);
+      core_wait_until(core_release + 8);
+      wait_bus();
+      if (bus_items[first].sample_time < entering - 0.005 || bus_items[first].sample_time > entering + 0.005 ||
+          bus_items[second].sample_time < leaving - 0.005 || bus_items[second].sample_time > leaving + 0.005)
+        fail("bench: a transfer at a core reset edge was not sampled at its planned bus edge");
+    end
   endtask
 
   task automatic first_access_after_core_reset(bit with_request);
