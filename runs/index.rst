@@ -2,7 +2,8 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slacks are at the slow corner
+Each row is one run of the flow that decided something. The mutant survivors and the tests
+that answer them are in `m1 <m1_mutant_survivors.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
 corner. Before the clock tree the clocks are ideal. Area is standard-cell area without
 taps. A dash means that the stage did not produce the figure.
