@@ -449,9 +449,10 @@ last core reset, or 0.
 AHB-Lite during a core reset
 ----------------------------
 
-The fabric half sees the core logic's reset through a two-flop synchronizer.
-Its view changes after the second or third ``hclk`` edge that follows the core
-logic entering or leaving reset. The view is checked when an address phase is
+The fabric half sees the core logic's reset through a two-flop synchronizer on
+the last stage of the core reset synchronizer, which changes at ``core_clk``
+edge n+2 (m+2 on release). The view changes after the second or third ``hclk``
+edge that follows that ``core_clk`` edge. The view is checked when an address phase is
 sampled, again before the request is raised, and while the request waits for
 its acknowledge.
 
