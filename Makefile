@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
+include scripts/checks.mk
 
 # model and generated files
 .PHONY: model-test check-generated
@@ -35,7 +36,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 early-tile: $(TILE_BUILD)/7_global.odb
 	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/7_global.def --out $(SIGNOFF_OUT)/tile_early
 
-early-top: $(TAS_BUILD)/8_global.odb
+early-top: $(TAS_BUILD)/8_global.odb $(tas_views)
 	signoff run signoff/tas.toml --early $(TAS_BUILD)/8_global.def --out $(SIGNOFF_OUT)/top_early
 
 signoff-tile:
@@ -43,6 +44,13 @@ signoff-tile:
 
 signoff-top: signoff-tile
 	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the
+# project's own checks of what the command does not judge
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views tas-final
+	$(MAKE) -k signoff-top checks
 
 # continuous integration
 .PHONY: ci

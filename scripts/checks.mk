@@ -1,0 +1,127 @@
+include flow/common/platform.mk
+include tools/tools.mk
+
+CHECKS_BUILD = build/checks
+checks_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# routed views of both levels
+TILE_FINAL ?= build/tas_tile/final
+TAS_FINAL ?= build/tas/final
+
+# Both corners read the one extraction of each level, as sign-off does.
+TILE_SPEF ?= $(TILE_FINAL).spef
+TAS_SPEF ?= $(TAS_FINAL).spef
+
+CHECK_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+CHECK_TILE_LEF ?= build/tas/tile/tas_tile.lef
+CHECK_TILE_LIB ?= build/tas/tile/tas_tile_slow.lib
+
+.PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
+  check-targets clock-report
+checks: flat-timing scan-shift xcheck check-targets
+
+# flat timing, one session a corner and mode
+flat_sessions = func:slow shift:slow func:fast shift:fast
+FLAT_SDC_DIR ?= constraints
+flat-timing: export FLAT_TOP_NETLIST = $(TAS_FINAL).v
+flat-timing: export FLAT_TILE_NETLIST = $(TILE_FINAL).v
+flat-timing: export FLAT_TOP_SPEF = $(TAS_SPEF)
+flat-timing: export FLAT_TILE_SPEF = $(TILE_SPEF)
+flat-timing: export FLAT_LEFS = $(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF)
+flat-timing: export FLAT_OUT = $(CHECKS_BUILD)/flat_timing
+flat-timing: export FLAT_ACCUMULATOR = $(CHECKS_BUILD)/accumulator_slack.txt
+flat-timing:
+	@rm -f $(FLAT_ACCUMULATOR); failed=""; \
+	for session in $(flat_sessions); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  libs="$(FLOW_LIBS_SLOW) $(CHECK_SRAM_LIB)"; [ $$corner = fast ] && libs="$(FLOW_LIBS_FAST) $(CHECK_SRAM_LIB)"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC_DIR)/tas_$$mode.sdc \
+	    $(checks_make) flat-session SESSION=$${mode}_$${corner} || failed="$$failed $$session"; \
+	done; \
+	[ -f $(FLAT_ACCUMULATOR) ] && cat $(FLAT_ACCUMULATOR); \
+	if [ -n "$$failed" ]; then echo "flat_timing: FAIL in$$failed"; exit 1; fi; echo "flat_timing: PASS"
+
+flat-session:
+	$(call run_timing,scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_timing/$(SESSION).log)
+
+# cell models from the kit's Liberty
+$(CHECKS_BUILD)/cells/models.v: $(FLOW_LIBS_SLOW)
+	@mkdir -p $(@D)
+	{ $(foreach lib,$^,echo "read_liberty -ignore_miss_func $(lib)";) echo "write_verilog -noattr $@"; } > $(@D)/models.ys
+	TMPDIR=/tmp yosys -q $(@D)/models.ys > $(@D)/models.log 2>&1 || { tail $(@D)/models.log; exit 1; }
+
+# empty modules for the cells without pins, such as taps: $(1) netlists, $(2) output
+define physical_cells
+	grep -ohE '^\s*\w+ \S+ \(\);' $(1) | awk '{print $$1}' | sort -u | awk '{print "module " $$1 ";\nendmodule"}' > $(2)
+endef
+
+cell_models = $(CHECKS_BUILD)/cells/models.v tb/tas_clock_gate_cell.v
+
+# scan shift through every chain of the routed netlists
+scan-shift:
+	@status=0; for level in tile top; do $(checks_make) scan-shift-$$level || status=1; done; \
+	if [ $$status = 0 ]; then echo "scan_shift: PASS"; else echo "scan_shift: FAIL"; exit 1; fi
+
+scan_tile_files = $(cell_models) $(CHECKS_BUILD)/scan_shift/tile_physical.v $(TILE_FINAL).v tb/tas_scan_tb.sv
+scan-shift-tile: $(cell_models) $(TILE_FINAL).v
+	@mkdir -p $(CHECKS_BUILD)/scan_shift
+	$(call physical_cells,$(TILE_FINAL).v,$(CHECKS_BUILD)/scan_shift/tile_physical.v)
+	printf '%s\n' $(SIM_CHECK_OPTIONS) -D SCAN_TILE $(scan_tile_files) > $(CHECKS_BUILD)/scan_shift/tile.f
+	$(call run_simulation,$(CHECKS_BUILD)/scan_shift/tile.f,tas_scan_tb,1) +limit=20000 > $(CHECKS_BUILD)/scan_shift/tile.log 2>&1 || true
+	python3 scripts/scan_shift.py --top tas_tile --chains 4 --log $(CHECKS_BUILD)/scan_shift/tile.log $(TILE_FINAL).v
+
+scan_top_files = $(cell_models) $(CHECKS_BUILD)/scan_shift/top_physical.v tb/fakeram_256x128.v $(TILE_FINAL).v $(TAS_FINAL).v \
+  tb/tas_scan_tb.sv
+scan-shift-top: $(cell_models) $(TILE_FINAL).v $(TAS_FINAL).v
+	@mkdir -p $(CHECKS_BUILD)/scan_shift
+	$(call physical_cells,$(TILE_FINAL).v $(TAS_FINAL).v,$(CHECKS_BUILD)/scan_shift/top_physical.v)
+	printf '%s\n' $(SIM_CHECK_OPTIONS) -D SCAN_TOP $(scan_top_files) > $(CHECKS_BUILD)/scan_shift/top.f
+	$(call run_simulation,$(CHECKS_BUILD)/scan_shift/top.f,tas_scan_tb,1) +limit=20000 > $(CHECKS_BUILD)/scan_shift/top.log 2>&1 || true
+	python3 scripts/scan_shift.py --top tas --chains 9 --log $(CHECKS_BUILD)/scan_shift/top.log $(TILE_FINAL).v $(TAS_FINAL).v
+
+# control outputs known after reset, from an unknown start, on the RTL and the routed netlists
+xcheck:
+	@status=0; for view in rtl netlist; do $(checks_make) xcheck-$$view || status=1; done; \
+	if [ $$status = 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; exit 1; fi
+
+# The RTL instantiates kit cells, which take the same models as the netlists.
+XCHECK_DESIGN ?= designs/tas.json
+xcheck-rtl: $(cell_models)
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	{ printf '%s\n' $(SIM_CHECK_OPTIONS) $(cell_models); \
+	  python3 -c 'import json; print("\n".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))'; \
+	  printf '%s\n' tb/fakeram_256x128.v tb/tas_xcheck_tb.sv; } > $(CHECKS_BUILD)/xcheck/rtl.f
+	$(call run_simulation,$(CHECKS_BUILD)/xcheck/rtl.f,tas_xcheck_tb,1) > $(CHECKS_BUILD)/xcheck/rtl.log 2>&1 || true
+	@grep -E 'checked|outputs unknown' $(CHECKS_BUILD)/xcheck/rtl.log || true
+	@grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/rtl.log && echo "xcheck rtl: PASS" || { tail -5 $(CHECKS_BUILD)/xcheck/rtl.log; echo "xcheck rtl: FAIL"; exit 1; }
+
+xcheck-netlist: $(cell_models) $(TILE_FINAL).v $(TAS_FINAL).v
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	$(call physical_cells,$(TILE_FINAL).v $(TAS_FINAL).v,$(CHECKS_BUILD)/xcheck/physical.v)
+	printf '%s\n' $(SIM_CHECK_OPTIONS) $(cell_models) $(CHECKS_BUILD)/xcheck/physical.v tb/fakeram_256x128.v \
+	  $(TILE_FINAL).v $(TAS_FINAL).v tb/tas_xcheck_tb.sv > $(CHECKS_BUILD)/xcheck/netlist.f
+	$(call run_simulation,$(CHECKS_BUILD)/xcheck/netlist.f,tas_xcheck_tb,1) > $(CHECKS_BUILD)/xcheck/netlist.log 2>&1 || true
+	@grep -E 'checked|outputs unknown' $(CHECKS_BUILD)/xcheck/netlist.log || true
+	@grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/netlist.log && echo "xcheck netlist: PASS" || { tail -5 $(CHECKS_BUILD)/xcheck/netlist.log; echo "xcheck netlist: FAIL"; exit 1; }
+
+# insertion delay and skew of each level, at the slow corner
+clock-report:
+	@rm -f $(CHECKS_BUILD)/clock_tile.txt $(CHECKS_BUILD)/clock_top.txt
+	-@CLOCK_LEVEL=tile CLOCK_DEF=$(TILE_FINAL).def CLOCK_LEFS="$(FLOW_CELL_LEFS)" CLOCK_SPEF=$(TILE_SPEF) CLOCK_SDC=constraints/tas_tile_func.sdc \
+	  CLOCK_LIBS="$(FLOW_LIBS_SLOW)" CLOCK_NAMES=core_clk CLOCK_OUT=$(CHECKS_BUILD)/clock_tile.txt \
+	  $(checks_make) clock-session SESSION=tile
+	-@CLOCK_LEVEL=top CLOCK_DEF=$(TAS_FINAL).def CLOCK_LEFS="$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)" CLOCK_SPEF=$(TAS_SPEF) CLOCK_SDC=constraints/tas_func.sdc \
+	  CLOCK_LIBS="$(FLOW_LIBS_SLOW) $(CHECK_SRAM_LIB) $(CHECK_TILE_LIB)" CLOCK_NAMES="core_clk hclk" \
+	  CLOCK_OUT=$(CHECKS_BUILD)/clock_top.txt $(checks_make) clock-session SESSION=top
+
+.PHONY: clock-session
+clock-session:
+	$(call run_timing,scripts/clock_report.tcl,$(CHECKS_BUILD)/clock_report/$(SESSION).log)
+
+# targets that sign-off does not judge; a missing figure is a miss
+check-targets: clock-report
+	python3 scripts/check_targets.py --tile-netlist $(TILE_FINAL).v --top-netlist $(TAS_FINAL).v \
+	  --tile-def $(TILE_FINAL).def --top-def $(TAS_FINAL).def \
+	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
+	  --clock $(CHECKS_BUILD)/clock_tile.txt --clock $(CHECKS_BUILD)/clock_top.txt
