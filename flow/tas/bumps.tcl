@@ -31,7 +31,7 @@ proc write_bump_sources {path} {
     }
     set out [open $path w]
     dict for {net list} $points {
-        puts $out "sources.$net = \[[join $list {, }]\]"
+        puts $out "power.sources.$net = \[[join $list {, }]\]"
     }
     close $out
     puts "bumps: $bump_columns x $bump_rows at $bump_pitch um"

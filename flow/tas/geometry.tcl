@@ -65,3 +65,9 @@ set middle_y [expr {$tile_margin + $tile_height + $middle_channel / 2}]
 # SRAM rows flush with the north and south edges
 set south_sram_y 0
 set north_sram_y [expr {$die_height - $sram_height}]
+
+# Vertical supply straps, a VDD and a VSS strap side by side each pitch. They run to the
+# north and south edges, so the pins there keep clear of them.
+set strap_pitch 10.8
+set m5_strap {offset 2.0 width 0.12 spacing 0.072}
+set m7_strap {offset 4.0 width 0.544 spacing 0.48}

@@ -14,9 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name block -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid block -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m5_strap offset]
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid block -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m7_strap offset]
 add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0
 add_pdn_stripe -grid block -layer M9 -width 4.0 -spacing [expr {2 * $bump_strap_offset - 4.0}] \
     -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_x0 - $bump_strap_offset - 2.0}]

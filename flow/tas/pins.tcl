@@ -34,6 +34,17 @@ set_io_pin_constraint -pin_names [port_names dec_*] -region right:[expr {$middle
 # scan and test on the south edge, under the west region and the sequencer strip
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:2-[expr {$tile_west - 2}]
 
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.384
+# keep-outs over the M5 and M7 straps on the north and south edges
+set keepouts {}
+foreach strap [list $m5_strap $m7_strap] {
+    set span [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
+    for {set x [dict get $strap offset]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+        set x0 [format %.3f [expr {max(0.0, $x - 0.2)}]]
+        set x1 [format %.3f [expr {min($die_width, $x + $span + 0.2)}]]
+        lappend keepouts -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
+    }
+}
+
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.384 {*}$keepouts
 
 save_stage

@@ -29,6 +29,11 @@ fence sequencer $sram_east 0 $tile_west $die_height \
     {u_sequencer.* u_definitions.* u_bridge.u_core.* u_read_mux.launch_data*}
 fence decision $tile_east 0 $die_width $die_height {u_row_merge.* u_tag_queue.* u_snr_convert.*}
 
+# The row merge meets the wires of two tile rows, the middle channel and the decision pins
+# at the mouth of the middle channel, where the router left shorts. Padding spreads its
+# cells over more rows of the east strip.
+set_placement_padding -instances [get_cells {u_row_merge.* u_tag_queue.* u_snr_convert.*}] -left 2 -right 2
+
 # The top is mostly macros, so the density target only keeps each unit compact.
 global_placement -timing_driven -routability_driven -density 0.6
 

@@ -1,0 +1,229 @@
+source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(TAS_FLOW)/geometry.tcl
+
+set block [ord::get_db_block]
+set core_net [[$block findBTerm core_clk] getNet]
+set trunk_buffer BUFx12_ASAP7_75t_L
+set tap_buffer BUFx4_ASAP7_75t_L
+
+# A buffer NAME drives the net NAME_out. A net and a cell of one name can't stand together
+# in a Verilog netlist.
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [ord::microns_to_dbu [snap $x $::site_width]] [ord::microns_to_dbu [snap $y $::row_height]]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# macro clock pins come off the port net
+set tile_pins {}
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] eq "tas_tile"} {
+        lappend tile_pins $iterm
+    } else {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm [concat $tile_pins $sram_pins] {
+    $iterm disconnect
+}
+puts "clock: [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins"
+
+# Tile trunk. The tile clock pins face the middle channel, a north and a south pin in each
+# tile column. Repeaters carry the clock from the west edge along the channel to the centre
+# of the tile array, where equal branches fan out to a tap in each column, so that every
+# tile pin sees the same stages and the same length of wire.
+set column_pins [dict create]
+foreach iterm $tile_pins {
+    dict lappend column_pins [format %.3f [lindex [pin_center $iterm] 0]] $iterm
+}
+set columns {}
+dict for {x pins} $column_pins {
+    lappend columns [list $x $pins]
+}
+set columns [lsort -real -index 0 $columns]
+
+proc build_branch {name input columns} {
+    set x0 [lindex $columns 0 0]
+    set x1 [lindex $columns end 0]
+    if {[llength $columns] == 1} {
+        set net [clock_buffer $name $::tap_buffer $x0 $::middle_y $input]
+        foreach iterm [lindex $columns 0 1] {
+            $iterm connect $net
+        }
+        return
+    }
+    set net [clock_buffer $name $::trunk_buffer [expr {($x0 + $x1) / 2}] $::middle_y $input]
+    set half [expr {[llength $columns] / 2}]
+    build_branch ${name}_west $net [lrange $columns 0 [expr {$half - 1}]]
+    build_branch ${name}_east $net [lrange $columns $half end]
+}
+
+set trunk_start 2.0
+set trunk_end [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
+set trunk_step 65.0
+set repeaters [expr {int(ceil(($trunk_end - $trunk_start) / $trunk_step)) - 1}]
+set trunk_nets [list [clock_buffer core_clk_trunk $trunk_buffer $trunk_start $middle_y $core_net]]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set x [expr {$trunk_start + $index * ($trunk_end - $trunk_start) / ($repeaters + 1)}]
+    lappend trunk_nets [clock_buffer core_clk_trunk_$index $trunk_buffer $x $middle_y [lindex $trunk_nets end]]
+}
+build_branch core_clk_tiles [lindex $trunk_nets end] $columns
+
+# register tree, from a root of its own beside the port
+set register_root [clock_buffer core_clk_registers $trunk_buffer $trunk_start \
+    [expr {$middle_y - 2 * $row_height}] $core_net]
+foreach iterm [$core_net getITerms] {
+    if {[[$iterm getInst] getName] ni {core_clk_trunk core_clk_registers}} {
+        $iterm connect $register_root
+    }
+}
+
+clock_tree_synthesis -clk_nets [list [$register_root getName] hclk] \
+    -root_buf $trunk_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 25
+
+# Each SRAM clock pin hangs on the register tree by a leaf buffer of its own, a copy of the
+# leaf that drives the flops nearest to it, fed from the same net. No flop stands near some
+# of the SRAM pins, and a long wire from a leaf net would clock those SRAMs late.
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend register_pins $iterm
+    }
+}
+foreach sram $sram_pins {
+    lassign [pin_center $sram] sram_x sram_y
+    set best ""
+    foreach iterm $register_pins {
+        lassign [pin_center $iterm] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $iterm
+            set nearest $distance
+        }
+    }
+    set leaf [[[$best getNet] getFirstOutput] getInst]
+    set name core_clk_[string map {. _} [[$sram getInst] getName]]
+    set net [clock_buffer $name [[$leaf getMaster] getName] $sram_x $sram_y [[$leaf findITerm A] getNet]]
+    $sram connect $net
+    puts [format "clock: %s on a copy of %s, %.1f um from its nearest flop" [[$sram getInst] getName] [$leaf getName] $nearest]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance. A tile register is clocked at the arrival at its tile pin plus the insertion delay
+# that the tile's view gives (max_clock_tree_path), so the side that comes early gets delay
+# buffers at its root until the mean arrivals of the tile registers and the top's registers
+# agree to within half a buffer.
+set tile_view [lsearch -inline -glob $::env(FLOW_LIBS_SLOW) *tas_tile*]
+set view_file [open $tile_view]
+set view_text [read $view_file]
+close $view_file
+set insertion_pattern {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+if {![regexp $insertion_pattern $view_text -> insertion_template insertion_values]} {
+    fail_flow "the tile view $tile_view gives no insertion delay"
+}
+set template_pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $insertion_template]
+regexp $template_pattern $view_text -> insertion_slews
+set insertion_slews [split $insertion_slews ,]
+set insertion_values [split $insertion_values ,]
+
+proc tile_insertion {slew} {
+    set index 0
+    while {$index < [llength $::insertion_slews] - 2 && $slew > [lindex $::insertion_slews [expr {$index + 1}]]} {
+        incr index
+    }
+    lassign [lrange $::insertion_slews $index [expr {$index + 1}]] s0 s1
+    lassign [lrange $::insertion_values $index [expr {$index + 1}]] d0 d1
+    expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+proc mean_arrivals {} {
+    set tiles {}
+    foreach iterm $::tile_pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend tiles [expr {[get_property $pin arrival_max_rise] + [tile_insertion [get_property $pin slew_max_rise]]}]
+    }
+    set registers {}
+    foreach iterm $::register_pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend registers [get_property $pin arrival_max_rise]
+    }
+    list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] \
+        [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+}
+
+set delay_buffer BUFx2_ASAP7_75t_L
+set heads [dict create core_clk_registers core_clk_registers core_clk_trunk core_clk_trunk]
+set delays 0
+set step 20.0
+lassign [mean_arrivals] tile_arrival register_arrival
+set difference [expr {$tile_arrival - $register_arrival}]
+while {abs($difference) >= $step / 2 && $delays < 24} {
+    set root [expr {$difference > 0 ? "core_clk_registers" : "core_clk_trunk"}]
+    set head [$block findInst [dict get $heads $root]]
+    lassign [$head getLocation] x y
+    set name ${root}_delay_$delays
+    set net [clock_buffer $name $delay_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $core_net]
+    [$head findITerm A] connect $net
+    dict set heads $root $name
+    incr delays
+
+    estimate_parasitics -placement
+    lassign [mean_arrivals] tile_arrival register_arrival
+    set step [expr {abs($tile_arrival - $register_arrival - $difference)}]
+    set difference [expr {$tile_arrival - $register_arrival}]
+}
+puts [format "clock: %d delay buffers, tile registers %.1f ps, top registers %.1f ps" \
+    $delays $tile_arrival $register_arrival]
+
+# The repairs keep the trunk and the delay buffers as they are.
+foreach inst [$block getInsts] {
+    if {[string match core_clk_trunk* [$inst getName]] || [string match core_clk_tiles* [$inst getName]]
+        || [string match core_clk_registers* [$inst getName]] || [string match core_clk_u_sram* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read
+# again once the tree is in.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_supply_pins
+check_flavour_limit SL 28
+estimate_parasitics -placement
+report_stage clock
+set report [file rootname $::env(FLOW_STAGE_OUT)].rpt
+report_worst_slack -min >> $report
+report_clock_skew >> $report
+report_clock_latency -include_internal_latency >> $report
+save_stage
