@@ -31,7 +31,7 @@ function-tile:
 function-top:
 	signoff run signoff/tas.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 early-tile: $(TILE_BUILD)/7_global.odb
 	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/7_global.def --out $(SIGNOFF_OUT)/tile_early

@@ -78,3 +78,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,231
      - `t5 <t5_tile_routed.rst>`_
+   * - t6
+     - tas
+     - d4e54ad
+     - routed, sign-off
+     - +41.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,541
+     - `t6 <t6_top_routed.rst>`_
