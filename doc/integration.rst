@@ -128,16 +128,17 @@ bumps is not part of that budget.
 Status
 ======
 
-Nothing in the macro is signed off yet. The following remain open.
+``tas_tile`` passes every check of the sign-off command (run t5). ``tas`` is
+routed and its views are built (run t6), but it is not signed off. The
+following remain open, each with a row in the project's list of open items.
 
-* Sign-off of ``tas_tile`` and ``tas`` from one clean build.
-* The routed layout of ``tas``, and with it the clock insertion delays and the
-  final pin positions.
-* The static drop with the tiles' own power. The drop with the SRAMs alone is
-  an estimate (see the Lungwort-TAS specification, section Power grid).
-* The slack of the accumulator loop in every lane of the eight placed tiles,
-  from flat timing.
-* The request to decision latency of the sustained-workload run on the final
-  design. It was 538 cycles at commit af6839b, against the bound of 544.
-* Timing through the SRAMs, which rests on a typical-only model and stays an
-  estimate.
+* The static drop of ``tas`` is 1.69% on VDD and 2.01% on VSS against its share
+  of 1.5%, worst at the register-tree buffers in the north-west SRAM region.
+* The whole sign-off run of ``tas`` on its final layout must show the tile's
+  pass and hold its figures to the recorded ones.
+* Timing and power through the SRAMs rest on a typical-only model and stay
+  estimates, and the SRAM has no layout of its own in the GDS.
+
+The accumulator loop slack of every lane of the eight tiles, from flat timing,
+is +46.8 to +85.5 ps, and the sustained workload decides 538 cycles after the
+request handshake against the bound of 544 (run t6).
