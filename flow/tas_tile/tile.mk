@@ -19,6 +19,10 @@ $(tile_synth): export SYNTH_SDC = $(TILE_SDC)
 $(tile_synth): export SYNTH_SDC_DIRS = /opt/signoff
 $(tile_synth): export SYNTH_STAGES = $(TILE_BUILD)/synth_stages
 $(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
+# The top's settings reach these stages when the top's build asks for the tile, so the
+# tile sets every variable that the top sets as well.
+$(tile_synth): export SYNTH_BLACKBOXES =
+$(tile_synth): export SYNTH_EXTRA_LIBS =
 $(tile_synth): $(call content,$(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk)
 	rm -rf $(TILE_BUILD)/synth_stages
 	$(run_synthesis)
@@ -33,6 +37,8 @@ $(TILE_BUILD)/%.odb: export FLOW_STAGE_OUT = $@
 $(TILE_BUILD)/%.odb: export FLOW_STAGE_IN = $<
 $(TILE_BUILD)/%.odb: export FLOW_SIGNAL_LAYERS = M2-M6
 $(TILE_BUILD)/%.odb: export FLOW_CLOCK_LAYERS = M4-M6
+$(TILE_BUILD)/%.odb: export FLOW_LIBS_SLOW = $(call corner_libs,SS)
+$(TILE_BUILD)/%.odb: export TAS_MACRO_LEFS =
 
 tile_stage_deps = flow/common/platform.mk flow/common/platform.tcl flow/common/load.tcl \
   flow/common/stage.tcl flow/common/rc.tcl flow/common/checks.tcl flow/common/scan.tcl \
@@ -94,6 +100,7 @@ $(tile_final) &: export FLOW_COMMON = flow/common
 $(tile_final) &: export FLOW_SDC = $(TILE_SDC)
 $(tile_final) &: export FLOW_SIGNAL_LAYERS = M2-M6
 $(tile_final) &: export FLOW_CLOCK_LAYERS = M4-M6
+$(tile_final) &: export FLOW_LIBS_SLOW = $(call corner_libs,SS)
 $(tile_final) &: $(TILE_BUILD)/15_eco.odb $(call content,$(TILE_FLOW)/final.tcl $(tile_stage_deps))
 	$(call run_layout,$(TILE_FLOW)/final.tcl)
 
@@ -116,6 +123,7 @@ $(tile_view_files): export FLOW_SDC = $(TILE_SDC)
 $(tile_view_files): export FLOW_STAGE_IN = $(TILE_BUILD)/final.odb
 $(tile_view_files): export FLOW_VIEW_DIR = $(TILE_VIEWS)
 $(tile_view_files): export TILE_VIEW = 1
+$(tile_view_files): export FLOW_LIBS_SLOW = $(call corner_libs,SS)
 $(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: export FLOW_CORNERS = slow
 $(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: \
   $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
