@@ -42,6 +42,27 @@ clock buffers and their nets had the same names, and electrical on a 404 ps slew
 ``test_mode`` net, which the repair had skipped under case analysis. Both were fixed in the
 flow, and the items passed again in runs restricted to them.
 
+The whole sign-off run on the final layout, with the figures recorded in
+``runs/signoff.csv``, passed every check but the drop::
+
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  gatesim      22 of 22 items passed, 136 s
+    PASS  lvs          7 of 7 items passed, 368 s
+    OPEN  ir           0 of 2 items passed, 442 s
+      fail drop/VDD: 1.6897 % (at most 1.5), 11.8 mV at clkbuf_3_1__f_core_clk_registers_out (96.822, 142.83)
+      fail drop/VSS: 2.0099 % (at most 1.5), 14.1 mV at clkbuf_leaf_68_core_clk_registers_out (97.254, 203.58)
+    PASS  drc          3 of 3 items passed, 693 s
+    PASS  mutants      2 of 2 items passed, 730 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+The levels and record checks failed in that run only on pending rows under which nothing
+failed any more (the tile's pass was seen and the figures were recorded), and those rows are
+removed. The drop is worst at the register tree's
+buffers between the SRAM columns in the north-west, where the grid has only the straps that
+the SRAM channels leave room for; it stays open, and the next step is more M7 and M8 straps
+or a finer bump column over the SRAM channels. The block draws 157.6 mW in the sustained
+workload, every SRAM counted at 6 mW.
+
 Flat timing (``make flat-timing``) links the routed top with all eight routed tiles and
 their parasitics, one session a mode and corner::
 
