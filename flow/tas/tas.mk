@@ -98,9 +98,9 @@ $(TAS_BUILD)/9_placed.odb: $(TAS_BUILD)/8_global.odb $(call content,$(TAS_FLOW)/
 # with the port budgets counted from the tree.
 tas_routed_stages = 10_clock 11_route 12_eco 13_fill final
 tas_routed_deps = $(TAS_FLOW)/parasitics.tcl
-$(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): export FLOW_CORNERS = slow fast
-$(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): export FLOW_LIBS_FAST = $(call corner_libs,FF) $(TAS_SRAM_LIB_FAST) $(TAS_TILE_LIB_FAST)
-$(foreach stage,$(wordlist 2,9,$(tas_routed_stages)),$(TAS_BUILD)/$(stage).odb): export FLOW_CLOCK_TREE_BUILT = 1
+$(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): private export FLOW_CORNERS = slow fast
+$(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): private export FLOW_LIBS_FAST = $(call corner_libs,FF) $(TAS_SRAM_LIB_FAST) $(TAS_TILE_LIB_FAST)
+$(foreach stage,$(wordlist 2,9,$(tas_routed_stages)),$(TAS_BUILD)/$(stage).odb): private export FLOW_CLOCK_TREE_BUILT = 1
 
 $(TAS_BUILD)/10_clock.odb: $(TAS_BUILD)/9_placed.odb $(TAS_TILE_LIB_FAST) $(TAS_SRAM_LIB_FAST) $(call content,$(TAS_FLOW)/clock.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/clock.tcl)
