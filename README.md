@@ -71,7 +71,7 @@ under `$FLOW_HOME/platforms/asap7`.
 runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, takes the
 tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. `.ci/run`
-installs what it needs and calls it.
+installs what it needs and calls it; it takes about 15 minutes, most of it the top's mutant check.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, and then the project's own checks (`make checks`): flat timing across
