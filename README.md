@@ -13,9 +13,8 @@ tiles and reduces their results.
 
 **The design is not signed off.** The tile `tas_tile` passes every check of the sign-off
 command (SIGNOFF PASS, run t5). The top `tas` is routed and its GDS and hand-off views are
-built, but its static IR drop misses its share of the limit, and its whole sign-off run on
-the final layout has still to show the tile's pass and record its figures. Every open item
-stands in `signoff/pending`.
+built, and its whole sign-off run passes every check but the static IR drop, which misses
+the top's share of the limit. That item stands open in `signoff/pending`.
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
 channels of 10.8 um is 431.19 by 205.2 um. Later RTL changes need a reason from a report, a
