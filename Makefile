@@ -28,7 +28,8 @@ SIGNOFF_OUT = build/signoff
 function-tile:
 	signoff run signoff/tas_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/tile_function
 
-function-top:
+# the top's sign-off configuration includes the bump feed points that the grid stage writes
+function-top: $(TAS_BUILD)/7_grid.odb
 	signoff run signoff/tas.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -54,4 +55,4 @@ signoff:
 
 # continuous integration
 .PHONY: ci
-ci: model-test check-generated function-tile function-top tile-ci early-tile tas-ci early-top
+ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top
