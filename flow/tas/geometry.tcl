@@ -67,7 +67,10 @@ set south_sram_y 0
 set north_sram_y [expr {$die_height - $sram_height}]
 
 # Vertical supply straps, a VDD and a VSS strap side by side each pitch. They run to the
-# north and south edges, so the pins there keep clear of them.
+# north and south edges, so the pins there keep clear of them. The M5 straps are the only
+# feed of the cell rails in the SRAM channels, where the register tree's buffers sit; at a
+# pitch of 10.8 um the rails there reached up to 9 um from a strap and dropped 1.7 to 2.0%
+# in the first sign-off run of the top, so M5 takes half the pitch of M7.
 set strap_pitch 10.8
-set m5_strap {offset 2.0 width 0.12 spacing 0.072}
-set m7_strap {offset 4.0 width 0.544 spacing 0.48}
+set m5_strap [dict create offset 2.0 width 0.12 spacing 0.072 pitch [expr {$strap_pitch / 2}]]
+set m7_strap [dict create offset 4.0 width 0.544 spacing 0.48 pitch $strap_pitch]

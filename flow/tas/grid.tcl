@@ -8,17 +8,17 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells take M1 and M2 rails, with sparse M5 and M6 straps up to the block mesh.
+# Standard cells take M1 and M2 rails, with M5 and M6 straps up to the block mesh.
 # M7 straps reach down to the tiles. M8 and M9 carry no signals, so they are made wide (M8 at
 # its 2 um limit), because the kit's M8 and M9 are as thin as M7 and the mesh sets the drop.
 define_pdn_grid -name block -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-    -pitch $strap_pitch -offset [dict get $m5_strap offset]
+    -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid block -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
-    -pitch $strap_pitch -offset [dict get $m7_strap offset]
+    -pitch [dict get $m7_strap pitch] -offset [dict get $m7_strap offset]
 add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0
 add_pdn_stripe -grid block -layer M9 -width 4.0 -spacing [expr {2 * $bump_strap_offset - 4.0}] \
     -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_x0 - $bump_strap_offset - 2.0}]

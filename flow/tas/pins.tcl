@@ -38,7 +38,7 @@ set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:
 set keepouts {}
 foreach strap [list $m5_strap $m7_strap] {
     set span [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
-    for {set x [dict get $strap offset]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    for {set x [dict get $strap offset]} {$x < $die_width} {set x [expr {$x + [dict get $strap pitch]}]} {
         set x0 [format %.3f [expr {max(0.0, $x - 0.2)}]]
         set x1 [format %.3f [expr {min($die_width, $x + $span + 0.2)}]]
         lappend keepouts -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
