@@ -128,17 +128,16 @@ bumps is not part of that budget.
 Status
 ======
 
-``tas_tile`` passes every check of the sign-off command (run t5). ``tas`` is
-routed and its views are built (run t6), but it is not signed off. The
-following remain open, each with a row in the project's list of open items.
+``tas_tile`` passes every check of the sign-off command (run t5), and ``tas``
+does too with the tile's views and GDS (run t7). The project's list of open
+items is empty. The static drop of ``tas`` is 0.92% on VDD and 0.90% on VSS
+against its share of 1.5%, and that of the tile 0.23% against 0.5%.
 
-* The static drop of ``tas`` is 1.69% on VDD and 2.01% on VSS against its share
-  of 1.5%, worst at the register-tree buffers in the north-west SRAM region.
-* The whole sign-off run of ``tas`` on its final layout must show the tile's
-  pass and hold its figures to the recorded ones.
-* Timing and power through the SRAMs rest on a typical-only model and stay
-  estimates, and the SRAM has no layout of its own in the GDS.
+Timing, power and drop through the SRAMs rest on a typical-only model and stay
+estimates, and the SRAM has no layout of its own in the GDS. The chip team
+places the real memory's layout in the empty cell ``fakeram_256x128`` and times
+the macro again with its views.
 
 The accumulator loop slack of every lane of the eight tiles, from flat timing,
 is +46.8 to +85.5 ps, and the sustained workload decides 538 cycles after the
-request handshake against the bound of 544 (run t6).
+request handshake against the bound of 544 (runs t6 and t7).

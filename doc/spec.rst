@@ -671,7 +671,7 @@ Power grid
    Layer   Direction    Straps                           Pitch of a pair (um)
    ======  ===========  ===============================  ====================
    M1, M2  horizontal   rails of the standard cells      0.54
-   M5      vertical     0.12 um, standard-cell areas     10.8
+   M5      vertical     0.12 um, standard-cell areas     5.4
    M6      horizontal   0.288 um, standard-cell areas    10.8
    M7      vertical     0.544 um, whole block            10.8
    M8      horizontal   2.0 um, whole block              6.75
@@ -715,6 +715,13 @@ that straps of this width need. The SRAMs alone take more than half of the
 1.5% share before the tiles draw. These figures rest on the typical-only SRAM
 view and on an analysis that joins each macro's current at one point, so they
 are estimates. The drop with the tiles' own power is judged at sign-off.
+
+The M5 straps are the only feed of the cell rails in the SRAM channels, where
+the register tree's buffers and the first read-mux stage sit. With M5 at the
+10.8 um pitch of M7, the rails at the east end of a channel reached up to 9 um
+from the one strap of their rail, and the first sign-off run of the routed top
+read 1.69% on VDD and 2.01% on VSS there (run t6). At 5.4 um it read 0.92% and
+0.90% (run t7), so M5 takes half the pitch of M7.
 
 
 Sizes and margins

@@ -89,3 +89,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 1,541
      - `t6 <t6_top_routed.rst>`_
+   * - t7
+     - tas
+     - 0ab2521
+     - routed, sign-off
+     - +19.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,574
+     - `t7 <t7_top_grid.rst>`_

@@ -2,19 +2,19 @@ name,figure,value
 tas,bench_ahb_wait_states_max,11
 tas,bench_hypothesis_tones_per_cycle,24
 tas,bench_request_latency_cycles,538
-tas,cell_area_um2,1541.14
+tas,cell_area_um2,1573.69
 tas,core_area_um2,88480.2
 tas,die_area_um2,88480.2
 tas,excepted_endpoints,3374
 tas,exceptions,12
-tas,hold_slack_ns,0.006707
+tas,hold_slack_ns,0.004848
 tas,max_delays_ns,10.8928
 tas,period_ns,0.8928
-tas,power_mw,157.647
-tas,setup_slack_ns,0.041441
+tas,power_mw,157.681
+tas,setup_slack_ns,0.019401
 tas,synth_cells,7053
 tas,timed_endpoints,12552
-tas,wire_length_um,234122
+tas,wire_length_um,239194
 tas_tile,bench_ahb_wait_states_max,11
 tas_tile,bench_hypothesis_tones_per_cycle,24
 tas_tile,bench_request_latency_cycles,538
