@@ -79,5 +79,19 @@ command's port skew is at most 7.5 ps.
 The drop, power, and timing through the SRAMs remain estimates, because the SRAM has a
 typical-only view and no layout of its own. The DRC deck ran on a sample of the windows.
 
+Release runs
+============
+
+With this commit's layouts, ``signoff run --release`` on the tile and then on the top::
+
+    SIGNOFF PASS tas_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tas: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+In the tile's run the rtl check notes that 531 of its 6,574 compare points rest on 20,000
+random cycles, not on a proof. The project's own equivalence check of the routed tile netlist
+against the RTL (``make tile-equiv-final``, now part of ``make checks``) proves all of them
+with ``scan_en`` low, in 15 s; with one XOR2 cell of the netlist swapped for an XNOR2 it
+reports NOT-EQUIVALENT and fails.
+
 .. image:: pictures/t7_top_routed.png
    :width: 600

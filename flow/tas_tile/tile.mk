@@ -137,7 +137,7 @@ $(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: \
   $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
 	$(call run_layout,$(TILE_FLOW)/views.tcl)
 
-.PHONY: tile-synth tile-global tile-placed tile-clock tile-groute tile-route tile-final tile-views tile-equiv tile-equiv-global tile-early tile-ci
+.PHONY: tile-synth tile-global tile-placed tile-clock tile-groute tile-route tile-final tile-views tile-equiv tile-equiv-global tile-equiv-final tile-early tile-ci
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-global: $(TILE_BUILD)/7_global.odb
 tile-placed: $(TILE_BUILD)/9_placed.odb
@@ -160,6 +160,15 @@ tile-equiv-global: SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
 tile-equiv-global: SYNTH_PARAMETERS = $(TILE_PARAMETERS)
 tile-equiv-global: $(TILE_BUILD)/7_global.odb
 	$(call run_equivalence,$(TILE_BUILD)/equiv_global,tas_tile,$(TILE_BUILD)/7_global.v,$(TILE_BUILD)/synth_stages,'core_clk',scan_en: 0,scan_out)
+
+# and for the routed netlist, whose every compare point it proves (the sign-off command's
+# own comparison settles some of them by random simulation)
+tile-equiv-final: SYNTH_SOURCES = $(TILE_SOURCES)
+tile-equiv-final: SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
+tile-equiv-final: SYNTH_PARAMETERS = $(TILE_PARAMETERS)
+TILE_EQUIV_FINAL_NETLIST ?= $(TILE_BUILD)/final.v
+tile-equiv-final: $(TILE_BUILD)/final.odb
+	$(call run_equivalence,$(TILE_BUILD)/equiv_final,tas_tile,$(TILE_EQUIV_FINAL_NETLIST),$(TILE_BUILD)/synth_stages,'core_clk',scan_en: 0,scan_out)
 
 tile-early: $(TILE_BUILD)/9_placed.odb
 	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/9_placed.def --out build/signoff/tile_early

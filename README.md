@@ -47,6 +47,10 @@ Run records are in `runs/`.
   Timing, power and IR drop through it are estimates, and its cell is empty in the GDS.
 - ASAP7 has no LVS deck: the sign-off command traces the GDS's metal and vias to the cells'
   pins and extracts no device. Its DRC deck runs on a sample of the die's windows in each run.
+- The sign-off command's comparison of the tile's netlist with its RTL settles 531 of 6,574
+  compare points by 20,000 random cycles, not by proof. The project's equivalence check of
+  the routed tile netlist (`make tile-equiv-final`) proves every point with `scan_en` low; it
+  reports a netlist with one XOR gate swapped for an XNOR as not equivalent (run t7).
 - The flat timing across the hierarchy reads the flow's own extraction, which is more
   pessimistic than the sign-off command's (run t7).
 - The mutant check passes its quotas with four survivors in the tile's draw and two in the
@@ -91,7 +95,7 @@ routing first. `.ci/run` installs what it needs and calls it; from a clean check
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, and then the project's own checks (`make checks`): flat timing across
 the hierarchy with the accumulator table, the scan shift through every chain, a four-state
-run in which no control output is unknown after reset, and the targets that the command does
-not judge. `make tas-handoff` writes the views for chip integration (GDS, LEF, Liberty for
+run in which no control output is unknown after reset, the targets that the command does
+not judge, and a proof that the routed tile's netlist equals the RTL. `make tas-handoff` writes the views for chip integration (GDS, LEF, Liberty for
 each corner, netlist, SPEF and SDC) into `build/handoff/`. `build/` may be a link to a kept
 folder; a stage is redone when the content of its inputs changes.
