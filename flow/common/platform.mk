@@ -13,7 +13,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-FLOW_THREADS ?= 6
+# The repair and routing results depend on the number of threads (a tile's repair stage with
+# 6 threads differs from one with 8, and each repeats exactly), so the thread count is fixed
+# at that of the signed-off layouts, whatever the command line says.
+override FLOW_THREADS = 8
 export FLOW_THREADS
 
 # threshold flavours, in order of preference
