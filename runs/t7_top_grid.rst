@@ -93,5 +93,19 @@ against the RTL (``make tile-equiv-final``, now part of ``make checks``) proves 
 with ``scan_en`` low, in 15 s; with one XOR2 cell of the netlist swapped for an XNOR2 it
 reports NOT-EQUIVALENT and fails.
 
+The DRC deck of the sign-off command samples windows. Further draws on the same layouts, each
+in a run restricted to drc, passed as well: the tile with seeds 2 and 3 (36 of its 70 windows
+each), and the top with seed 2 (185 of its 924 windows).
+
+Repeatability
+=============
+
+A clean build in the continuous integration, with 6 threads, gave a tile whose repair stage
+differs from the signed-off one; with 8 threads the stage repeated exactly. The thread
+count of the layout is now fixed at 8 (commit f315fd3). Both levels were then rebuilt from
+synthesis in place: the final DEF and netlist of each level and the tile's LEF and Liberty
+views came out identical to those signed off. The GDS files differed only in their time
+stamps, which they no longer carry, so the same layout now gives the same bytes.
+
 .. image:: pictures/t7_top_routed.png
    :width: 600

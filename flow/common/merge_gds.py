@@ -38,5 +38,8 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(design)
 merged_top.copy_tree(top)
-merged.write(out_file)
+# no time stamps, so that the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_file, options)
 print(f"merge: {design} with {len(masters)} masters written to {out_file}")

@@ -29,5 +29,8 @@ for index in top_cell.called_cells():
 for name in sorted(empty):
     print("gds: no layout for %s" % name)
 
-layout.write(out_file)
+# no time stamps, so that the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print("gds: %s with %d cells" % (out_file, len(list(top_cell.called_cells())) + 1))
