@@ -100,12 +100,21 @@ each), and the top with seed 2 (185 of its 924 windows).
 Repeatability
 =============
 
-A clean build in the continuous integration, with 6 threads, gave a tile whose repair stage
-differs from the signed-off one; with 8 threads the stage repeated exactly. The thread
-count of the layout is now fixed at 8 (commit f315fd3). Both levels were then rebuilt from
-synthesis in place: the final DEF and netlist of each level and the tile's LEF and Liberty
-views came out identical to those signed off. The GDS files differed only in their time
-stamps, which they no longer carry, so the same layout now gives the same bytes.
+A clean build in the continuous integration gave a tile whose repair stage differed from
+the signed-off one, from the same global placement. The first guess, the thread count (the
+CI ran with 6, the signed-off build with 8), was wrong: the stage repeated exactly with
+either count when it was asked for directly, and the thread count is now fixed at 8 anyway
+(commit f315fd3). The cause was that the CI asks for the tile through its timing views,
+whose settings make passes on to every target it asks for, and the views' setting that takes
+the drivers off the tile's constraints reached the tile's own stages. The views' settings,
+and those of the top's hand-off views, are now private to them; the CI's order of requests
+then gives the signed-off tile and the same top synthesis.
+
+Both levels were also rebuilt from synthesis in place: the final DEF and netlist of each
+level and the tile's LEF and Liberty views came out identical to those signed off. The GDS
+files differed only in their time stamps, which they no longer carry, so the same layout
+now gives the same bytes (commit 5602caf). The release runs were repeated on those GDS
+files, with the same verdicts.
 
 .. image:: pictures/t7_top_routed.png
    :width: 600

@@ -13,9 +13,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-# The repair and routing results depend on the number of threads (a tile's repair stage with
-# 6 threads differs from one with 8, and each repeats exactly), so the thread count is fixed
-# at that of the signed-off layouts, whatever the command line says.
+# The layout tools run with a fixed number of threads, that of the signed-off layouts, so that
+# every build runs the same way whatever the command line says.
 override FLOW_THREADS = 8
 export FLOW_THREADS
 

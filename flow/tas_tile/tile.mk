@@ -114,25 +114,27 @@ $(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def $(call content,flow/common/pict
 	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	  flow/common/picture.tcl > $(basename $@).png.log 2>&1 || { tail -20 $(basename $@).png.log; exit 1; }
 
-# hand-off views of the routed tile, one corner a session, from the constraints without drivers
+# hand-off views of the routed tile, one corner a session, from the constraints without drivers.
+# Their settings are private: a target's settings pass to the targets that it asks for, and
+# TILE_VIEW would take the drivers off the tile's own stages when a view asks for them.
 TILE_VIEWS = $(TILE_BUILD)/views
 tile_view_files = $(addprefix $(TILE_VIEWS)/,tas_tile.lef tas_tile_slow.lib tas_tile_slow.spef \
   tas_tile_typical.lib tas_tile_typical.spef tas_tile_fast.lib tas_tile_fast.spef)
-$(tile_view_files): export FLOW_COMMON = flow/common
-$(tile_view_files): export FLOW_SDC = $(TILE_SDC)
-$(tile_view_files): export FLOW_STAGE_IN = $(TILE_BUILD)/final.odb
-$(tile_view_files): export FLOW_VIEW_DIR = $(TILE_VIEWS)
-$(tile_view_files): export TILE_VIEW = 1
-$(tile_view_files): export FLOW_LIBS_SLOW = $(call corner_libs,SS)
-$(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: export FLOW_CORNERS = slow
+$(tile_view_files): private export FLOW_COMMON = flow/common
+$(tile_view_files): private export FLOW_SDC = $(TILE_SDC)
+$(tile_view_files): private export FLOW_STAGE_IN = $(TILE_BUILD)/final.odb
+$(tile_view_files): private export FLOW_VIEW_DIR = $(TILE_VIEWS)
+$(tile_view_files): private export TILE_VIEW = 1
+$(tile_view_files): private export FLOW_LIBS_SLOW = $(call corner_libs,SS)
+$(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: private export FLOW_CORNERS = slow
 $(TILE_VIEWS)/tas_tile.lef $(TILE_VIEWS)/tas_tile_slow.lib $(TILE_VIEWS)/tas_tile_slow.spef &: \
   $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
 	$(call run_layout,$(TILE_FLOW)/views.tcl)
-$(TILE_VIEWS)/tas_tile_typical.lib $(TILE_VIEWS)/tas_tile_typical.spef &: export FLOW_CORNERS = typical
+$(TILE_VIEWS)/tas_tile_typical.lib $(TILE_VIEWS)/tas_tile_typical.spef &: private export FLOW_CORNERS = typical
 $(TILE_VIEWS)/tas_tile_typical.lib $(TILE_VIEWS)/tas_tile_typical.spef &: \
   $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
 	$(call run_layout,$(TILE_FLOW)/views.tcl)
-$(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: export FLOW_CORNERS = fast
+$(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: private export FLOW_CORNERS = fast
 $(TILE_VIEWS)/tas_tile_fast.lib $(TILE_VIEWS)/tas_tile_fast.spef &: \
   $(TILE_BUILD)/final.odb $(call content,$(TILE_FLOW)/views.tcl $(tile_stage_deps))
 	$(call run_layout,$(TILE_FLOW)/views.tcl)

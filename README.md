@@ -13,7 +13,8 @@ tiles and reduces their results.
 
 **Both levels are signed off.** The tile `tas_tile` passes every check of the sign-off
 command (SIGNOFF PASS, run t5), and so does the top `tas` with the tile's views and GDS
-(SIGNOFF PASS, run t7, commit 0ab2521). The list of open items is empty. What the sign-off
+(SIGNOFF PASS, run t7, commit 0ab2521), and both pass the command's release bars. No item is
+open, so there is no `signoff/pending` and no `tb/pending`. What the sign-off
 rests on that is only estimated is listed under Limitations below.
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
@@ -70,7 +71,7 @@ Run records are in `runs/`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: common settings and one file per stage for each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any |
 | `designs/` | the description of each level for the sign-off command |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
