@@ -26,7 +26,7 @@ review or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, setup | 892.8 ps at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +19.4 ps (sign-off); flat, tile +18.2 ps, top +5.7 ps | t5, t7 |
-| hold | at FF, 8 ps uncertainty | tile +11.7 ps, top +4.8 ps (sign-off); flat +5.7 ps | t5, t7 |
+| hold | at FF, 8 ps uncertainty | tile +11.7 ps, top +4.8 ps (sign-off); flat, tile +11.7 ps, top +5.7 ps | t5, t7 |
 | fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners | t7 |
 | scan shift mode | 100 MHz | met, 4 tile chains and 9 top chains shift | t5, t7 |
 | accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +46.8 to +85.5 ps (32 lanes) | t6, t7 |
@@ -86,17 +86,19 @@ under `$FLOW_HOME/platforms/asap7`.
 ## Use
 
 `make ci` is the test command. It runs the model's self-check, checks the generated files,
-runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, takes the
-tile through global placement and proves its netlist equal to the RTL, places the top and
+runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
+takes the tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it; from a clean checkout it took
-12 minutes on 15 cores, most of it the mutant checks.
+13 minutes on 15 cores, most of it the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, and then the project's own checks (`make checks`): flat timing across
 the hierarchy with the accumulator table, the scan shift through every chain, a four-state
 run in which no control output is unknown after reset, the targets that the command does
-not judge, and a proof that the routed tile's netlist equals the RTL. `make tas-handoff` writes the views for chip integration (GDS, LEF, Liberty for
-each corner, netlist, SPEF and SDC) into `build/handoff/`. `build/` may be a link to a kept
-folder; a stage is redone when the content of its inputs changes.
+not judge, and a proof that the routed tile's netlist equals the RTL. `make tas-handoff`
+writes the views for chip integration (GDS, LEF, Liberty for each corner, netlist, SPEF and
+SDC) into `build/handoff/`. `build/` may be a link to a kept
+folder; a stage is redone when the content of its inputs changes. A rebuild from synthesis
+gave the signed-off DEF, netlists, views and GDS of both levels byte for byte (run t7).
