@@ -101,4 +101,5 @@ not judge, and a proof that the routed tile's netlist equals the RTL. `make tas-
 writes the views for chip integration (GDS, LEF, Liberty for each corner, netlist, SPEF and
 SDC) into `build/handoff/`. `build/` may be a link to a kept
 folder; a stage is redone when the content of its inputs changes. A rebuild from synthesis
-gave the signed-off DEF, netlists, views and GDS of both levels byte for byte (run t7).
+gave the signed-off DEF, netlists and views of both levels again, and the same GDS byte for
+byte (run t7).
