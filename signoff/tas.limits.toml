@@ -84,3 +84,8 @@ min = 24.0
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 544
+
+# outline at RTL freeze: tiles at 58%, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 88481

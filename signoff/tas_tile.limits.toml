@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.075]
+
+# outline at RTL freeze: 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5900
