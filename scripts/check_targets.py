@@ -47,9 +47,10 @@ def check_flavours(report, level, path, module):
     if not total:
         return report.unread("slvt %s" % level, "no kit cells in module %s of %s" % (module, path))
     share = 100.0 * counts["SL"] / total
-    report.item("slvt %s" % level, share <= SLVT_LIMIT_PCT,
-                "%.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d; at most %.0f%%)"
-                % (share, total, counts["L"], counts["R"], counts["SL"], SLVT_LIMIT_PCT))
+    limit = int(total * SLVT_LIMIT_PCT / 100.0)
+    report.item("slvt %s" % level, counts["SL"] <= limit,
+                "%.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d; at most %.0f%%, %d cells)"
+                % (share, total, counts["L"], counts["R"], counts["SL"], SLVT_LIMIT_PCT, limit))
 
 
 def check_floorplan(report, args):

@@ -74,6 +74,20 @@ foreach region $regions {
     puts [format "flat %s %s %s: %-8s %9.2f ps  %s" $check_name $mode $corner $region $slack $ends]
     if {$slack < 0} { lappend misses [format "%.1f ps %s in %s at %s" $slack $check_name $region $corner] }
 }
+
+# the ten worst paths that end in the top's own logic, one for each endpoint
+set paths [find_timing_paths -to [dict get $endpoints top] -path_delay $check -group_path_count 10 -endpoint_path_count 1]
+set paths [lrange [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0 9]
+if {[llength $paths] < 10} { fail "[llength $paths] timed paths end in the top, not ten" }
+set worst [open $out_dir/${mode}_${corner}_top_paths.txt w]
+puts $worst "flat $check_name, mode $mode, corner $corner: ten worst paths into the top's own logic"
+puts $worst [format "%9s  %-10s %s" "slack ps" clock "startpoint -> endpoint"]
+foreach entry $paths {
+    set path [lindex $entry 1]
+    puts $worst [format "%9.2f  %-10s %s -> %s" [get_property $path slack] [get_full_name [$path target_clk]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
 puts $report [format "tns %.2f ps" $tns]
 puts [format "flat %s %s %s: tns %.2f ps" $check_name $mode $corner $tns]
@@ -97,7 +111,7 @@ if {$mode eq "func" && $check eq "max"} {
     if {[llength $lanes] != 32} { fail "found the sum register of [llength $lanes] lanes, not 32" }
 
     set table [open $::env(FLAT_ACCUMULATOR) w]
-    puts $table [format "%-8s %4s %9s  %s" tile lane "slack ps" path]
+    puts $table [format "%-8s %4s %9s  %-20s %-40s %s" tile lane "slack ps" path launch capture]
     set values {}
     foreach key $lanes {
         lassign $key tile lane
@@ -115,7 +129,9 @@ if {$mode eq "func" && $check eq "max"} {
             lappend misses "accumulator of $tile lane $lane under a timing exception"
             continue
         }
-        puts $table [format "%-8s %4d %9.2f  one cycle of core_clk" $tile $lane $slack]
+        set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        puts $table [format "%-8s %4d %9.2f  %-20s %-40s %s" $tile $lane $slack "one cycle of core_clk" $launch $capture]
         if {$slack < 0} { lappend misses [format "accumulator %.1f ps in %s lane %d" $slack $tile $lane] }
     }
     close $table
