@@ -125,3 +125,19 @@ check-targets: clock-report
 	  --tile-def $(TILE_FINAL).def --top-def $(TAS_FINAL).def \
 	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
 	  --clock $(CHECKS_BUILD)/clock_tile.txt --clock $(CHECKS_BUILD)/clock_top.txt
+
+# placed cells of each level by unit of the specification
+tile_units = 'lane_0=^lane\[0\]' 'lane_1=^lane\[1\]' 'lane_2=^lane\[2\]' 'lane_3=^lane\[3\]' \
+  'east_best_register=^east_best' 'tile_best=^best_' 'west_input_register=^(tone_|upd_|pass_stage|last_stage|first_stage|tile_index)'
+top_units = 'definitions=^u_definitions' 'read_mux=^u_read_mux' 'ingest=^u_ingest' 'SNR_conversion=^u_snr_convert' \
+  'AHB-Lite_bridge=^u_bridge' 'row_merge=^u_row_merge' 'sequencer=^u_sequencer' 'tag_queue=^u_tag_queue' \
+  'reset_synchronizers=^(u_fabric_reset|u_core_reset|tile_rst_n)'
+
+.PHONY: cell-units
+cell-units:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/cell_units.py --netlist $(TILE_FINAL).v --module tas_tile $(addprefix --liberty ,$(FLOW_LIBS_SLOW)) \
+	  $(addprefix --unit ,$(tile_units)) > $(CHECKS_BUILD)/cell_units_tile.txt
+	@python3 scripts/cell_units.py --netlist $(TAS_FINAL).v --module tas $(addprefix --liberty ,$(FLOW_LIBS_SLOW)) \
+	  --macro fakeram_256x128 --macro tas_tile $(addprefix --unit ,$(top_units)) > $(CHECKS_BUILD)/cell_units_top.txt
+	@paste $(CHECKS_BUILD)/cell_units_tile.txt $(CHECKS_BUILD)/cell_units_top.txt | expand -t 40
