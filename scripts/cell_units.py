@@ -12,6 +12,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|clone|cts)|_registers(_delay_\d+)?$|^core_clk|^hclk")),
     ("hold repair", re.compile(r"^hold\d")),
     ("setup repair", re.compile(r"^(rebuffer|split|gate_clone|wire)\d")),
+    ("slew and length repair", re.compile(r"^(load_slew|max_length|max_cap|fanout)\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
 ]
 
@@ -112,7 +113,9 @@ def main():
                 sys.exit("cell units: register %s matches no unit" % name)
             label[index] = unit
             queue.append((index, unit))
-    searched = {index for index, unit in queue}
+    # A cell that registers of two units reach at the same depth is shared logic.
+    depth = {index: 0 for index, unit in queue}
+    first = {}
     while queue:
         index, unit = queue.popleft()
         master, name, connections = cells[index]
@@ -120,10 +123,15 @@ def main():
             if pin in outputs[master] or pin in ("CLK", "GCLK"):
                 continue
             source = driver.get(net)
-            if source is None or source in searched:
+            if source is None:
                 continue
-            searched.add(source)
-            label.setdefault(source, unit)
+            if source in depth:
+                if depth[source] == depth[index] + 1 and first.get(source, unit) != unit and label[source] == first[source]:
+                    label[source] = "shared logic"
+                continue
+            depth[source] = depth[index] + 1
+            if source not in label:
+                label[source] = first[source] = unit
             queue.append((source, unit))
 
     # logic that feeds only ports or macros takes the unit of the register that drives it
