@@ -141,3 +141,9 @@ cell-units:
 	@python3 scripts/cell_units.py --netlist $(TAS_FINAL).v --module tas $(addprefix --liberty ,$(FLOW_LIBS_SLOW)) \
 	  --macro fakeram_256x128 --macro tas_tile $(addprefix --unit ,$(top_units)) > $(CHECKS_BUILD)/cell_units_top.txt
 	@paste $(CHECKS_BUILD)/cell_units_tile.txt $(CHECKS_BUILD)/cell_units_top.txt | expand -t 40
+
+# pins of the routed top, by port and side
+.PHONY: pin-table
+pin-table:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/pin_table.py $(TAS_FINAL).def | tee $(CHECKS_BUILD)/pin_table.txt

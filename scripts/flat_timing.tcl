@@ -141,16 +141,39 @@ if {$mode eq "func" && $check eq "max"} {
     }
 }
 
+# paths into and out of each SRAM, which rest on its typical-only view
+if {$mode eq "func"} {
+    set sram_report [open $out_dir/${mode}_${corner}_sram_paths.txt w]
+    puts $sram_report "flat $check_name, mode $mode, corner $corner: worst path into and out of each SRAM"
+    puts $sram_report [format "%-18s %9s  %-44s %9s  %s" SRAM "in ps" "from" "out ps" "to"]
+    foreach macro [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x128" *] { get_full_name $cell }]] {
+        set inputs [get_pins -filter "direction == input && name != clk" $macro/*]
+        set outputs [get_pins -filter "direction == output" $macro/*]
+        set into [lindex [find_timing_paths -to $inputs -path_delay $check -group_path_count 1] 0]
+        set from [lindex [find_timing_paths -through $outputs -path_delay $check -group_path_count 1] 0]
+        if {$into eq "" || $from eq ""} { fail "no timed path into or out of $macro" }
+        puts $sram_report [format "%-18s %9.2f  %-44s %9.2f  %s" $macro [get_property $into slack] \
+            [get_full_name [get_property $into startpoint]] [get_property $from slack] [get_full_name [get_property $from endpoint]]]
+    }
+    close $sram_report
+}
+
 # clock arrival over both levels, without the derates
 if {$mode eq "func"} {
     unset_timing_derate
-    with_output_to_variable text { report_clock_latency -clock core_clk -digits 2 }
-    if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*\n\s*(-?[\d.]+)\s+skew} $text -> early late skew]} {
-        fail "no latency of core_clk in the report"
+    set clock_report [open $out_dir/clocks_${corner}.txt w]
+    foreach clock {core_clk hclk} {
+        with_output_to_variable text { report_clock_latency -clock $clock -digits 2 }
+        if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*\n\s*(-?[\d.]+)\s+skew} $text -> early late skew]} {
+            fail "no latency of $clock in the report"
+        }
+        set pins [lrange [regexp -all -inline {network latency (\S+)} $text] 0 3]
+        set line [format "flat clock %s %s: insertion %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
+            $clock $corner $early [lindex $pins 1] $late [lindex $pins 3] $skew]
+        puts $line
+        puts $clock_report $line
     }
-    set pins [lrange [regexp -all -inline {network latency (\S+)} $text] 0 3]
-    puts [format "flat clock core_clk %s: insertion %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
-        $corner $early [lindex $pins 1] $late [lindex $pins 3] $skew]
+    close $clock_report
 }
 
 if {[llength $misses]} {
