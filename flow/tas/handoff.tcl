@@ -9,7 +9,6 @@ set handoff $::env(HANDOFF_DIR)
 extract_wires $handoff/tas_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/tas.lef
-    write_sdc -no_timestamp $handoff/tas.sdc
 }
 
 # The exceptions of the two clock crossings lie between registers of the top, which a timing

@@ -154,42 +154,4 @@ tas-early: $(TAS_BUILD)/9_placed.odb
 # the keep-outs are judged on legal places.
 tas-ci: tas-check
 
-# hand-off views for chip integration, from the final database
-TAS_HANDOFF = build/handoff
-tas_handoff_libs = $(foreach corner,slow typical fast,$(TAS_HANDOFF)/tas_$(corner).lib)
-tas_handoff_views = $(tas_handoff_libs) $(TAS_HANDOFF)/tas.lef $(TAS_HANDOFF)/tas.sdc \
-  $(foreach corner,slow typical fast,$(TAS_HANDOFF)/tas_$(corner).spef)
-# The views' settings are private, so that TAS_VIEW never reaches the stages they ask for.
-$(tas_handoff_views): private export FLOW_COMMON = flow/common
-$(tas_handoff_views): private export TAS_FLOW := $(TAS_FLOW)
-$(tas_handoff_views): private export FLOW_SDC = $(TAS_SDC)
-$(tas_handoff_views): private export FLOW_STAGE_IN = $(TAS_BUILD)/final.odb
-$(tas_handoff_views): private export FLOW_CLOCK_TREE_BUILT = 1
-$(tas_handoff_views): private export FLOW_SIGNAL_LAYERS = M2-M7
-$(tas_handoff_views): private export FLOW_CLOCK_LAYERS = M4-M7
-$(tas_handoff_views): private export HANDOFF_DIR = $(TAS_HANDOFF)
-$(tas_handoff_views): private export TAS_VIEW = 1
-$(tas_handoff_views): private export FLOW_LIBS_SLOW = $(call corner_libs,SS) $(TAS_SRAM_LIB) $(TAS_TILE_LIB_SLOW)
-$(tas_handoff_views): private export FLOW_LIBS_TYPICAL = $(call corner_libs,TT) $(TAS_SRAM_LIB) $(TAS_TILE_LIB_TYPICAL)
-$(tas_handoff_views): private export FLOW_LIBS_FAST = $(call corner_libs,FF) $(TAS_SRAM_LIB) $(TAS_TILE_LIB_FAST)
-tas_handoff_deps = $(TAS_BUILD)/final.odb $(call content,$(TAS_FLOW)/handoff.tcl $(tas_routed_deps) $(tas_stage_deps))
-
-$(TAS_HANDOFF)/tas_slow.lib $(TAS_HANDOFF)/tas_slow.spef $(TAS_HANDOFF)/tas.lef $(TAS_HANDOFF)/tas.sdc &: private export FLOW_CORNERS = slow
-$(TAS_HANDOFF)/tas_slow.lib $(TAS_HANDOFF)/tas_slow.spef $(TAS_HANDOFF)/tas.lef $(TAS_HANDOFF)/tas.sdc &: $(tas_handoff_deps)
-	$(call run_layout,$(TAS_FLOW)/handoff.tcl)
-$(TAS_HANDOFF)/tas_typical.lib $(TAS_HANDOFF)/tas_typical.spef &: private export FLOW_CORNERS = typical
-$(TAS_HANDOFF)/tas_typical.lib $(TAS_HANDOFF)/tas_typical.spef &: $(tas_handoff_deps) $(TAS_TILE_LIB_TYPICAL)
-	$(call run_layout,$(TAS_FLOW)/handoff.tcl)
-$(TAS_HANDOFF)/tas_fast.lib $(TAS_HANDOFF)/tas_fast.spef &: private export FLOW_CORNERS = fast
-$(TAS_HANDOFF)/tas_fast.lib $(TAS_HANDOFF)/tas_fast.spef &: $(tas_handoff_deps)
-	$(call run_layout,$(TAS_FLOW)/handoff.tcl)
-
-$(TAS_HANDOFF)/tas.gds: $(TAS_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(TAS_HANDOFF)/tas.v: $(TAS_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(TAS_BUILD)/final.v $@
-
-.PHONY: tas-handoff
-tas-handoff: $(tas_handoff_views) $(TAS_HANDOFF)/tas.gds $(TAS_HANDOFF)/tas.v
+include $(TAS_FLOW)/handoff.mk
