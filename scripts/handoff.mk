@@ -1,0 +1,62 @@
+include flow/common/platform.mk
+include tools/tools.mk
+
+# the hand-off views, read back as the chip team reads them
+HANDOFF_VIEWS ?= $(TAS_HANDOFF)
+HANDOFF_CHECK ?= build/handoff_check
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+handoff_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+HANDOFF_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+HANDOFF_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+HANDOFF_FINAL_DB ?= $(TAS_BUILD)/final.odb
+
+handoff_files = tas.gds tas.lef tas.v tas_tile.v tas_tile.spef $(foreach mode,$(HANDOFF_MODES),tas_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),tas_$(corner).lib tas_$(corner).spef)
+
+.PHONY: handoff-check handoff-check-files handoff-check-netlist handoff-check-liberty handoff-liberty-session
+handoff-check:
+	@failed=""; for view in files netlist liberty; do \
+	  $(handoff_make) handoff-check-$$view || failed="$$failed $$view"; done; \
+	if [ -n "$$failed" ]; then echo "handoff_check: FAIL in$$failed"; exit 1; fi; echo "handoff_check: PASS"
+
+# every view present, and written after the final database
+handoff-check-files:
+	@missing=""; for file in $(handoff_files); do \
+	  [ -s $(HANDOFF_VIEWS)/$$file ] || { missing="$$missing $$file"; continue; }; \
+	  [ $(HANDOFF_VIEWS)/$$file -nt $(HANDOFF_FINAL_DB) ] || missing="$$missing $$file(older than $(HANDOFF_FINAL_DB))"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff files: FAIL, missing or stale:$$missing"; exit 1; fi; \
+	echo "handoff files: PASS, $(words $(handoff_files)) views in $(HANDOFF_VIEWS)"
+
+# LEF and netlists in the router with the platform's views, one session a mode for its constraints
+handoff_netlist_reports = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/netlist_$(mode).txt)
+.PHONY: $(handoff_netlist_reports)
+handoff-check-netlist: $(handoff_netlist_reports)
+$(handoff_netlist_reports): private FLOW_THREADS = 4
+$(handoff_netlist_reports): private export HANDOFF_MODE = $(subst netlist_,,$(basename $(notdir $@)))
+$(handoff_netlist_reports): private export HANDOFF_REPORT = $@
+$(handoff_netlist_reports): private export HANDOFF_LEF = $(HANDOFF_VIEWS)/tas.lef
+$(handoff_netlist_reports): private export HANDOFF_TOP_NETLIST = $(HANDOFF_VIEWS)/tas.v
+$(handoff_netlist_reports): private export HANDOFF_TILE_NETLIST = $(HANDOFF_VIEWS)/tas_tile.v
+$(handoff_netlist_reports): private export HANDOFF_SDC = $(HANDOFF_VIEWS)/tas_$(HANDOFF_MODE).sdc
+$(handoff_netlist_reports): private export HANDOFF_SRAM_LEF := $(HANDOFF_SRAM_LEF)
+$(handoff_netlist_reports): private export HANDOFF_LIBS = $(FLOW_LIBS_SLOW) $(HANDOFF_SRAM_LIB)
+$(handoff_netlist_reports):
+	$(call run_layout,scripts/handoff_layout.tcl)
+	@cat $@
+
+# the model of each corner in the timer, against the netlist's ports
+handoff-check-liberty:
+	@failed=""; for corner in $(HANDOFF_CORNERS); do \
+	  $(handoff_make) handoff-liberty-session CORNER=$$corner || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "handoff liberty: FAIL in$$failed"; exit 1; fi; echo "handoff liberty: PASS"
+
+handoff-liberty-session: export HANDOFF_CORNER = $(CORNER)
+handoff-liberty-session: export HANDOFF_LIBERTY = $(HANDOFF_VIEWS)/tas_$(CORNER).lib
+handoff-liberty-session: export HANDOFF_PINS = $(HANDOFF_CHECK)/liberty_$(CORNER)_pins.txt
+handoff-liberty-session:
+	$(call run_timing,scripts/handoff_liberty.tcl,$(HANDOFF_CHECK)/liberty_$(CORNER).log)
+	$(PYTHON) scripts/handoff_ports.py --corner $(CORNER) --liberty $(HANDOFF_LIBERTY) --pins $(HANDOFF_PINS) \
+	  --netlist $(HANDOFF_VIEWS)/tas.v
