@@ -12,12 +12,16 @@ HANDOFF_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 HANDOFF_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 HANDOFF_FINAL_DB ?= $(TAS_BUILD)/final.odb
 
+# the Python that has the layout viewer's module
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 handoff_files = tas.gds tas.lef tas.v tas_tile.v tas_tile.spef $(foreach mode,$(HANDOFF_MODES),tas_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),tas_$(corner).lib tas_$(corner).spef)
 
-.PHONY: handoff-check handoff-check-files handoff-check-netlist handoff-check-liberty handoff-liberty-session
+.PHONY: handoff-check handoff-check-files handoff-check-netlist handoff-check-liberty handoff-check-gds \
+  handoff-liberty-session
 handoff-check:
-	@failed=""; for view in files netlist liberty; do \
+	@failed=""; for view in files netlist liberty gds; do \
 	  $(handoff_make) handoff-check-$$view || failed="$$failed $$view"; done; \
 	if [ -n "$$failed" ]; then echo "handoff_check: FAIL in$$failed"; exit 1; fi; echo "handoff_check: PASS"
 
@@ -60,3 +64,8 @@ handoff-liberty-session:
 	$(call run_timing,scripts/handoff_liberty.tcl,$(HANDOFF_CHECK)/liberty_$(CORNER).log)
 	$(PYTHON) scripts/handoff_ports.py --corner $(CORNER) --liberty $(HANDOFF_LIBERTY) --pins $(HANDOFF_PINS) \
 	  --netlist $(HANDOFF_VIEWS)/tas.v
+
+# one top cell, with the tile and the SRAM placed eight times each
+handoff-check-gds:
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_VIEWS)/tas.gds --top tas --tile tas_tile \
+	  --sram fakeram_256x128 --count 8
