@@ -7,9 +7,11 @@ HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 handoff_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+handoff_upper = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 HANDOFF_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 HANDOFF_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+HANDOFF_TILE_VIEWS ?= $(TAS_VIEW_DIR)
 HANDOFF_FINAL_DB ?= $(TAS_BUILD)/final.odb
 
 # the Python that has the layout viewer's module
@@ -19,9 +21,9 @@ handoff_files = tas.gds tas.lef tas.v tas_tile.v tas_tile.spef $(foreach mode,$(
   $(foreach corner,$(HANDOFF_CORNERS),tas_$(corner).lib tas_$(corner).spef)
 
 .PHONY: handoff-check handoff-check-files handoff-check-netlist handoff-check-liberty handoff-check-gds \
-  handoff-liberty-session
+  handoff-check-timing handoff-liberty-session handoff-timing-session
 handoff-check:
-	@failed=""; for view in files netlist liberty gds; do \
+	@failed=""; for view in files netlist liberty gds timing; do \
 	  $(handoff_make) handoff-check-$$view || failed="$$failed $$view"; done; \
 	if [ -n "$$failed" ]; then echo "handoff_check: FAIL in$$failed"; exit 1; fi; echo "handoff_check: PASS"
 
@@ -69,3 +71,30 @@ handoff-liberty-session:
 handoff-check-gds:
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_VIEWS)/tas.gds --top tas --tile tas_tile \
 	  --sram fakeram_256x128 --count 8
+
+# The model of each corner against its own session and against flat timing. Both sessions
+# read the constraints as the model was written from them, without the board driver.
+handoff-check-timing:
+	@failed=""; for corner in $(HANDOFF_CORNERS); do \
+	  $(handoff_make) handoff-timing-session CORNER=$$corner VIEW=model && \
+	  $(handoff_make) handoff-timing-session CORNER=$$corner VIEW=flat && \
+	  $(PYTHON) scripts/handoff_compare.py --corner $$corner --liberty $(HANDOFF_VIEWS)/tas_$$corner.lib \
+	    --model-figures $(HANDOFF_CHECK)/timing_$${corner}_model.txt --flat-figures $(HANDOFF_CHECK)/timing_$${corner}_flat.txt \
+	  || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "handoff timing: FAIL in$$failed"; exit 1; fi; echo "handoff timing: PASS"
+
+handoff-timing-session: export HANDOFF_VIEW = $(VIEW)
+handoff-timing-session: export HANDOFF_CORNER = $(CORNER)
+handoff-timing-session: export HANDOFF_TOP_NETLIST = $(HANDOFF_VIEWS)/tas.v
+handoff-timing-session: export HANDOFF_TILE_NETLIST = $(HANDOFF_VIEWS)/tas_tile.v
+handoff-timing-session: export HANDOFF_TOP_SPEF = $(HANDOFF_VIEWS)/tas_$(CORNER).spef
+handoff-timing-session: export HANDOFF_TILE_SPEF = $(HANDOFF_VIEWS)/tas_tile.spef
+handoff-timing-session: export HANDOFF_SDC = $(HANDOFF_VIEWS)/tas_func.sdc
+handoff-timing-session: export HANDOFF_FIGURES = $(HANDOFF_CHECK)/timing_$(CORNER)_$(VIEW).txt
+handoff-timing-session: export TAS_VIEW = 1
+handoff-timing-session: export HANDOFF_LIBS = $(FLOW_LIBS_$(call handoff_upper,$(CORNER))) $(HANDOFF_SRAM_LIB) \
+  $(if $(filter model,$(VIEW)),$(HANDOFF_TILE_VIEWS)/tas_tile_$(CORNER).lib)
+handoff-timing-session: export HANDOFF_LEFS = $(FLOW_CELL_LEFS) $(HANDOFF_SRAM_LEF) \
+  $(if $(filter model,$(VIEW)),$(HANDOFF_TILE_VIEWS)/tas_tile.lef)
+handoff-timing-session:
+	$(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/timing_$(CORNER)_$(VIEW).log)
