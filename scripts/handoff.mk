@@ -89,7 +89,9 @@ handoff-timing-session: export HANDOFF_TOP_NETLIST = $(HANDOFF_VIEWS)/tas.v
 handoff-timing-session: export HANDOFF_TILE_NETLIST = $(HANDOFF_VIEWS)/tas_tile.v
 handoff-timing-session: export HANDOFF_TOP_SPEF = $(HANDOFF_VIEWS)/tas_$(CORNER).spef
 handoff-timing-session: export HANDOFF_TILE_SPEF = $(HANDOFF_VIEWS)/tas_tile.spef
-handoff-timing-session: export HANDOFF_SDC = $(HANDOFF_VIEWS)/tas_func.sdc
+# The models are written from the project's constraints without the port drivers, so the
+# comparison reads them so too, not the resolved copy in the views.
+handoff-timing-session: export HANDOFF_SDC = constraints/tas_func.sdc
 handoff-timing-session: export HANDOFF_FIGURES = $(HANDOFF_CHECK)/timing_$(CORNER)_$(VIEW).txt
 handoff-timing-session: export TAS_VIEW = 1
 handoff-timing-session: export HANDOFF_LIBS = $(FLOW_LIBS_$(call handoff_upper,$(CORNER))) $(HANDOFF_SRAM_LIB) \

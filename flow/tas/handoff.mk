@@ -36,7 +36,7 @@ $(TAS_HANDOFF)/tas_fast.lib $(TAS_HANDOFF)/tas_fast.spef &: private export FLOW_
 $(TAS_HANDOFF)/tas_fast.lib $(TAS_HANDOFF)/tas_fast.spef &: $(tas_handoff_deps) $(TAS_TILE_LIB_FAST)
 	$(call run_layout,$(TAS_FLOW)/handoff.tcl)
 
-# layout, netlists, tile parasitics and constraints, as built
+# layout, netlists and tile parasitics, as built
 TAS_TILE_FINAL = build/tas_tile/final
 tas_handoff_copies = $(addprefix $(TAS_HANDOFF)/,tas.gds tas.v tas_tile.v tas_tile.spef tas_func.sdc tas_shift.sdc)
 
@@ -52,9 +52,18 @@ $(TAS_HANDOFF)/tas_tile.v: $(TAS_TILE_FINAL).v
 $(TAS_HANDOFF)/tas_tile.spef: $(TAS_TILE_FINAL).odb
 	@mkdir -p $(@D)
 	cp $(TAS_TILE_FINAL).spef $@
-$(TAS_HANDOFF)/tas_%.sdc: constraints/tas_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints of each mode, resolved on the routed layout at the slow corner
+tas_handoff_sdc = $(TAS_HANDOFF)/tas_func.sdc $(TAS_HANDOFF)/tas_shift.sdc
+$(tas_handoff_sdc): private export FLOW_COMMON = flow/common
+$(tas_handoff_sdc): private export FLOW_STAGE_IN = $(TAS_BUILD)/final.odb
+$(tas_handoff_sdc): private export FLOW_CORNERS = slow
+$(tas_handoff_sdc): private export FLOW_LIBS_SLOW = $(call corner_libs,SS) $(TAS_SRAM_LIB) $(TAS_TILE_LIB_SLOW)
+$(tas_handoff_sdc): private export FLOW_SDC = constraints/$(@F)
+$(tas_handoff_sdc): private export HANDOFF_SPEF = $(TAS_BUILD)/final.spef
+$(tas_handoff_sdc): private export HANDOFF_SDC = $@
+$(tas_handoff_sdc): private FLOW_THREADS = 4
+$(tas_handoff_sdc): $(TAS_HANDOFF)/%: constraints/% $(TAS_BUILD)/final.odb $(TAS_TILE_LIB_SLOW) $(call content,$(TAS_FLOW)/handoff_sdc.tcl)
+	$(call run_layout,$(TAS_FLOW)/handoff_sdc.tcl)
 
 .PHONY: tas-handoff
 tas-handoff: $(tas_handoff_views) $(tas_handoff_copies)
