@@ -47,12 +47,13 @@ signoff-tile:
 signoff-top: signoff-tile
 	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the
-# project's own checks of what the command does not judge
+# every level from a clean checkout to GDS, the sign-off command on each, the project's own
+# checks of what the command does not judge, and the hand-off views read back
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views tas-final
-	$(MAKE) -k signoff-top checks
+	$(MAKE) -k signoff-top checks tas-handoff
+	$(MAKE) handoff-check
 
 # continuous integration
 .PHONY: ci

@@ -14,8 +14,8 @@ TAS_SPEF ?= $(TAS_FINAL).spef
 
 CHECK_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CHECK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-CHECK_TILE_LEF ?= build/tas/tile/tas_tile.lef
-CHECK_TILE_LIB ?= build/tas/tile/tas_tile_slow.lib
+CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
+CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
   check-targets clock-report
