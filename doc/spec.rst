@@ -154,7 +154,7 @@ size, as the cell estimate of 26,000 placed cells a tile asks. The tile trial
 with three lanes (run t1) placed 18,361 cells after the clock tree, and a trial
 with four lanes placed 24,231 before it, so four lanes come nearest the
 estimate. The four-lane tile then placed 23,714 cells after the clock tree
-(run t3).
+(run t3), and 24,258 once routed (run t8).
 
 Definition copies
 -----------------
@@ -756,50 +756,129 @@ budgets of both levels are given in the interface document.
 The accumulator loop has to close in one cycle at this budget within the SLVT
 cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
 from flat timing of the whole macro, with no timing exception on that path.
-That figure is not measured yet. In the placed three-lane trial (run t1) the
-loops had +57.3, +73.6 and +66.3 ps, and the four-lane tile closed at +11.1 ps
-after the clock tree (run t3), where the worst paths were the ``east_best``
-outputs and the lane's power register.
+On the routed macro of run t8 the loops of lanes 0 to 3 have +46.77, +65.09,
++85.47 and +55.54 ps, the same in all eight tiles to within 0.01 ps. In the placed
+three-lane trial (run t1) they had +57.3, +73.6 and +66.3 ps.
 
 Cells
 -----
 
-Cell counts are placed counts, with scan flops, clock tree and repair cells.
+Cell counts are placed counts of the routed layouts, with scan flops, clock tree and
+repair cells, and without taps and fill. The size estimates of the requirements were
+26,000 cells a tile and 16,000 for the top's own logic. With ``L`` at 4, the top of its
+range, the routed tile places 24,258 cells and the top's own logic 11,405 (run t8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 12 26 30
+   :widths: 20 14 14 14 20
 
    * - Level
      - Estimate
+     - Placed
      - SLVT limit
-     - Placed so far
-     - Run
+     - SLVT placed
    * - ``tas_tile``
      - 26,000
-     - 7,280
-     - 23,714, SLVT 22.7%
-     - t3, after the clock tree
+     - 24,258
+     - 6,792
+     - 22.2%
    * - ``tas`` own logic
      - 16,000
-     - 4,480
-     - 9,883, SLVT 3.4%
-     - t4, placed
+     - 11,405
+     - 3,193
+     - 8.8%
    * - ``tas`` in all
      - 224,000
+     - 205,469
      -
-     - about 199,600
-     - t3 and t4
+     -
    * - unique
      - 42,000
+     - 35,663
      -
-     - 33,597
-     - t3 and t4
+     -
 
-SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted.
-The SLVT limits in the table are 28% of the estimates and scale with the real
-counts. The counts will grow with routing and repair, and are final only at
-sign-off.
+SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted, so the
+SLVT limits are 28% of the placed counts.
+
+``make cell-units`` gives each unit its registers and the logic that feeds them, and counts
+the buffers that the layout adds by kind. Logic that feeds registers of two units at the
+same depth is counted as shared.
+
+.. list-table:: Placed cells of a tile by unit (run t8)
+   :header-rows: 1
+   :widths: 40 14
+
+   * - Unit
+     - Cells
+   * - lanes 0 to 3
+     - 5,339, 5,257, 5,241, 5,247
+   * - tile best
+     - 661
+   * - west input register
+     - 204
+   * - east best register
+     - 161
+   * - shared logic and tie cells
+     - 197
+   * - setup repair buffers
+     - 804
+   * - hold repair buffers
+     - 683
+   * - port buffers
+     - 356
+   * - clock tree
+     - 108
+
+.. list-table:: Placed cells of the top's own logic by unit (run t8)
+   :header-rows: 1
+   :widths: 40 14
+
+   * - Unit
+     - Cells
+   * - definitions
+     - 3,061
+   * - read mux
+     - 1,362
+   * - ingest
+     - 906
+   * - SNR conversion
+     - 820
+   * - AHB-Lite bridge
+     - 281
+   * - sequencer
+     - 276
+   * - row merge
+     - 202
+   * - tag queue
+     - 105
+   * - reset synchronizers
+     - 13
+   * - tie cells and shared logic
+     - 305
+   * - setup repair buffers
+     - 2,144
+   * - slew and length repair buffers
+     - 601
+   * - hold repair buffers
+     - 937
+   * - port buffers
+     - 198
+   * - clock tree
+     - 194
+
+A lane places about 5,270 cells, where the estimate of 26,000 with three lanes asked for
+about 8,000. Four lanes therefore fill a tile 1,742 cells short of the estimate, and a fifth
+lane is outside the range of ``L``. The tile's shared units take 1,223 cells and the
+layout's buffers and clock tree 1,951.
+
+The top's own logic is 4,595 cells under its estimate. Of its 1,984 flops, 1,606 are in
+the definitions, the ingest and the read mux, whose words are wide but have little logic
+behind each bit, and the definitions, the largest unit, place 3,061 cells. The buffers
+and clock tree that the layout adds take 4,074 cells, over a third of the top's own logic.
+
+Neither count is padded and no function is cut, so the block places 205,469 cells
+against the estimate of about 225,000.
 
 Targets
 -------
