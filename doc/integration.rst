@@ -2,142 +2,408 @@
 Lungwort-TAS integration notes
 ===============================
 
-``tas`` is delivered as one hard macro in ASAP7 for the 6 GHz radio of the
-access point. It connects to the channel estimator of the receive PHY on its
-west edge, to the transmit path on its east edge and to the fabric's AHB-Lite
-interconnect on its north edge. The ports and their behaviour are specified in
-the Lungwort-TAS interface document. This is a first version, written before the
-first routed layout, so every figure that depends on the layout can still move.
+``tas`` is one hard macro in ASAP7 for the 6 GHz radio of the access point. It
+takes channel estimates and requests from the receive PHY's channel estimator
+and the MAC scheduler on its west edge, drives decisions to the transmit path on
+its east edge, and is configured over the fabric's AHB-Lite interconnect on its
+north edge. The ports and their behaviour are specified in the Lungwort-TAS
+interface document. Every figure below is from the routed layout of release 1.0,
+built from a clean checkout in run t8.
 
 
 Views
 =====
 
-The Makefile of the repository builds every view from a clean checkout.
+``make tas-handoff`` writes the views into ``build/handoff/`` from the signed-off
+databases, and ``make handoff-check`` reads each of them back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 76
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Top-level layout of ``tas`` with the eight ``tas_tile`` layouts and the
-       eight SRAM layouts merged in
-   * - LEF
-     - Abstract of ``tas`` with its outline, signal pins, M9 supply pins and
-       routing blockages
-   * - Netlist
-     - Verilog netlist of ``tas`` after routing, with the ``tas_tile`` netlist
-       and the SRAM as a cell
-   * - Liberty
-     - Timing model of ``tas`` for each corner, SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C), in ``func``
-   * - SPEF
-     - Parasitics of ``tas`` for each corner
-   * - SDC
-     - Constraints of ``tas`` for ``func`` and ``shift``
+   * - ``tas.gds``
+     - Layout of ``tas``, one top cell, with the ``tas_tile`` layout placed eight
+       times and the cell ``fakeram_256x128`` placed eight times and empty
+   * - ``tas.lef``
+     - Abstract of ``tas``: outline, signal pins, the M9 supply straps as VDD and
+       VSS pins, and obstructions on M1 to M9 over the whole outline
+   * - ``tas.v``, ``tas_tile.v``
+     - Routed netlists of the top and of the tile, which the top instantiates
+       eight times, with the SRAM as a cell
+   * - ``tas_slow.lib``, ``tas_typical.lib``, ``tas_fast.lib``
+     - Timing models of ``tas`` in ``func`` at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - ``tas_slow.spef`` and the others
+     - Parasitics of the top for each corner, and ``tas_tile.spef`` for each
+       tile instance. The kit has one set of extraction rules, so the corners
+       share their wires
+   * - ``tas_func.sdc``, ``tas_shift.sdc``
+     - Constraints of each mode, written out by the timer on the routed layout,
+       so that every port delay names its reference pin
 
-The SRAM (``fakeram_256x128``) has a typical Liberty view only (0.7 V, 25 C).
-Every timing figure through an SRAM,
-in these views and in the sign-off reports, rests on that view and is an
-estimate.
+The timing models are written one corner to a session from the constraints
+without the port drivers, so the chip's own drivers and loads apply. Each model
+is checked against flat timing of the two netlists with their parasitics at its
+corner: the setup and hold of the ``est_*``, ``req_*`` and ``ahb_*`` inputs, the
+clock-to-output of ``est_ready``, ``req_ready``, ``dec_*`` and the ``ahb_*``
+outputs, and the insertion delay of both clock pins. Every one of the 896 arcs
+agrees within 1.03 ps, against a tolerance of 5 ps, which covers the tile views'
+lumped clock load and the interpolation of the models' tables.
+
+.. table:: Worst model figure of each port group (ps)
+
+   ========================  ========  ========
+   Group                     SS        FF
+   ========================  ========  ========
+   ``est_*`` setup, hold     28.6,     3.5,
+                             336.2     204.3
+   ``req_*`` setup, hold     7.0,      -9.4,
+                             358.6     208.1
+   ``ahb_*`` setup, hold     445.6,    201.6,
+                             17.7      18.7
+   ``est_ready`` to output   744.5     403.2
+   ``req_ready`` to output   755.8     406.3
+   ``dec_*`` to output       637.5     353.1
+   ``ahb_*`` to output       285.2     148.4
+   ========================  ========  ========
+
+A hold figure is the largest hold requirement of the group, and a setup figure
+the largest setup requirement, both at the clock pin.
+
+The SRAM has a typical view only (0.7 V, 25 C), derated by 10%. Every timing
+figure through an SRAM, in these views and in the sign-off reports, rests on that
+view and is an estimate.
 
 
 Outline and pins
 ================
 
-The outline is 431.19 by 205.2 um, long axis west to east, as placed in run t4.
-The floorplan derives it from the tile and SRAM sizes, so it moves with the
-tile outline until the layout is frozen. The pin sides follow the data flow.
+The outline is 431.19 by 205.2 um, long axis west to east, and the macro's
+origin is its lower left corner. The macro uses every layer from M1 to M9. Its
+signals and clocks are routed on M2 to M7, and M8 and M9 carry its power grid,
+so the chip routes nothing over it and reaches every pin from outside the
+outline. No halo is needed beyond the chip's own spacing rules.
 
-.. list-table::
+``make pin-table`` prints the pins of the routed layout. Positions are the pin
+origins along the edge, in um from the south edge for the west and east edges
+and from the west edge for the north and south edges.
+
+.. list-table:: Signal pins (run t8)
    :header-rows: 1
-   :widths: 14 46 8 8 24
+   :widths: 22 8 10 10 8 22
 
-   * - Edge
-     - Pins
-     - Count
+   * - Port
+     - Dir
+     - Edge
      - Layer
-     - Position
-   * - West
-     - ``core_clk``, ``core_rst_n``, ``est_*``, ``req_*``
-     - 132
+     - Pins
+     - Position (um)
+   * - ``core_clk``
+     - in
+     - west
      - M4
-     - ``core_clk`` at the height of the middle channel, ``core_rst_n`` beside
-       it, ``est_*`` below and ``req_*`` above
-   * - North
-     - ``hclk``, ``hresetn``, ``ahb_*``
-     - 84
-     - M5, M7
-     - From the west edge to the first SRAM channel, clear of the supply
-       straps
-   * - East
-     - ``dec_*``
-     - 23
+     - 1
+     - 102.588
+   * - ``core_rst_n``
+     - in
+     - west
      - M4
-     - Within 40 um of the middle channel
-   * - South
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 20
+     - 1
+     - 103.548
+   * - ``est_valid``
+     - in
+     - west
+     - M4
+     - 1
+     - 53.724
+   * - ``est_tone``
+     - in
+     - west
+     - M4
+     - 8
+     - 54.108 to 56.796
+   * - ``est_slot``
+     - in
+     - west
+     - M4
+     - 3
+     - 57.180 to 57.948
+   * - ``est_ready``
+     - out
+     - west
+     - M4
+     - 1
+     - 58.332
+   * - ``est_data``
+     - in
+     - west
+     - M4
+     - 104
+     - 58.716 to 98.268
+   * - ``req_ready``
+     - out
+     - west
+     - M4
+     - 1
+     - 106.716
+   * - ``req_slot``
+     - in
+     - west
+     - M4
+     - 3
+     - 107.100 to 107.868
+   * - ``req_tag``
+     - in
+     - west
+     - M4
+     - 8
+     - 108.252 to 110.940
+   * - ``req_valid``
+     - in
+     - west
+     - M4
+     - 1
+     - 111.324
+   * - ``dec_valid``
+     - out
+     - east
+     - M4
+     - 1
+     - 102.876
+   * - ``dec_hyp``
+     - out
+     - east
+     - M4
+     - 6
+     - 100.188 to 102.108
+   * - ``dec_snr``
+     - out
+     - east
+     - M4
+     - 8
+     - 102.492 to 108.636
+   * - ``dec_tag``
+     - out
+     - east
+     - M4
+     - 8
+     - 103.260 to 106.332
+   * - ``hclk``
+     - in
+     - north
+     - M5
+     - 1
+     - 7.548
+   * - ``hresetn``
+     - in
+     - north
+     - M5
+     - 1
+     - 8.508
+   * - ``ahb_hwdata``
+     - in
+     - north
      - M5, M7
-     - Under the west region and the sequencer strip, clear of the supply
-       straps
+     - 32
+     - 2.512 to 46.044
+   * - ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hsel``,
+       ``ahb_hready``
+     - in
+     - north
+     - M5, M7
+     - 8
+     - 8.412 to 32.988
+   * - ``ahb_haddr``
+     - in
+     - north
+     - M5, M7
+     - 8
+     - 42.064 to 44.124
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - north
+     - M5, M7
+     - 34
+     - 32.604 to 43.356
+   * - ``scan_in``
+     - in
+     - south
+     - M5, M7
+     - 9
+     - 2.512 to 133.212
+   * - ``scan_out``
+     - out
+     - south
+     - M5, M7
+     - 9
+     - 129.372 to 130.908
+   * - ``scan_en``
+     - in
+     - south
+     - M5
+     - 1
+     - 115.932
+   * - ``test_mode``
+     - in
+     - south
+     - M5
+     - 1
+     - 39.132
 
-The macro has 259 signal pins. Its signal routing uses M2 to M7 and its power
-grid M8 and M9, so the chip must not route over it.
+The macro has 259 signal pins. The north and south pins are on M5 and M7, clear
+of the supply straps.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 ``core_clk`` runs at 1,120 MHz and is constrained at 892.8 ps with 27 ps setup
 and 8 ps hold uncertainty. ``hclk`` runs at 400 MHz (2.5 ns) with 75 ps setup
 and 8 ps hold uncertainty. The two clocks are asynchronous, and every crossing
-between them is inside the macro. In ``shift`` both clocks run at 10 ns with
-75 ps setup uncertainty.
+between them is inside the macro. In ``shift`` both clocks run at 10 ns.
 
-The port delays count from the mean clock arrival at the macro's registers. The
-clock insertion delay of each clock, from its pin to the registers, is given in
-the Liberty views, and its value is set by the clock tree of the routed layout.
+The chip's clock tree must balance each clock pin's insertion delay against its
+own registers. The models give it for each corner, and flat timing of the routed
+netlists gives the same figures to within 0.01 ps.
+
+.. table:: Insertion delay from the clock pin, rising edge, without derates (run t8)
+
+   ============  ======  =============  ==========================================
+   Clock         Corner  Earliest and   Latest sink
+                         latest (ps)
+   ============  ======  =============  ==========================================
+   ``core_clk``  SS      403.1, 489.5   clock pin of ``u_sram0``
+   ``core_clk``  FF      240.7, 279.7   clock pin of ``u_sram0``
+   ``hclk``      SS      59.6, 72.0     ``u_bridge.u_fabric.read_data``
+   ``hclk``      FF      36.1, 46.2     ``u_bridge.u_fabric.read_data``
+   ============  ======  =============  ==========================================
+
+The spread of ``core_clk`` includes the SRAMs' clock pins, which the tree clocks
+after the flops. With the driving cell that the constraints put on the clock
+pins, flat timing reads 409.6 to 497.1 ps for ``core_clk`` and 75.5 to 88.5 ps
+for ``hclk`` at SS, and 243.9 to 283.4 ps and 43.1 to 53.5 ps at FF. The port delays of the specification count from the mean clock
+arrival at the rising-edge flops of the port's own domain, so a port's budget
+moves with the tree. In the hand-off constraints each port delay names the flop
+whose arrival is that mean, as its reference pin.
+
+
+Resets and test
+===============
 
 ``core_rst_n`` and ``hresetn`` are asynchronous, active low and synchronized
-inside the macro. Their minimum lengths are given in the Lungwort-TAS interface,
-section Resets. Both must be asserted at power-up. ``test_mode`` and ``scan_en``
-must be held low in functional operation.
+inside the macro. ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles
+and ``hresetn`` for at least 8 ``hclk`` cycles, as derived in the Lungwort-TAS
+interface, section Resets. Both must be asserted at power-up, and the SRAM
+contents are unknown until a slot is written in full.
+
+``test_mode`` and ``scan_en`` must be low in functional operation. ``test_mode``
+high makes both reset pins reach the flops directly, so that the tester controls
+them, and ``scan_en`` high shifts every chain and enables every clock gate. The
+chains shift at 100 MHz (``shift``).
+
+Every functional flop is a scan flop. The tile has four chains of its own, which
+the top joins into its nine chains at the ports, so there are 13 chains in all.
+The scan flops have only an inverting output, so a chain with an odd number of
+flops shifts its data out inverted.
+
+.. table:: Scan chains at the ports (run t8)
+
+   ========  ================  ==========  ============  ========================
+   Chain     Ports             Flops       Clock         Data at ``scan_out``
+   ========  ================  ==========  ============  ========================
+   0         ``scan_in[0]``,   2,371       ``core_clk``  inverted
+             ``scan_out[0]``
+   1, 3, 5,  ``scan_in[c]``,   2,376 each  ``core_clk``  as shifted in
+   7         ``scan_out[c]``
+   2, 4, 6   ``scan_in[c]``,   2,372 each  ``core_clk``  as shifted in
+             ``scan_out[c]``
+   8         ``scan_in[8]``,   65          ``hclk``      inverted
+             ``scan_out[8]``
+   ========  ================  ==========  ============  ========================
+
+Chains 0 to 3 run through chain 0 to 3 of tiles 0 to 3 and chains 4 to 7
+through chain 0 to 3 of tiles 4 to 7, each then through a share of the top's
+core flops. A tile's chains hold 533 or 534 flops. Chain 8 holds the flops of
+the fabric half of the bridge and its reset synchronizer.
 
 
 Power
 =====
 
-The macro has one supply, VDD, and one ground, VSS. Power enters at an
+The macro has one supply, VDD at 0.7 V, and one ground, VSS. Power enters at an
 interleaved array of VDD and VSS bumps on M9, 27 um apart in both directions and
-centred on the outline. The array has as many columns and rows as the outline's
-width and height hold at that pitch, rounded, which gives 16 by 8 on the outline
-of run t4. A bump is VDD where its row and column indices add up to an even number.
-Each bump sits over a pair of 4 um M9 straps 6 um apart, VDD on the west and VSS
-on the east, and joins only the strap of its own rail. The M9 straps are the
-supply pins of the LEF. The grid stage of the flow writes the bump positions, as
-feed points on the straps, beside the grid database.
+centred on the outline: 16 columns by 8 rows, 64 bumps a rail. A bump is VDD
+where its row and column indices add up to an even number. Each bump sits over a
+pair of 4 um M9 straps 6 um apart, VDD on the west and VSS on the east, and
+joins only the strap of its own rail. The M9 straps are the supply pins of the
+LEF.
 
-The static IR drop budget of the macro is 2% per rail from its bumps to its
-cells, with every SRAM counted as active at 6 mW. A drop in the chip above the
-bumps is not part of that budget.
+In the sustained workload of the testbench the macro draws 157.7 mW, of which
+152.4 mW are in the tiles and SRAMs, as the sign-off power check counts it at TT
+(run t8). That is 225 mA on each rail and 3.5 mA a bump.
+
+The static IR drop is at most 2% per rail, 0.5% of it inside a tile and 1.5%
+from the bumps to the tiles' pins and the top's own cells (10.5 mV at 0.7 V). At
+27 um the top's drop is 0.92% on VDD and 0.90% on VSS, and the tile's 0.23%
+(run t8). The pitch comes from that share. The drop grows nearly with the square
+of the pitch, because the mesh between bumps sets it, and a bump carries four
+times the current at twice the pitch. An analysis of the grid with the SRAMs
+alone gave 5.7 mV on VDD and 6.8 mV on VSS at 27 um, and 18.5 and 25.9 mV at
+54 um, beyond the share (Lungwort-TAS specification, section Power grid), so
+27 um is the coarsest pitch of those studied that leaves room for the logic. A
+drop in the chip above the bumps is not part of the macro's budget.
 
 
-Status
-======
+SRAM
+====
 
-``tas_tile`` passes every check of the sign-off command (run t5), and ``tas``
-does too with the tile's views and GDS (run t7). The project's list of open
-items is empty. The static drop of ``tas`` is 0.92% on VDD and 0.90% on VSS
-against its share of 1.5%, and that of the tile 0.23% against 0.5%.
+The eight station SRAMs are instances ``u_sram0.u_macro`` to
+``u_sram7.u_macro`` of ``fakeram_256x128``, a 256-word by 128-bit single-port
+memory of 16.72 by 84 um with all its pins on its west edge on M4. The kit has
+no layout for it, so the cell is empty in ``tas.gds``. The chip team must place
+the real memory's layout in that cell, with the same outline, pins and supply
+pins (M4, joined by the macro's M5 straps over it), and time the macro again with
+the memory's own views at every corner.
 
-Timing, power and drop through the SRAMs rest on a typical-only model and stay
-estimates, and the SRAM has no layout of its own in the GDS. The chip team
-places the real memory's layout in the empty cell ``fakeram_256x128`` and times
-the macro again with its views.
+.. table:: SRAM placement (lower left corner, um)
 
-The accumulator loop slack of every lane of the eight tiles, from flat timing,
-is +46.8 to +85.5 ps, and the sustained workload decides 538 cycles after the
-request handshake against the bound of 544 (runs t6 and t7).
+   ===========  ====================  ===========
+   Instances    x                     y
+   ===========  ====================  ===========
+   0 to 3       15.12, 48.06, 65.826, 121.2
+                98.766
+   4 to 7       the same              0
+   ===========  ====================  ===========
+
+SRAMs 0, 2, 4 and 6 are mirrored (FN), so that each facing pair turns its pins
+to the channel between them.
+
+Paths through the SRAMs are the write port (address, data, enables) from the
+ingest and the sequencer, and the read data into the read mux's pair registers.
+The table gives the worst slack of each kind over the eight SRAMs from flat
+timing, with the SRAM's typical view derated by 10%. It is the margin that the
+real memory's setup, hold and access times may use up.
+
+.. table:: Worst slack through the SRAMs (ps, run t8)
+
+   ======================  ================  =================
+   Path                    Setup at SS       Hold at FF
+   ======================  ================  =================
+   into the SRAM inputs    +99.5 (SRAM 3)    +22.0 (SRAM 4)
+   from the read data      +378.8 (SRAM 0)   +188.9 (SRAM 5)
+   ======================  ================  =================
+
+
+Performance figures
+===================
+
+The accumulator loop of every lane of the eight tiles closes in one cycle of
+``core_clk`` in flat timing of the whole macro, with no timing exception on that
+path: +46.77, +65.09, +85.47 and +55.54 ps in lanes 0 to 3, the same in all eight
+tiles to within 0.01 ps (run t8, all 32 rows in its record).
+
+The sustained-workload run of the testbench decides 538 cycles after the request
+handshake, against the bound of 544 cycles, and sustains 24.0 hypothesis-tones a
+cycle (run t8).
