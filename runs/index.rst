@@ -100,3 +100,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 1,574
      - `t7 <t7_top_grid.rst>`_
+   * - t8
+     - tas_tile and tas
+     - cd93fbd
+     - clean build, sign-off, release 1.0
+     - +23.8 and +19.4
+     - 0
+     - +11.7 and +4.8
+     - 0
+     - 0
+     - 3,231 and 1,574
+     - `t8 <t8_clean_build.rst>`_

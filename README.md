@@ -9,56 +9,67 @@ The block is one ASAP7 hard macro, `tas`, at 1,120 MHz: eight copies of the hard
 partition `tas_tile` with four lanes each, eight 256x128 SRAMs, and the logic that feeds the
 tiles and reduces their results.
 
-![Routed top level, run t7](runs/pictures/t7_top_routed.png)
+![Routed top level, run t8](runs/pictures/t8_top_routed.png)
 
-**Both levels are signed off.** The tile `tas_tile` passes every check of the sign-off
-command (SIGNOFF PASS, run t5), and so does the top `tas` with the tile's views and GDS
-(SIGNOFF PASS, run t7, commit 0ab2521), and both pass the command's release bars. No item is
-open, so there is no `signoff/pending` and no `tb/pending`. What the sign-off
-rests on that is only estimated is listed under Limitations below.
+**Release 1.0, signed off.** One `make signoff` from a clean checkout at commit cd93fbd (run
+t8) built both levels to GDS and gave SIGNOFF PASS for the tile `tas_tile` (28 checks) and for
+the top `tas` (30 checks), the project's own checks passed, and the hand-off views were
+written and read back. `signoff run --release` then passed on both levels, on the same
+layouts. No item is open, so there is no `signoff/pending` and no `tb/pending`. What the
+sign-off rests on that is only estimated is listed under Limitations below, and the
+release note in `doc/` (Lungwort-TAS release 1.0) lists the views.
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
-channels of 10.8 um is 431.19 by 205.2 um. Later RTL changes need a reason from a report, a
+channels of 10.8 um is 431.19 by 205.2 um, and both outlines are held to the specification's
+die-area goals by the sign-off command. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock, setup | 892.8 ps at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +19.4 ps (sign-off); flat, tile +18.2 ps, top +5.7 ps | t5, t7 |
-| hold | at FF, 8 ps uncertainty | tile +11.7 ps, top +4.8 ps (sign-off); flat, tile +11.7 ps, top +5.7 ps | t5, t7 |
-| fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners | t7 |
-| scan shift mode | 100 MHz | met, 4 tile chains and 9 top chains shift | t5, t7 |
-| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +46.8 to +85.5 ps (32 lanes) | t6, t7 |
-| request to decision | at most 544 cycles | 538 (sustained workload) | t5 |
-| throughput | 24 hypothesis-tones per cycle | 24.0 (sustained workload) | t5 |
-| tile utilization | 58% | 58.6% | t5 |
-| SLVT share | at most 28% of cells at every level | tile 22.2%, top 8.8% | t5, t7 |
-| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile 0.23%; top VDD 0.92%, VSS 0.90% | t5, t7 |
-| placed cells | about 225,000 | 205,469 (8 x 24,258 + 11,405) | t5, t7 |
-| outline | about 2:1, west to east | 431.19 x 205.2 um | t6, t7 |
-| channels between tiles | at most 12 um | 10.8 um | t6, t7 |
-| layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified | t5, t7 |
+Every figure is from run t8, the clean build of release 1.0 at commit cd93fbd.
 
-Run records are in `runs/`.
+| Target | Specification | Measured |
+|---|---|---|
+| core clock, setup | 892.8 ps at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +19.4 ps (sign-off); flat, tile +18.2 ps, top +5.7 ps |
+| hold | at FF, 8 ps uncertainty | tile +11.7 ps, top +4.8 ps (sign-off); flat, tile +11.7 ps, top +5.7 ps |
+| fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners |
+| scan shift mode | 100 MHz | met; 4 tile chains and 9 top chains shift |
+| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +46.77 to +85.47 ps (32 lanes) |
+| request to decision | at most 544 cycles | 538 (sustained workload) |
+| throughput | 24 hypothesis-tones per cycle | 24.0 (sustained workload) |
+| tile utilization | 58% | 58.6% |
+| SLVT share | at most 28% of cells at every level | tile 22.2% (5,390 of 24,258), top 8.8% (1,007 of 11,405) |
+| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile 0.23%; top VDD 0.92%, VSS 0.90% |
+| placed cells | about 225,000 | 205,469 (8 x 24,258 + 11,405) |
+| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,900 um2) |
+| channels between tiles | at most 12 um | 10.8 um |
+| layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified |
+| workload power | | 157.7 mW at TT |
+
+The sign-off command's coverage check reports 100% of lines and 100% of branches for the
+tile, and 100% of lines and 99.6% of branches for the top. The two branches that the top's
+runs do not reach are the `test_mode` arms of the ready signals of the bridge's two halves
+(`tas_ahb_bridge_core` and `tas_ahb_bridge_fabric`), because the testbench runs with
+`test_mode` low; the scan shift check drives them, but it does not count towards coverage.
+No coverage exclusion is configured. The run records are in `runs/`, and the record of run t8
+holds the sign-off verdicts, the release runs, the checks and the DRC draws of this build.
 
 ## Limitations
 
 - The SRAM `fakeram_256x128` has a typical-only timing view, derated by 10%, and no layout.
   Timing, power and IR drop through it are estimates, and its cell is empty in the GDS.
 - ASAP7 has no LVS deck: the sign-off command traces the GDS's metal and vias to the cells'
-  pins and extracts no device. Its DRC deck runs on a sample of the die's windows in each run.
+  pins and extracts no device. Its DRC deck runs on a sample of the die's windows in each run,
+  and does not judge 14 rule classes at the top (11 in the tile) that stock blocks break too.
 - The sign-off command's comparison of the tile's netlist with its RTL settles 531 of 6,574
   compare points by 20,000 random cycles, not by proof. The project's equivalence check of
   the routed tile netlist (`make tile-equiv-final`) proves every point with `scan_en` low; it
   reports a netlist with one XOR gate swapped for an XNOR as not equivalent (run t7).
 - The flat timing across the hierarchy reads the flow's own extraction, which is more
-  pessimistic than the sign-off command's (run t7).
+  pessimistic than the sign-off command's.
 - The mutant check passes its quotas with four survivors in the tile's draw and two in the
   top's. Each is shown in run m1 to change no port under any input that the specification
   allows.
-- The DRC deck does not judge 14 rule classes at the top (11 in the tile) that stock blocks
-  break too.
 
 ## Layout of the repository
 
@@ -73,14 +84,14 @@ Run records are in `runs/`.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any |
 | `designs/` | the description of each level for the sign-off command |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with OpenSTA,
 Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools
-that `tools/README.rst` names with their versions. The ASAP7 platform is used where it lies
+that the README in `tools/` names with their versions. The ASAP7 platform is used where it lies
 under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
@@ -94,12 +105,14 @@ routing first. `.ci/run` installs what it needs and calls it; from a clean check
 13 minutes on 15 cores, most of it the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
-the tile and the top, and then the project's own checks (`make checks`): flat timing across
-the hierarchy with the accumulator table, the scan shift through every chain, a four-state
-run in which no control output is unknown after reset, the targets that the command does
-not judge, and a proof that the routed tile's netlist equals the RTL. `make tas-handoff`
-writes the views for chip integration (GDS, LEF, Liberty for each corner, netlist, SPEF and
-SDC) into `build/handoff/`. `build/` may be a link to a kept
-folder; a stage is redone when the content of its inputs changes. A rebuild from synthesis
-gave the signed-off DEF, netlists and views of both levels again, and the same GDS byte for
-byte (run t7).
+the tile and the top, then the project's own checks (`make checks`): flat timing across the
+hierarchy with the accumulator table, the scan shift through every chain, a four-state run in
+which no control output is unknown after reset, the targets that the command does not judge,
+and a proof that the routed tile's netlist equals the RTL. It ends by writing the views for
+chip integration (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner,
+SDC of each mode) into `build/handoff/` and reading each of them back (`make handoff-check`).
+In run t8 it took 32 minutes on 15 cores. `make cell-units` and `make pin-table` print
+the placed cells by unit and the routed top's pins. `build/` may be a link to a kept folder; a
+stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
+signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
+t7 and t8).
