@@ -181,6 +181,49 @@ With the draws of the whole runs (the default seed) and of run t7 (tile seeds 2 
 seed 2), the tile has had six draws and the top five. The reports give the number of windows
 that each draw took, and how far the draws overlap was not worked out. A top draw took 450 to 510 s.
 
+Hand-off views
+==============
+
+``make tas-handoff`` wrote the views into ``build/handoff/`` from the databases of this build,
+and ``make handoff-check`` read each of them back::
+
+    handoff files: PASS, 13 views in build/handoff
+    handoff netlist func: 259 signal pins of the LEF match the ports of the netlist, supplies VDD and VSS
+    handoff netlist func: eight tiles of 24258 cells each, linked from the tile netlist
+    handoff liberty slow: tas_slow, 0.63 V, 100.0 C, 259 pins against 259 ports of the netlist
+    handoff liberty fast: tas_fast, 0.77 V, 0.0 C, 259 pins against 259 ports of the netlist
+    handoff gds: top tas, 431.190 by 205.303 um, 392 cells
+      tas_tile: placed 8 times, 8 in tas itself, 217814 shapes and 196 child cells of its own
+      fakeram_256x128: placed 8 times, 8 in tas itself, 0 shapes and 0 child cells of its own
+    handoff timing slow: model against the session it was written from, 896 arcs, worst -0.82 ps at dec_snr[3] late core_clk fall (limit 2.0 ps)
+      setup est_* to core_clk                        232     28.63     28.63   +0.00     -0.01  est_data[62] rise
+      hold ahb_* to hclk                              62     17.65     17.65   -0.00     +0.01  ahb_hwdata[9] fall
+      late clock-to-output dec_* from core_clk        46    637.48    636.91   -0.57     -0.82  dec_snr[3] fall
+      insertion core_clk rise latest                   1    489.51    489.51   -0.00     -0.00  core_clk rise
+      every arc: 896, worst -1.03 at scan_in[1] hold_rising core_clk fall
+    handoff timing fast: PASS
+    handoff_check: PASS
+
+The GDS's bounding box is 0.103 um taller than the outline, because shapes of the edge rows'
+cells and the supply straps reach up to 57 nm past the north edge and 46 nm past the south
+edge. The timing check compares each model with flat
+timing of both netlists and their parasitics at its corner, within 5 ps an arc, and with the
+session it was written from, within 2 ps. The late clock-to-output arcs read up to 1.3 ps
+above that session's figure even at the points of their tables, for a reason that was not
+found, which is why the second limit is not tighter.
+
+Each part of the check was seen to fail once on a bad copy of the views in a scratch folder,
+with the same layouts: a copy of ``tas_slow.lib`` in which the first value of the
+``est_valid`` ``setup_rising`` table was changed from 28.63 to 38.63 gave::
+
+    setup est_* to core_clk  232  38.63  28.63  -10.00  -10.00  est_valid rise
+    miss: est_valid setup_rising core_clk rise is 28.63 ps in the flat view and 38.63 ps in the model
+    handoff timing slow: FAIL, 2 misses
+
+and the other parts failed on a GDS older than the final database, a LEF with the pin
+``ahb_hsel`` renamed, an FF model with its nominal voltage set to 0.63 V, the tile's GDS in
+place of the top's, a Liberty line without its colon and a figures line that could not be read.
+
 Coverage
 ========
 
