@@ -41,7 +41,7 @@ Every figure is from run t8, the clean build of release 1.0 at commit cd93fbd.
 | SLVT share | at most 28% of cells at every level | tile 22.2% (5,390 of 24,258), top 8.8% (1,007 of 11,405) |
 | static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile 0.23%; top VDD 0.92%, VSS 0.90% |
 | placed cells | about 225,000 | 205,469 (8 x 24,258 + 11,405) |
-| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,900 um2) |
+| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,899.7 um2) |
 | channels between tiles | at most 12 um | 10.8 um |
 | layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified |
 | workload power | | 157.7 mW at TT |
@@ -50,7 +50,8 @@ The sign-off command's coverage check reports 100% of lines and 100% of branches
 tile, and 100% of lines and 99.6% of branches for the top. The two branches that the top's
 runs do not reach are the `test_mode` arms of the ready signals of the bridge's two halves
 (`tas_ahb_bridge_core` and `tas_ahb_bridge_fabric`), because the testbench runs with
-`test_mode` low; the scan shift check drives them, but it does not count towards coverage.
+`test_mode` low; the scan shift check runs the routed netlists with `test_mode` high, but it
+does not count towards coverage.
 No coverage exclusion is configured. The run records are in `runs/`, and the record of run t8
 holds the sign-off verdicts, the release runs, the checks and the DRC draws of this build.
 
