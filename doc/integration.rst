@@ -369,13 +369,12 @@ the memory's own views at every corner.
 
 .. table:: SRAM placement (lower left corner, um)
 
-   ===========  ====================  ===========
-   Instances    x                     y
-   ===========  ====================  ===========
-   0 to 3       15.12, 48.06, 65.826, 121.2
-                98.766
-   4 to 7       the same              0
-   ===========  ====================  ===========
+   ===========  ===============================  ===========
+   Instances    x                                y
+   ===========  ===============================  ===========
+   0 to 3       15.12, 48.06, 65.826, 98.766     121.2
+   4 to 7       15.12, 48.06, 65.826, 98.766     0
+   ===========  ===============================  ===========
 
 SRAMs 0, 2, 4 and 6 are mirrored (FN), so that each facing pair turns its pins
 to the channel between them.
