@@ -270,15 +270,15 @@ netlists gives the same figures to within 0.01 ps.
 
 .. table:: Insertion delay from the clock pin, rising edge, without derates (run t8)
 
-   ============  ======  =============  ==========================================
-   Clock         Corner  Earliest and   Latest sink
+   ============  ======  =============  ==========  ====================================
+   Clock         Corner  Earliest and   Skew (ps)   Latest sink
                          latest (ps)
-   ============  ======  =============  ==========================================
-   ``core_clk``  SS      403.1, 489.5   clock pin of ``u_sram0``
-   ``core_clk``  FF      240.7, 279.7   clock pin of ``u_sram0``
-   ``hclk``      SS      59.6, 72.0     ``u_bridge.u_fabric.read_data``
-   ``hclk``      FF      36.1, 46.2     ``u_bridge.u_fabric.read_data``
-   ============  ======  =============  ==========================================
+   ============  ======  =============  ==========  ====================================
+   ``core_clk``  SS      403.1, 489.5   86.4        clock pin of ``u_sram0``
+   ``core_clk``  FF      240.7, 279.7   39.0        clock pin of ``u_sram0``
+   ``hclk``      SS      59.6, 72.0     12.4        ``u_bridge.u_fabric.read_data``
+   ``hclk``      FF      36.1, 46.2     10.2        ``u_bridge.u_fabric.read_data``
+   ============  ======  =============  ==========  ====================================
 
 The spread of ``core_clk`` includes the SRAMs' clock pins, which the tree clocks
 after the flops. With the driving cell that the constraints put on the clock
