@@ -3,11 +3,13 @@ Lungwort-TAS interface
 ======================
 
 ``tas`` has two clock domains. The estimate, request and decision ports are on
-``core_clk``, and the AHB-Lite slave that holds the hypothesis definitions is on
-``hclk``, which is asynchronous to ``core_clk``. Every output is driven directly
-by a register, except ``scan_out`` and the constant ``ahb_hrdata[31:16]``, and no
-path runs combinationally from an input port to an output port. The function behind the ports is described in the
-Lungwort-TAS specification.
+``core_clk``, and the AHB-Lite slave that holds the hypothesis definitions and
+the SNR offset is on ``hclk``, which is asynchronous to ``core_clk``. Every
+output is driven directly by a register, except ``scan_out`` and the constant
+``ahb_hrdata[31:16]``, and no path runs combinationally from an input port to
+an output port. The function behind the ports is described in the Lungwort-TAS
+specification. This document describes release 1.1, and says where release 1.0
+differs.
 
 Times are given as rising edges of ``core_clk`` unless ``hclk`` is named. A
 transfer on a valid/ready port takes place at the edge at which valid and ready
@@ -105,7 +107,8 @@ Ports of ``tas``
      - out
      - 8
      - ``core_clk``
-     - Effective SNR in quarter dB, 0 to 255, and 0 with index 63
+     - Effective SNR plus ``SNR_OFFSET`` in quarter dB, limited to 0 to 255,
+       and 0 with index 63
    * - ``dec_tag``
      - out
      - 8
@@ -140,7 +143,7 @@ Ports of ``tas``
      - in
      - 32
      - ``hclk``
-     - Write data, bits 15:0 used
+     - Write data, bits 15:0 used (bits 7:0 for ``SNR_OFFSET``)
    * - ``ahb_hready``
      - in
      - 1
@@ -277,17 +280,20 @@ back-pressure, so the receiver must take every decision. Decisions are at
 least 512 cycles apart.
 
 ``dec_hyp`` is the hypothesis with the smallest sum, the lower index winning a
-tie, and ``dec_snr`` is its effective SNR. When no hypothesis is enabled,
-``dec_hyp`` is 63 and ``dec_snr`` is 0. The values are those of the reference
-model for the slot contents and definitions that the request sees (see
-Ordering).
+tie, and ``dec_snr`` is its effective SNR plus the offset in ``SNR_OFFSET``,
+limited to 0 and 255. When no hypothesis is enabled, ``dec_hyp`` is 63 and
+``dec_snr`` is 0, and the offset is not applied. The values are those of the
+reference model for the slot contents and definitions that the request sees and
+for the offset that the decision takes (see Ordering). In release 1.0
+``dec_snr`` is the effective SNR, with no offset.
 
-The decision register is loaded, and ``dec_valid`` rises, at edge ``F + 531``.
+The decision register is loaded, and ``dec_valid`` rises, at edge ``F + 532``.
 The request to decision latency is counted from the handshake edge ``H`` to
-that edge, so it is ``F - H + 531`` cycles, 532 for a request that finds the
-sequencer idle and no write waiting. The Lungwort-TAS specification, section
-Latency budget, derives its largest value. The specification's bound is 544
-cycles for every request that no reset cuts.
+that edge, so it is ``F - H + 532`` cycles, 533 for a request that finds the
+sequencer idle and no write waiting. Release 1.0 loads the decision register at
+edge ``F + 531``, so each of its latencies is one cycle shorter. The
+Lungwort-TAS specification, section Latency budget, derives the largest value.
+The specification's bound is 544 cycles for every request that no reset cuts.
 
 
 AHB-Lite slave
@@ -311,7 +317,13 @@ transfer). The write data is taken in the data phase.
      - Definition ``n`` in bits 15:0 (format in the Lungwort-TAS
        specification), reset value 0. Bits 31:16 read as zero and ignore
        writes.
-   * - ``0xC0`` to ``0xFC``
+   * - ``0xC0``
+     - ``SNR_OFFSET``
+     - RW
+     - Offset on the effective SNR in bits 7:0, two's complement in quarter
+       dB, -128 to +127 (-32 dB to +31.75 dB), reset to 0 by the core reset.
+       Bits 31:8 read as zero and ignore writes. Unmapped in release 1.0.
+   * - ``0xC4`` to ``0xFC``
      -
      -
      - Unmapped, ERROR
@@ -324,7 +336,7 @@ transfer). The write data is taken in the data phase.
      - Response
    * - not selected, or IDLE or BUSY
      - OKAY, no wait state
-   * - address ``0xC0`` or above
+   * - address ``0xC4`` or above (``0xC0`` or above in release 1.0)
      - ERROR
    * - ``ahb_haddr[1:0]`` not zero
      - ERROR
@@ -332,9 +344,9 @@ transfer). The write data is taken in the data phase.
      - ERROR
    * - any transfer while the core is seen in reset
      - ERROR
-   * - a definition access whose crossing a core reset cuts
+   * - a register access whose crossing a core reset cuts
      - ERROR, after the wait states so far
-   * - a definition read or write
+   * - a read or write of a definition or of ``SNR_OFFSET``
      - OKAY, after the wait states below
 
 ERROR is the standard two-cycle response, ``ahb_hresp`` high with
@@ -343,17 +355,17 @@ An access that ends in ERROR changes no register. While the slave is idle or in
 reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. ``ahb_hrdata[15:0]``
 changes only when a read completes, and holds the last value read.
 
-A definition access crosses into the core domain by a four-phase request and
-acknowledge handshake. It waits in the fabric half until the previous handshake
-has returned to idle. The address, the write flag and the write data are then
-loaded into a holding register, which the core uses while the request is high,
-and the bus sees wait states until the acknowledge returns. A read raises the
-request in the same cycle. A write raises it four ``hclk`` cycles after its data
-was sampled, so that a fabric reset that may have cut the data phase reaches the
-slave first and the write is dropped. A read returns the core register, not the
-copies in the lanes.
+A register access, to a definition or to ``SNR_OFFSET``, crosses into the core
+domain by a four-phase request and acknowledge handshake. It waits in the
+fabric half until the previous handshake has returned to idle. The address, the
+write flag and the write data are then loaded into a holding register, which
+the core uses while the request is high, and the bus sees wait states until the
+acknowledge returns. A read raises the request in the same cycle. A write
+raises it four ``hclk`` cycles after its data was sampled, so that a fabric
+reset that may have cut the data phase reaches the slave first and the write is
+dropped. A read returns the core register, not the copies in the lanes.
 
-.. list-table:: Wait states of a definition access, in ``hclk`` cycles
+.. list-table:: Wait states of a register access, in ``hclk`` cycles
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -442,9 +454,60 @@ The bus master cannot see the first read, so it can rely on the following.
 * A write in between can be used or not. The request then uses either the old
   or the new definition in both passes, never a mix.
 
-Definition accesses are served one at a time in bus order, so a read returns
+Register accesses are served one at a time in bus order, so a read returns
 the value of the last write to the same address that ended with OKAY since the
 last core reset, or 0.
+
+Offset and decisions
+--------------------
+
+The offset belongs to the decision, not to the request. A decision uses the
+value that ``SNR_OFFSET`` holds in the cycle before its decision register is
+loaded, which is every write that landed in the core register at or before edge
+``F+531``, and no write that landed later. A write of ``SNR_OFFSET`` lands like
+a definition write, at the ``core_clk`` edge that ends the core half's one-cycle
+``cfg_valid``, and all eight bits change at that edge.
+
+The bus master can rely on the following.
+
+* A write whose OKAY response has ended before ``dec_valid`` rises is used by
+  that decision.
+* A write whose address phase comes after ``dec_valid`` rose is not used by
+  that decision. It applies to later decisions.
+* A write in between can be used or not. The decision then has either the old
+  or the new offset whole, never a mix of bits.
+
+Nothing travels with a request. Two requests can be in flight, and the second
+request's first read comes before the first request's decision, so a write can
+land between the two decisions although both requests were accepted, and the
+second had made its first read, before it. Such a write is used by the second
+decision and not by the first. A definition write that lands at the same edge
+is used by neither request, because definitions follow the first read.
+
+For example, request A finds the sequencer idle and is accepted at edge 100.
+Its first read is at edge 101, its last read at edge 612 and its decision
+register is loaded at edge 633. Request B, for any slot, is accepted at edge
+606, the first edge of the ready window, and with no estimate to drain its first
+read is at edge 613 and its decision register is loaded at edge 1,145 (a
+latency of 539).
+
+.. table:: Decisions that use a write of ``SNR_OFFSET``, by the edge at which
+   it lands
+
+   =================  ==========================  ==========================
+   Write lands at     Decision of A (edge 633)    Decision of B (edge 1,145)
+   =================  ==========================  ==========================
+   edge 632           used                        used
+   edge 633           not used                    used
+   edge 700           not used                    used
+   edge 1,144         not used                    used
+   edge 1,145         not used                    not used
+   =================  ==========================  ==========================
+
+``SNR_OFFSET`` is held in the core domain beside the definitions and is not
+sent down the tiles' definition chain. A write of it therefore changes no lane
+copy of a definition and has no effect on the definitions that any request
+uses.
 
 AHB-Lite during a core reset
 ----------------------------
@@ -461,13 +524,14 @@ its acknowledge.
 * A crossing that is waiting for its acknowledge when the view begins ends in
   ERROR.
 * A write acknowledged before the core entered reset completes with OKAY and is
-  then cleared with the other definitions.
+  then cleared with the definitions and ``SNR_OFFSET``.
 * Verification must accept either OKAY or ERROR for an access whose address
   phase or wait states fall within three ``hclk`` cycles of the core logic
   entering or leaving reset.
 
-After a core reset every definition reads as 0 until it is written again, and
-a write that ended in ERROR is never applied after the reset.
+After a core reset every definition and ``SNR_OFFSET`` read as 0 until
+written again, and a write that ended in ERROR is never applied after the
+reset.
 
 
 Resets
@@ -508,6 +572,9 @@ Core reset alone
   other request accepted before the reset.
 * The definitions and the lane copies are cleared to 0, so every hypothesis is
   disabled until it is written again, and a request then returns index 63.
+* ``SNR_OFFSET`` is cleared to 0 at edge n+3, so decisions carry the effective
+  SNR until it is written again. A decision that still leaves uses the offset
+  from before the reset.
 * The SRAM contents are kept. The SRAM enables are gated by the logic's reset,
   so an estimate whose write would fall at edge n+3 or later is discarded. That
   covers an estimate accepted at edge n+2 and every estimate still in the ingest
@@ -527,12 +594,13 @@ Fabric reset alone
   cycles after ``hresetn`` rises, is sampled although the slave is still held.
   ``ahb_hreadyout`` goes low at that edge and stays low, and the transfer starts
   at edge m+3 and is served normally.
-* A definition write that was crossing is applied in full or not at all. The
-  holding register has no reset and is loaded only while request and
-  acknowledge are both low, so the reset clears the request but never the data
-  that the core may be capturing.
+* A register write that was crossing, to a definition or to ``SNR_OFFSET``, is
+  applied in full or not at all. The holding register has no reset and is
+  loaded only while request and acknowledge are both low, so the reset clears
+  the request but never the data that the core may be capturing.
 * The core half of the handshake is reset through the synchronized fabric
-  reset. Definitions, estimates, requests and decisions are not affected.
+  reset. Definitions, ``SNR_OFFSET``, estimates, requests and decisions are not
+  affected.
 
 Both resets together have the effect of each. Both resets must be asserted at
 power-up.

@@ -6,9 +6,10 @@ Lungwort-TAS is the transmit antenna and cyclic-shift selector of the 6 GHz
 radio. It keeps the latest uplink channel estimates of eight stations. When the
 MAC scheduler picks a station, the block predicts the SNR of every tone group
 for each of 48 transmit hypotheses, selects the best hypothesis and returns it
-with its effective SNR for rate selection. A hypothesis is a subset of the four
-transmit chains with a cyclic delay on each chain. The block sits between the
-channel estimator of the receive PHY and the transmit spatial mapper.
+with its effective SNR, shifted by a programmable offset, for rate selection. A
+hypothesis is a subset of the four transmit chains with a cyclic delay on each
+chain. The block sits between the channel estimator of the receive PHY and the
+transmit spatial mapper.
 
 The design is one hard macro in ASAP7, ``tas``, with a core clock of 1,120 MHz.
 The core clock is constrained at 892.8 ps, which is the 892.857 ps period
@@ -18,7 +19,8 @@ contains eight copies of the hardened partition ``tas_tile`` (instances
 SRAMs and the logic that
 feeds the tiles and reduces their results. The ports, the registers, the
 ordering rules and the resets are specified in the Lungwort-TAS interface
-document.
+document. This specification describes release 1.1, which adds the SNR offset
+to release 1.0 as a functional ECO, and says where release 1.0 differs.
 
 
 Data flow
@@ -42,7 +44,8 @@ Each lane evaluates one hypothesis per tone per cycle and accumulates a sum over
 the tones of a pass. A tile keeps the best of its lanes over both passes. A best
 chain runs beside the tone chain, and each tile passes on the better of its own
 best and the one from the west. At the east edge the top merges the two rows,
-converts the winning sum to an effective SNR and drives the decision.
+converts the winning sum to an effective SNR, adds the SNR offset and drives
+the decision.
 
 .. list-table:: Units
    :header-rows: 1
@@ -68,8 +71,8 @@ converts the winning sum to an effective SNR and drives the decision.
        selects, tone control fields and their launch register, ``req_ready``
    * - Definitions
      - ``tas_definitions``
-     - 48 definition registers, port to the AHB-Lite bridge, launch of update
-       words
+     - 48 definition registers, ``SNR_OFFSET``, port to the AHB-Lite bridge,
+       launch of update words
    * - AHB-Lite bridge
      - ``tas_ahb_bridge``
      - Fabric half (``u_fabric``) on ``hclk`` and core half (``u_core``),
@@ -92,7 +95,12 @@ converts the winning sum to an effective SNR and drives the decision.
    * - SNR conversion
      - ``tas_snr_convert``
      - Select of the merge winner and the other six search levels in three
-       stages, the last of which is the decision register
+       stages, the last of which is the search result register (the decision
+       register in release 1.0)
+   * - SNR offset
+     - ``tas_snr_offset``
+     - Add of ``SNR_OFFSET`` to the effective SNR with its limit, decision
+       register
 
 
 Formats
@@ -162,7 +170,9 @@ Definition copies
 The 48 definitions are core-domain registers, which AHB-Lite writes and reads.
 A definition write lands in its register and launches an update word (index and
 definition) down the update channel beside the tone words. Writes arrive far
-apart, so the channel has no queue. Every lane holds a staging copy and an
+apart, so the channel has no queue. ``SNR_OFFSET`` (word 48) is a core-domain
+register beside the definitions, and its write launches no update word, so it
+changes no lane copy. Every lane holds a staging copy and an
 active copy of the definition of each of its two hypotheses (``4t + l`` and
 ``32 + 4t + l``), all four reset to zero. The first tone of every request
 carries a start flag.
@@ -419,15 +429,24 @@ The effective SNR of the winning sum ``S`` is the largest ``i`` in 0 to 255 with
 ``S / 256``. Index 0 always qualifies, because ``S`` is at most 256 * ``E[0]``.
 The conversion is a binary search over the table from the top bit down, two
 levels per stage. The first two levels run on both rows beside the merge
-compare, the next four take two stages, and the last two share a stage with the
-decision register. Each stage looks up its table entries from the registered
-prefix before it compares. Because an entry is compared after scaling by 256,
-the low byte of the sum matters only through whether it is zero, and later
-stages carry that one bit in its place.
+compare, the next four take two stages, and the last two load the search result
+register (``u_snr_convert``). Each stage looks up its table entries from the
+registered prefix before it compares. Because an entry is compared after scaling
+by 256, the low byte of the sum matters only through whether it is zero, and
+later stages carry that one bit in its place.
+
+A register stage of its own, ``tas_snr_offset`` (instance ``u_snr_offset``),
+follows the search. It adds ``SNR_OFFSET``, an 8-bit two's-complement offset in
+quarter dB, to the effective SNR, limits the sum (-128 to 382) to 0 and 255,
+and loads the decision register with the result and the index, tag and valid
+bit of the search result. The reference model applies the offset bit for bit.
+The offset that a decision uses is given in the Lungwort-TAS interface, section
+Offset and decisions. In release 1.0 the search result register is the decision
+register and the decision carries the effective SNR.
 
 When no hypothesis is enabled, the decision carries the reserved index 63 and
-an SNR of 0. Index 63 cannot be a real hypothesis, because a lane with ``h``
-of 48 or more is not enabled.
+an SNR of 0, and the offset is not applied. Index 63 cannot be a real
+hypothesis, because a lane with ``h`` of 48 or more is not enabled.
 
 
 Requests and throughput
@@ -463,9 +482,9 @@ write to its slot waiting.
 
 .. table:: Request to decision, sequencer idle
 
-   =======  ======================================================
+   =======  ==============================================================
    Edge     Register loaded
-   =======  ======================================================
+   =======  ==============================================================
    H        request register, read select and counter
    H+1      SRAM output, tone 0 of pass 0 (the first read)
    H+2      first read mux stage
@@ -480,18 +499,30 @@ write to its slot waiting.
    H+529    row merge compare, search levels 7 and 6
    H+530    merge select, search levels 5 and 4
    H+531    search levels 3 and 2
-   H+532    decision register, search levels 1 and 0
-   =======  ======================================================
+   H+532    search result register (``u_snr_convert``), search levels 1 and 0
+   H+533    decision register (``u_snr_offset``), offset added and limited
+   =======  ==============================================================
 
-The idle latency is therefore 532 cycles. A request accepted at the first edge
+The idle latency is therefore 533 cycles. A request accepted at the first edge
 of the ready window behind a running request waits six cycles more, because its
 first read comes seven edges after its handshake instead of one, which gives
-538 cycles in the sustained workload. Up to two drained estimate writes add one
-cycle each, so the worst case without a reset is 532 + 6 + 2 = 540 cycles, four
-below the specification's bound of 544. The sustained-workload run measured
-538 at commit af6839b. The tile part of these figures (ten edges from the west
-input register of the first tile of a row to its east best, one for each
-further tile) belongs to the tile and moves with it.
+539 cycles in the sustained workload. Up to two drained estimate writes add one
+cycle each, so the worst case without a reset is 533 + 6 + 2 = 541 cycles, three
+below the specification's bound of 544. The sustained-workload run measured 539
+in run e1.
+
+The offset stage adds one cycle to every latency. The add cannot go into the
+cycle that loads the search result register, whose flat slack is +43.8 ps (run
+t8), because an add with its limit needs about four more cell levels, 110 to
+140 ps at SS. Adding it after the decision register would break the rule that
+every output comes straight from a register. Release 1.0 has no offset stage,
+so its decision register is loaded at edge H+532 and its latencies are 532
+cycles idle, 538 in the sustained workload and 540 in the worst case. Its
+sustained-workload run measured 538 at commit af6839b.
+
+The tile part of these figures (ten edges from the west input register of the
+first tile of a row to its east best, one for each further tile) belongs to the
+tile and moves with it.
 
 
 Clocks, clock gates and scan
@@ -562,7 +593,8 @@ and an asynchronous assertion into synchronous-reset flops would be an untimed
 path. The second stage of the synchronizer clears the ready registers, and the
 third stage is the logic's reset, so the ready registers fall one cycle before
 the logic enters reset. The tiles receive the core reset as a registered signal
-from the top, one cycle after the top's logic. The SRAM enables are gated by the
+from the top, one cycle after the top's logic. ``SNR_OFFSET`` and the offset
+stage are reset with the top's logic. The SRAM enables are gated by the
 core logic's reset. Each half of the bridge also takes the other domain's
 logic reset through a ``tas_sync``. The bridge's holding register and the lane
 accumulators have no reset. The cycles, the effects of each reset and the
@@ -642,7 +674,9 @@ bridge is held in the north 40 um of the input strip. The sequencer, the
 definitions, the core half of the bridge and the launch register are held in the
 sequencer strip, which leaves the SRAM channels to the read mux. The row merge,
 the tag queue and the conversion are held in the east strip, so that the only
-path across the block is the push of a tag, which is registered on its way.
+path across the block is the push of a tag, which is registered on its way. In
+release 1.1 the offset crosses the block as well, on its way from the bridge to
+the offset stage at the ``dec_*`` pins.
 
 The tile outline is 60.696 by 97.2 um with a core of 5,563 um^2. It was sized
 for 58% utilization from the three-lane trial, which grew by 11.6% in cell area
