@@ -8,6 +8,7 @@ include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include flow/tas_eco1/eco1.mk
 
 # model and generated files
 .PHONY: model-test check-generated
@@ -57,4 +58,4 @@ signoff:
 
 # continuous integration
 .PHONY: ci
-ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top
+ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top function-eco1
