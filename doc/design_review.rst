@@ -144,3 +144,68 @@ table (t1 to t4).
        write would fall at the first reset edge or later is discarded. The
        interface gives the rule by edge.
      - ``+test=both_resets``, ``+test=core_reset``
+
+ECO 1
+-----
+
+The change of release 1.1 (the SNR offset, built as an ECO on the routed top of release 1.0)
+got the same review: a reviewer with no part in the plan worked concrete cases through the
+specification and the change and reported the faults it could show. The first three rows
+were found in the request itself before the plan, the fourth by the review, and the fifth
+while the testbench was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The offset is added in the cycle that loads the search result. Its last
+       search levels settle there with +43.8 ps of flat slack (run t8), and an
+       add with its limit needs about four more cell levels, 110 to 140 ps at
+       SS, so the path misses. Adding after the decision register instead puts
+       logic between a register and the outputs.
+     - high
+     - A register stage of its own, ``u_snr_offset``, adds the offset and loads
+       the decision one edge later (533 cycles idle, 541 at worst).
+     - run e1 (slack); ``+test=workload`` (539 cycles)
+   * - DR-16
+     - ECO targets fixed on figures that a plan cannot predict, such as the
+       exact count of repair buffers or of rerouted nets, fail or pass by chance.
+     - medium
+     - ``cells_moved`` and ``cells_removed`` follow from the plan,
+       ``cells_added`` is the plan's cells plus a stated allowance for repairs,
+       and ``nets_rerouted`` is recorded without a bound (specification, ECO 1).
+     - run e1 (goals)
+   * - DR-17
+     - New scan flops join a chain of SDFH flops, whose only output is
+       inverted. A chain of odd length then shifts out inverted, and the chain
+       table of the integration notes no longer holds.
+     - medium
+     - The ECO joins the 31 new flops to one chain, and the integration notes
+       give its new length and polarity.
+     - ``make eco1-checks`` (scan shift)
+   * - DR-18
+     - The cells copied from the patched synthesis keep its gate names, which
+       the synthesis numbers afresh: 6,873 of its 7,242 names already belong to
+       other cells of release 1.0. The ECO then stops on a taken name, or a new
+       cell takes the name of a removed one and is counted as resized and
+       moved.
+     - medium
+     - New cells take the prefix ``eco1_``, and the ECO stage stops if a name is
+       taken. Added and removed cells are counted by the sign-off command
+       against the database of release 1.0.
+     - run e1 (frozen, goals)
+   * - DR-19
+     - A write of ``SNR_OFFSET`` sent down the update chain as a word for
+       hypothesis 48 lands in no lane, because no lane holds hypothesis 48, so
+       no port shows it and no test can catch it.
+     - low
+     - The update word is suppressed for word 48 in the RTL. The proof of the
+       ECO netlist against the patched RTL covers it, and the testbench checks
+       that no definition of hypotheses 0 to 47 changes after the write.
+     - ``+test=offset``; run e1 (equivalence)

@@ -10,6 +10,14 @@ north edge. The ports and their behaviour are specified in the Lungwort-TAS
 interface document. Every figure below is from the routed layout of release 1.0,
 built from a clean checkout in run t8.
 
+Release 1.1 (ECO 1) is not released yet, so these notes hold for release 1.0.
+Release 1.1 will change what the chip sees in three ways: the register
+``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite slave and
+Offset and decisions), a decision one cycle later (533 cycles idle, 541 at
+worst, against the bound of 544), and one scan chain of the top 31 flops longer,
+so that its output polarity turns over. Pins, outline, clocks, resets and power
+pins do not change.
+
 
 Views
 =====

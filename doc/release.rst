@@ -74,3 +74,21 @@ Open items
 ==========
 
 None. There is no ``signoff/pending`` and no ``tb/pending``.
+
+Release 1.1, not released
+=========================
+
+Release 1.1 is ECO 1: the register ``SNR_OFFSET`` at 0xC0 and a register stage
+that adds it to the effective SNR, with the decision one cycle later (533 cycles
+idle, 539 in the sustained workload, 541 at worst). The interface document and
+the specification, section ECO 1, give the change. Its patches in ``eco/`` pass
+the sign-off command's function checks on the patched copy, but the ECO layout
+does not close yet (run e1), so no view of release 1.1 is written and the views
+above stay those of release 1.0.
+
+Open items of release 1.1, each in ``signoff/pending``:
+
+* the ECO layout: 65 routing violations at the east mouth of the middle channel
+  and a setup miss on the nets that carry the offset across the die;
+* every check of ``tas_eco1`` that needs that layout, the project's checks and
+  proof on it, and the hand-off views written from it.

@@ -508,8 +508,8 @@ of the ready window behind a running request waits six cycles more, because its
 first read comes seven edges after its handshake instead of one, which gives
 539 cycles in the sustained workload. Up to two drained estimate writes add one
 cycle each, so the worst case without a reset is 533 + 6 + 2 = 541 cycles, three
-below the specification's bound of 544. The sustained-workload run measured 539
-in run e1.
+below the specification's bound of 544. The sustained-workload run of the patched
+testbench measured 539 (run e1, attempt 1).
 
 The offset stage adds one cycle to every latency. The add cannot go into the
 cycle that loads the search result register, whose flat slack is +43.8 ps (run
@@ -936,3 +936,79 @@ static IR drop                             2% per rail, 0.5% in a tile
 
 The sustained-workload run of the testbench measures the request-to-decision
 latency and the throughput, and gives the activity for the power analysis.
+
+
+ECO 1, SNR offset
+=================
+
+Release 1.1 adds ``SNR_OFFSET`` and the offset stage as a functional ECO on the
+routed top of release 1.0. The RTL, testbench and model changes are patches in
+``eco/``, which the build applies to a copy, so release 1.0 still builds from the
+same checkout. The tiles, the SRAMs, the pins, the outline and the grid do not
+change, and the tile views of release 1.0 are reused.
+
+Plan
+----
+
+The released and the patched RTL are synthesized alike. A register input,
+output port or macro input of the patched netlist whose logic differs from the
+released one is an endpoint of the patch: a signature over 65,536 random
+patterns tells most of them apart, and a SAT proof over the two netlists settles
+every endpoint and every reused net that the signatures call equal. The cone of
+each endpoint is copied from the patched netlist down to registers, ports, macro
+outputs and nets that the released netlist already holds, and the logic that it
+replaces is removed once it drives nothing.
+
+.. table:: Endpoints of ECO 1
+
+   ==========================================  =====  ========================================
+   Endpoints                                   Count  Change
+   ==========================================  =====  ========================================
+   ``u_snr_offset`` registers                  23     new decision register
+   ``u_definitions.snr_offset``                8      new offset register
+   ``dec_valid``, ``dec_hyp``, ``dec_snr``,    23     driven by the new decision register
+   ``dec_tag``
+   ``u_bridge.u_core.read_data[7:0]``          8      read-back of the offset
+   ``address_error``, ``address_valid``,       3      0xC0 decoded as mapped
+   ``ahb_hresp`` of ``u_bridge.u_fabric``
+   ``u_definitions.written_valid``             1      no update word for word 48
+   ==========================================  =====  ========================================
+
+The offset is read back through ``read_data`` of the bridge's core half, beside
+the definitions' read register, whose read mux stays as it is. Put into that
+mux, the patched synthesis rebuilt the mux for eight bits, and the patch grew
+from 149 to 369 cells.
+
+The patch adds 149 cells (31 scan flops and 118 gates) and removes 47 gates.
+The offset stage, the offset register and the gates in the cones of their
+inputs (112 cells) are placed beside the search result and the decision pins,
+in the east mouth of the middle channel, since the east strip has no free sites.
+The other gates go to the side of the tiles nearer their neighbours. Each new
+flop takes the clock leaf and the scan enable of the nearest released flop on
+the same ungated clock, and the 31 new flops join the scan chain of the nearest
+released flop in a row.
+
+Two groups of the new nets cross the die: the write data and enable from the
+bridge's holding register in the north-west corner to the offset register (9
+nets), and the read-back from the offset register to the bridge (8 nets), each
+300 to 420 um long. The repairs buffer them at the slow corner's slew limit,
+about one buffer for every 20 to 30 um, which gives the allowance of 300 repair
+cells below. The first attempt (run e1) shows that this plan does not close: the
+buffers crowd the mouth of the middle channel, which the router cannot clear,
+and the offset should cross the die in register hops instead.
+
+ECO targets
+-----------
+
+The sign-off command judges these as goals on the ECO layout against the routed
+database of release 1.0.
+
+=================  ===========  ==================================================
+Figure             Bound        Derivation
+=================  ===========  ==================================================
+``cells_moved``    at most 0    no released cell moves
+``cells_removed``  at most 47   the gates of the replaced logic (fill and taps are
+                                not counted)
+``cells_added``    at most 449  149 cells of the patch and 300 repair cells
+``nets_rerouted``  recorded     the router also rewires neighbouring nets
+=================  ===========  ==================================================

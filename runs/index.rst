@@ -111,3 +111,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,231 and 1,574
      - `t8 <t8_clean_build.rst>`_
+   * - e1
+     - tas, ECO 1
+     - 72c5879
+     - ECO stage, not closed
+     - -723.9 before repair
+     - -
+     - +5.5 before repair
+     - -
+     - 65
+     - -
+     - `e1, attempt 1 <e1_attempt1.rst>`_

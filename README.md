@@ -15,9 +15,20 @@ tiles and reduces their results.
 t8) built both levels to GDS and gave SIGNOFF PASS for the tile `tas_tile` (28 checks) and for
 the top `tas` (30 checks), the project's own checks passed, and the hand-off views were
 written and read back. `signoff run --release` then passed on both levels, on the same
-layouts. No item is open, so there is no `signoff/pending` and no `tb/pending`. What the
+layouts. No item of `tas_tile` or `tas` is open. What the
 sign-off rests on that is only estimated is listed under Limitations below, and the
 release note in `doc/` (Lungwort-TAS release 1.0) lists the views.
+
+**Release 1.1 (ECO 1), not signed off.** Release 1.1 adds `SNR_OFFSET` at 0xC0, a signed
+offset that is added to the effective SNR in a register stage of its own (decision one cycle
+later, 533 cycles idle), as a functional ECO on the routed top of release 1.0. The RTL,
+testbench and model changes are patches in `eco/`, applied to a copy under `build/`. The
+patched copy passes the sign-off command's lock, design, bench, coverage and mutant checks
+(`make function-eco1`, which CI runs): 539 cycles and 24.0 hypothesis-tones per cycle in the
+sustained workload with a non-zero offset. The ECO layout does not close yet: its first
+attempt (run e1) leaves 65 routing violations at the east mouth of the middle channel and
+misses setup on the nets that carry the offset across the die. Every layout check of
+`tas_eco1` is open in `signoff/pending`, and the record of run e1 gives the next step.
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
 channels of 10.8 um is 431.19 by 205.2 um, and both outlines are held to the specification's
@@ -72,6 +83,16 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
   top's. Each is shown in run m1 to change no port under any input that the specification
   allows.
 
+- ECO 1 (release 1.1) is not signed off. Its layout stops at the ECO stage with 65 routing
+  violations and a setup miss (run e1), so the ECO's frozen, equivalence, timing, layout and
+  deck checks, the project's checks on the ECO layout (`make eco1-checks`) and the project's
+  proof of the ECO netlist (`make eco1-equiv`) have not run on it. The hand-off views of
+  release 1.1 are not written.
+- The ECO plan takes a changed endpoint from unequal signatures over random patterns and
+  proves every equality that it relies on with a SAT solver. A write of `SNR_OFFSET` sent down
+  the update chain as a word for hypothesis 48 would change no port, so no test can catch it
+  (DR-19).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -79,6 +100,7 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model and the generators of the tables and test cases |
 | `tb/` | the self-checking top-level testbench and the SRAM model for simulation |
+| `eco/` | the RTL, testbench and model changes of ECO 1, as patches against release 1.0 |
 | `tests/cases/` | test inputs written by the project's generators |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: common settings and one file per stage for each level |
@@ -91,19 +113,20 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with OpenSTA,
-Yosys, Verilator and KLayout, and the synthesis, layout, simulation and equivalence tools
+Yosys, Verilator and KLayout, the Python packages python-sat (the ECO plan's proofs) and
+Pillow (the ECO picture), and the synthesis, layout, simulation and equivalence tools
 that the README in `tools/` names with their versions. The ASAP7 platform is used where it lies
 under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 `make ci` is the test command. It runs the model's self-check, checks the generated files,
-runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
-takes the tile through global placement and proves its netlist equal to the RTL, places the top and
+runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels
+and on the patched copy of ECO 1, takes the tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it; from a clean checkout with an empty home it took
-11 minutes on 15 cores (commit 9cd65d0), most of it the mutant checks.
+11 minutes on 15 cores before ECO 1 was added (commit 9cd65d0), most of it the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
@@ -117,3 +140,10 @@ the placed cells by unit and the routed top's pins. `build/` may be a link to a 
 stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
 t7 and t8).
+
+ECO 1 has targets of its own, outside `make signoff` until its layout closes:
+`make eco1-edit` plans the patch and runs the ECO stage on the routed top of release 1.0,
+`make eco1-final` fills it and writes its DEF, GDS and picture, `make signoff-eco1`,
+`make eco1-checks` and `make eco1-equiv` run the sign-off command, the project's checks and
+the proof against the patched RTL on it. Release 1.0 still builds from the same checkout, and
+its figures stay those of run t8.
