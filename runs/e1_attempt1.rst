@@ -84,7 +84,16 @@ Sign-off of the patched copy
 
 The three mutant survivors of the draw lie in logic that the ECO does not change (the tag
 queue's count and two tile compares). Every layout check of ``tas_eco1`` is open and listed
-in ``signoff/pending``.
+in ``signoff/pending``. A whole run of the sign-off command on ``signoff/tas_eco1.toml``
+then ended:
+
+::
+
+   SIGNOFF OPEN tas_eco1 (not signed off): 6 passed; open: gatesim, equiv, rtl, structure, crossings,
+   frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+   clocks, electrical, sdc, constrained, exceptions, levels, goals, record; not applicable: rebuilt, faults
+
+The CI run from a clean clone at commit a607814, with an empty home, passed in 944 s.
 
 .. list-table:: Before and after, slow corner, router's extraction
    :header-rows: 1
