@@ -504,8 +504,8 @@ latency of 539).
    edge 1,145         not used                    not used
    =================  ==========================  ==========================
 
-``SNR_OFFSET`` is held in the core domain beside the definitions and is not
-sent down the tiles' definition chain. A write of it therefore changes no lane
+``SNR_OFFSET`` is held in the core domain and is not sent down the tiles'
+definition chain. A write of it therefore changes no lane
 copy of a definition and has no effect on the definitions that any request
 uses.
 

@@ -172,7 +172,8 @@ A definition write lands in its register and launches an update word (index and
 definition) down the update channel beside the tone words. Writes arrive far
 apart, so the channel has no queue. ``SNR_OFFSET`` (word 48) is a core-domain
 register beside the definitions, and its write launches no update word, so it
-changes no lane copy. Every lane holds a staging copy and an
+changes no lane copy. The offset stage holds a second copy of it (see
+Selection). Every lane holds a staging copy and an
 active copy of the definition of each of its two hypotheses (``4t + l`` and
 ``32 + 4t + l``), all four reset to zero. The first tone of every request
 carries a start flag.
@@ -439,7 +440,12 @@ A register stage of its own, ``tas_snr_offset`` (instance ``u_snr_offset``),
 follows the search. It adds ``SNR_OFFSET``, an 8-bit two's-complement offset in
 quarter dB, to the effective SNR, limits the sum (-128 to 382) to 0 and 255,
 and loads the decision register with the result and the index, tag and valid
-bit of the search result. The reference model applies the offset bit for bit.
+bit of the search result. The stage keeps its own copy of ``SNR_OFFSET``, which
+every write of the register loads at the same edge as the copy beside the
+definitions, and the core reset clears both. The bus reads back the copy beside
+the definitions, and the add reads its own, so only the write crosses the block
+and the two copies are equal at every edge. The reference model applies the
+offset bit for bit.
 The offset that a decision uses is given in the Lungwort-TAS interface, section
 Offset and decisions. In release 1.0 the search result register is the decision
 register and the decision carries the effective SNR.
@@ -675,8 +681,9 @@ definitions, the core half of the bridge and the launch register are held in the
 sequencer strip, which leaves the SRAM channels to the read mux. The row merge,
 the tag queue and the conversion are held in the east strip, so that the only
 path across the block is the push of a tag, which is registered on its way. In
-release 1.1 the offset crosses the block as well, on its way from the bridge to
-the offset stage at the ``dec_*`` pins.
+release 1.1 the write of ``SNR_OFFSET`` crosses the block as well, from the
+bridge to the offset stage's copy at the ``dec_*`` pins. The copy that the bus
+reads back stays in the sequencer strip.
 
 The tile outline is 60.696 by 97.2 um with a core of 5,563 um^2. It was sized
 for 58% utilization from the three-lane trial, which grew by 11.6% in cell area
@@ -964,8 +971,9 @@ replaces is removed once it drives nothing.
    ==========================================  =====  ========================================
    Endpoints                                   Count  Change
    ==========================================  =====  ========================================
-   ``u_snr_offset`` registers                  23     new decision register
-   ``u_definitions.snr_offset``                8      new offset register
+   ``u_snr_offset`` decision registers         23     new decision register
+   ``u_snr_offset.offset``                     8      copy of the offset beside the add
+   ``u_definitions.snr_offset``                8      copy of the offset that the bus reads
    ``dec_valid``, ``dec_hyp``, ``dec_snr``,    23     driven by the new decision register
    ``dec_tag``
    ``u_bridge.u_core.read_data[7:0]``          8      read-back of the offset
@@ -979,29 +987,44 @@ the definitions' read register, whose read mux stays as it is. Put into that
 mux, the patched synthesis rebuilt the mux for eight bits, and the patch grew
 from 149 to 369 cells.
 
-The patch adds 149 cells (31 scan flops and 118 gates) and removes 47 gates.
-The offset stage, the offset register and the gates in the cones of their
-inputs (112 cells) are placed beside the search result and the decision pins,
-in the east mouth of the middle channel, since the east strip has no free sites.
-The other gates go to the side of the tiles nearer their neighbours. Each new
-flop takes the clock leaf and the scan enable of the nearest released flop on
-the same ungated clock, and the 31 new flops join the scan chain of the nearest
-released flop in a row.
+The patch adds 169 cells (39 scan flops and 130 gates) and removes 47 gates.
+The bridge, the sequencer strip and the east strip are placement regions of the
+floorplan, and the legalizer keeps out every cell that is not in a region's
+group, so a new cell that lands in a region joins its group. The offset stage
+and the gates that feed only it (90 cells) go to the east strip, at least 10 um
+east of the tiles and level with the middle channel, because the first microns
+beside the tiles carry the wires that turn out of the channel round the tiles'
+corners. A gate that also feeds the west stays west, so that no path crosses
+the block twice. The other new gates go to the side of the tiles nearer their
+neighbours. Each new flop takes the clock leaf and the scan enable of the
+nearest released flop on the same ungated clock. The 8 flops of the read-back
+copy join the chain of the nearest released flop in the sequencer strip, and
+the 31 flops of the offset stage that of the nearest one in the east strip.
 
-Two groups of the new nets cross the die: the write data and enable from the
-bridge's holding register in the north-west corner to the offset register (9
-nets), and the read-back from the offset register to the bridge (8 nets), each
-300 to 420 um long. The repairs buffer them at the slow corner's slew limit,
-about one buffer for every 20 to 30 um, which gives the allowance of 300 repair
-cells below. The first attempt (run e1) shows that this plan does not close: the
-buffers crowd the mouth of the middle channel, which the router cannot clear,
-and the offset should cross the die in register hops instead.
+Only the write of the offset crosses the block: the eight data bits and the
+write enable, 300 to 420 um from the bridge to the offset stage. A released net
+that gains a load in the east strip gets a buffer of its own beside it in the
+west (10 nets), so that its route there stays as it was and only the new net
+crosses. The repairs buffer the crossing nets at the slow corner's slew limit,
+about one buffer for every 20 to 30 um, and the repair of setup and hold of the
+new logic adds a few more. This gives the allowance of 300 repair cells below.
+
+The first attempt (run e1, attempt 1) kept a single offset register and placed
+the offset stage in the mouth of the middle channel, because the legalizer
+kept the new cells out of the east strip. With the regions joined, a single
+register beside the definitions routed clean but missed setup by 158 ps on the
+add, whose offset then crossed the block in the same cycle, and a single
+register in the east strip needed 17 crossing nets, which the router could not
+fit through the mouth of the channel. The second copy keeps the interface rule
+as it was, since both copies are loaded at the same edge.
 
 ECO targets
 -----------
 
 The sign-off command judges these as goals on the ECO layout against the routed
-database of release 1.0.
+database of release 1.0. The allowance of 300 repair cells was fixed before the
+first ECO run, on the plan of 149 cells (a bound of 449), and the bound follows
+the revised plan's 169 cells.
 
 =================  ===========  ==================================================
 Figure             Bound        Derivation
@@ -1009,6 +1032,7 @@ Figure             Bound        Derivation
 ``cells_moved``    at most 0    no released cell moves
 ``cells_removed``  at most 47   the gates of the replaced logic (fill and taps are
                                 not counted)
-``cells_added``    at most 449  149 cells of the patch and 300 repair cells
+``cells_added``    at most 469  169 cells of the patch and 300 repair cells,
+                                the buffers of the released nets among them
 ``nets_rerouted``  recorded     the router also rewires neighbouring nets
 =================  ===========  ==================================================

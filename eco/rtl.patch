@@ -5,7 +5,7 @@ diff -ruN a/rtl/tas.v b/rtl/tas.v
  wire        update_valid;
  wire [5:0]  update_addr;
  wire [15:0] update_def;
-+wire [7:0]  snr_offset;
++wire        offset_write;
 +wire [7:0]  offset_rdata;
  
  tas_ahb_bridge u_bridge (
@@ -26,7 +26,7 @@ diff -ruN a/rtl/tas.v b/rtl/tas.v
      .update_addr     (update_addr),
 -    .update_def      (update_def)
 +    .update_def      (update_def),
-+    .snr_offset      (snr_offset),
++    .offset_write    (offset_write),
 +    .offset_rdata    (offset_rdata)
  );
  
@@ -52,7 +52,7 @@ diff -ruN a/rtl/tas.v b/rtl/tas.v
  tas_snr_convert u_snr_convert (
      .clk       (core_clk),
      .rst_n     (rst_n),
-@@ -622,6 +632,21 @@
+@@ -622,6 +632,22 @@
      .in_hyp    (merged_hyp),
      .in_prefix (merged_prefix),
      .in_tag    (head_tag),
@@ -66,7 +66,8 @@ diff -ruN a/rtl/tas.v b/rtl/tas.v
 +tas_snr_offset u_snr_offset (
 +    .clk       (core_clk),
 +    .rst_n     (rst_n),
-+    .offset    (snr_offset),
++    .offset_write (offset_write),
++    .offset_data  (cfg_wdata[7:0]),
 +    .in_valid  (search_valid),
 +    .in_hyp    (search_hyp),
 +    .in_snr    (search_snr),
@@ -137,24 +138,28 @@ diff -ruN a/rtl/tas_definitions.v b/rtl/tas_definitions.v
      output reg  [5:0]  update_addr,
 -    output reg  [15:0] update_def
 +    output reg  [15:0] update_def,
-+    output reg  [7:0]  snr_offset,
++    output wire        offset_write,
 +    output wire [7:0]  offset_rdata
  );
  
  wire [16*64-1:0] definitions;
-@@ -35,10 +37,27 @@
+@@ -35,10 +37,31 @@
  
  assign definitions[16*64-1:16*48] = {16*16{1'b0}};
  
-+// word 48 is SNR_OFFSET, a two's-complement offset on the effective SNR in
-+// quarter dB. It is kept here and never sent down the tiles' definition chain.
++// Word 48 is SNR_OFFSET, a two's-complement offset on the effective SNR in quarter dB. It is
++// never sent down the tiles' definition chain. This copy serves the read-back, and the offset
++// stage keeps its own, loaded by the same write.
 +wire offset_select = cfg_addr == 6'd48;
++reg [7:0] snr_offset;
++
++assign offset_write = cfg_valid & cfg_write & offset_select;
 +
 +always @(posedge clk) begin
 +    if (!rst_n) begin
 +        snr_offset <= 8'd0;
 +    end
-+    else if (cfg_valid && cfg_write && offset_select) begin
++    else if (offset_write) begin
 +        snr_offset <= cfg_wdata[7:0];
 +    end
 +end
@@ -170,7 +175,7 @@ diff -ruN a/rtl/tas_definitions.v b/rtl/tas_definitions.v
  // update word
  reg        written_valid;
  reg [5:0]  written_addr;
-@@ -61,7 +80,7 @@
+@@ -61,7 +84,7 @@
          update_valid <= 1'b0;
      end
      else begin
@@ -182,11 +187,12 @@ diff -ruN a/rtl/tas_definitions.v b/rtl/tas_definitions.v
 diff -ruN a/rtl/tas_snr_offset.v b/rtl/tas_snr_offset.v
 --- a/rtl/tas_snr_offset.v
 +++ b/rtl/tas_snr_offset.v
-@@ -0,0 +1,53 @@
+@@ -0,0 +1,68 @@
 +module tas_snr_offset (
 +    input  wire       clk,
 +    input  wire       rst_n,
-+    input  wire [7:0] offset,
++    input  wire       offset_write,
++    input  wire [7:0] offset_data,
 +    input  wire       in_valid,
 +    input  wire [5:0] in_hyp,
 +    input  wire [7:0] in_snr,
@@ -196,6 +202,20 @@ diff -ruN a/rtl/tas_snr_offset.v b/rtl/tas_snr_offset.v
 +    output reg  [7:0] out_snr,
 +    output reg  [7:0] out_tag
 +);
++
++// SNR_OFFSET is kept here too, beside the add, so that only its write crosses the die. Every
++// write loads this copy and the one that the bus reads back at the same edge, and the core
++// reset clears both.
++reg [7:0] offset;
++
++always @(posedge clk) begin
++    if (!rst_n) begin
++        offset <= 8'd0;
++    end
++    else if (offset_write) begin
++        offset <= offset_data;
++    end
++end
 +
 +// The offset is added in a register stage of its own after the search, and the
 +// decision leaves from this register. The sum of the unsigned SNR and the signed
