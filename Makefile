@@ -49,12 +49,16 @@ signoff-top: signoff-tile
 	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
 
 # every level from a clean checkout to GDS, the sign-off command on each, the project's own
-# checks of what the command does not judge, and the hand-off views read back
+# checks of what the command does not judge, and the hand-off views read back; then ECO 1 on
+# the routed top of release 1.0, with the same checks
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views tas-final
 	$(MAKE) -k signoff-top checks tas-handoff
 	$(MAKE) handoff-check
+	$(MAKE) eco1-final
+	$(MAKE) -k signoff-eco1 eco1-checks eco1-equiv eco1-handoff
+	$(MAKE) eco1-handoff-check
 
 # continuous integration
 .PHONY: ci

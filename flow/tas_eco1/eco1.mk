@@ -33,6 +33,11 @@ $(eco1_synth): $(TAS_TILE_LIB_SLOW) $(call content,eco/rtl.patch $(wildcard rtl/
 eco1-source: $(ECO1_SOURCE)/applied
 eco1-synth: $(eco1_synth)
 
+# The stamps of files that this build writes are taken once they are written, so that a stage
+# that reads one sees its new content in the same run.
+$(call content,$(eco1_synth)): $(eco1_synth)
+$(call content,$(ECO1_BUILD)/plan.txt): $(ECO1_BUILD)/plan.txt
+
 # the plan: new cells, their connections and the endpoints that move to them
 eco1_plan_lefs = $(FLOW_CELL_LEFS) $(TAS_SRAM_LEF) $(TAS_TILE_LEF)
 eco1_plan_libs = $(filter %.gz,$(FLOW_LIBS_SLOW))
@@ -56,9 +61,10 @@ $(ECO1_BUILD)/%.odb: export FLOW_CLOCK_LAYERS = M4-M7
 $(ECO1_BUILD)/%.odb: export FLOW_CORNERS = slow fast
 $(ECO1_BUILD)/%.odb: export FLOW_CLOCK_TREE_BUILT = 1
 $(ECO1_BUILD)/%.odb: export ECO_PLAN = $(ECO1_BUILD)/plan.txt
+$(ECO1_BUILD)/%.odb: export FLOW_HOOKS = $(TOOLS_DIR)route_hooks.tcl
 
 $(ECO1_BUILD)/1_edit.odb: $(TAS_BUILD)/final.odb $(TAS_SRAM_LIB_FAST) \
-  $(call content,$(ECO1_BUILD)/plan.txt $(ECO1_FLOW)/edit.tcl $(tas_routed_deps) $(tas_stage_deps)) | $(ECO1_BUILD)/plan.txt
+  $(call content,$(ECO1_BUILD)/plan.txt $(ECO1_FLOW)/edit.tcl $(TOOLS_DIR)route_hooks.tcl $(tas_routed_deps) $(tas_stage_deps)) | $(ECO1_BUILD)/plan.txt
 	$(call run_layout,$(ECO1_FLOW)/edit.tcl)
 $(ECO1_BUILD)/2_fill.odb: $(ECO1_BUILD)/1_edit.odb $(call content,$(TAS_FLOW)/fill.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/fill.tcl)
@@ -104,6 +110,21 @@ eco1-checks:
 # proof of the ECO netlist against the patched RTL, scan held off
 eco1-equiv: SYNTH_SOURCES = $(ECO1_SOURCE)/rtl/tas.v
 eco1-equiv: SYNTH_LIBRARY_DIRS = $(ECO1_SOURCE)/rtl
-eco1-equiv: SYNTH_BLACKBOXES = tas_tile fakeram_256x128
+eco1-equiv: SYNTH_BLACKBOXES = tas_tile
+eco1-equiv: FLOW_LIBS_SLOW += $(TAS_SRAM_LIB)
+# The scan outputs come last in the top's port list, so they are taken off the netlist here,
+# with the comma before them.
 eco1-equiv: $(ECO1_BUILD)/final.odb
-	$(call run_equivalence,$(ECO1_BUILD)/equiv,tas,$(ECO1_BUILD)/final.v,$(ECO1_BUILD)/synth_stages,'core_clk'$(comma) 'hclk',scan_en: 0,scan_out)
+	sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *output \[8:0\] scan_out;/\n wire [8:0] scan_out;/' \
+	  $(ECO1_BUILD)/final.v > $(ECO1_BUILD)/final_unscanned.v
+	$(call run_equivalence,$(ECO1_BUILD)/equiv,tas,$(ECO1_BUILD)/final_unscanned.v,$(ECO1_BUILD)/synth_stages,'core_clk'$(comma) 'hclk',scan_en: 0,scan_out)
+
+# hand-off views of release 1.1, written from the ECO database and read back as for release 1.0
+ECO1_HANDOFF = build/handoff_eco1
+.PHONY: eco1-handoff eco1-handoff-check
+eco1-handoff: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
+	$(MAKE) tas-handoff TAS_HANDOFF=$(ECO1_HANDOFF) TAS_HANDOFF_FROM=$(ECO1_BUILD)
+
+eco1-handoff-check:
+	$(MAKE) handoff-check TAS_HANDOFF=$(ECO1_HANDOFF) HANDOFF_FINAL_DB=$(ECO1_BUILD)/final.odb \
+	  HANDOFF_CHECK=build/handoff_check_eco1

@@ -1,6 +1,9 @@
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(TAS_FLOW)/parasitics.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
 
 set stage [file rootname $::env(FLOW_STAGE_OUT)]
 set block [ord::get_db_block]
@@ -223,26 +226,32 @@ for {set round 0} {$round < 5} {incr round} {
 
 # The channels between the tiles carry the busses to them and the clock trunk, and have no
 # room for logic. A new cell goes to the strip west or east of the tiles that is nearer its
-# neighbours. The offset stage with the offset register sits in the east strip, north of the
-# mouth of the middle channel, whose wires leave no free sites.
+# neighbours, and the offset stage goes east beside the decision logic.
 set tiles_west 1e12
 set tiles_east 0
 set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set north_row 1e12
+set channel_south 0
+set channel_north 1e12
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tas_tile"} continue
     set box [$inst getBBox]
     set tiles_west [expr {min($tiles_west, [$box xMin])}]
     set tiles_east [expr {max($tiles_east, [$box xMax])}]
     if {[$box yMin] > $middle} {
-        set north_row [expr {min($north_row, [$box yMin])}]
+        set channel_north [expr {min($channel_north, [$box yMin])}]
+    } else {
+        set channel_south [expr {max($channel_south, [$box yMax])}]
     }
 }
+# In the east strip the first microns beside the tiles carry the wires that turn out of the
+# middle channel round the tiles' corners, so new cells there keep 10 um from the tiles and
+# stay level with the channel, where their wires run straight in.
 set units [$block getDbUnitsPerMicron]
 set margin [expr {2 * $units}]
-set east_floor [expr {$north_row + 20 * $units}]
+set east_margin [expr {10 * $units}]
 proc snap {inst side} {
-    upvar tiles_west west tiles_east east margin margin east_floor floor
+    upvar tiles_west west tiles_east east margin margin east_margin east_margin
+    upvar channel_south south channel_north north units units
     lassign [$inst getLocation] x y
     if {$side eq ""} {
         set side [expr {($x - $west) < ($east - $x) ? "west" : "east"}]
@@ -250,17 +259,18 @@ proc snap {inst side} {
     if {$side eq "west" && $x > $west - $margin - [[$inst getMaster] getWidth]} {
         set x [expr {$west - $margin - [[$inst getMaster] getWidth]}]
     } elseif {$side eq "east"} {
-        set x [expr {max($x, $east + $margin)}]
-        set y [expr {max($y, $floor)}]
+        set x [expr {max($x, $east + $east_margin)}]
+        set y [expr {min(max($y, $south + $units), $north - $units - [[$inst getMaster] getHeight])}]
     }
     $inst setLocation $x $y
 }
-# The offset stage, the offset register and every new gate in the cones of their inputs go
-# east, so that only the write into the offset register and its read-back cross the die.
+
+# The offset stage with its copy of the offset, and the new gates in the cones of their
+# inputs, go east. The copy that the bus reads back stays west with the definitions.
 set east {}
 set queue {}
 foreach inst $new_cells {
-    if {[string match u_snr_offset.* [$inst getName]] || [string match u_definitions.snr_offset* [$inst getName]]} {
+    if {[string match u_snr_offset.* [$inst getName]]} {
         lappend queue $inst
     }
 }
@@ -281,17 +291,107 @@ while {[llength $queue]} {
         }
     }
 }
+# A gate that also feeds the west stays west, so that no path crosses the die twice.
+proc feeds_only {inst cells} {
+    foreach iterm [$inst getITerms] {
+        if {[is_load $iterm] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach other [$net getITerms] {
+            if {[is_load $other] && ![dict exists $cells [$other getInst]]} { return 0 }
+        }
+    }
+    return 1
+}
+set pruned 1
+while {$pruned} {
+    set pruned 0
+    foreach inst [dict keys $east] {
+        if {![string match u_snr_offset.* [$inst getName]] && ![feeds_only $inst $east]} {
+            dict unset east $inst
+            set pruned 1
+        }
+    }
+}
 puts "eco: [dict size $east] new cells for the east strip"
+
+# A released net in the west that gains loads in the east keeps its route there: a new
+# buffer beside it drives the east loads.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set middle_x [expr {($tiles_west + $tiles_east) / 2}]
+set buffered {}
+foreach inst [dict keys $east] {
+    foreach iterm [$inst getITerms] {
+        if {![is_load $iterm] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $before [$net getName]] || [dict exists $buffered [$net getName]]} continue
+        set sum_x 0
+        set count 0
+        set nearest {}
+        foreach other [$net getITerms] {
+            if {[dict exists $released [[$other getInst] getName]]} {
+                set location [[$other getInst] getLocation]
+                incr sum_x [lindex $location 0]
+                incr count
+                if {$nearest eq "" || [lindex $location 0] > [lindex $nearest 0]} { set nearest $location }
+            }
+        }
+        if {!$count || $sum_x / $count > $middle_x} continue
+        set index [dict size $buffered]
+        set buffer [odb::dbInst_create $block $buffer_master eco1_offset_buffer_$index]
+        set east_net [odb::dbNet_create $block eco1_offset_net_$index]
+        foreach other [$net getITerms] {
+            if {[is_load $other] && [dict exists $east [$other getInst]]} {
+                $other disconnect
+                $other connect $east_net
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $east_net
+        dict set buffered [$net getName] $buffer
+        lappend new_cells $buffer
+        $buffer setLocation {*}$nearest
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "eco: [dict size $buffered] released nets buffered for the east strip"
 proc side_of {inst} {
-    upvar east east
-    expr {[dict exists $east $inst] ? "east" : ""}
+    upvar east east buffered buffered
+    if {[dict exists $east $inst]} { return east }
+    if {$inst in [dict values $buffered]} { return west }
+    return ""
 }
 for {set round 0} {$round < 10} {incr round} {
     foreach inst $new_cells {
-        $inst setLocation {*}[neighbour_centre $inst]
+        if {[side_of $inst] ne "west"} {
+            $inst setLocation {*}[neighbour_centre $inst]
+        }
         snap $inst [side_of $inst]
     }
 }
+
+# The floorplan keeps the bridge, the sequencer column and the decision strip as placement
+# regions, and the legaliser keeps every cell out of a region whose group it is not in. A new
+# cell that lands in a region joins its group.
+proc join_regions {insts} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [lindex [$region getGroups] 0] addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    return $joined
+}
+puts "eco: [join_regions $new_cells] new cells join a placement region"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -350,65 +450,82 @@ foreach entry $new_registers {
     }
 }
 
-# The new registers join the scan chain of the released register nearest to them, in a row
-# after it, each next to the one before.
-set sum_x 0
-set sum_y 0
-foreach entry $new_registers {
-    lassign [[lindex $entry 0] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_registers]}]
-set centre_y [expr {$sum_y / [llength $new_registers]}]
-set candidates {}
-foreach flop $flops {
-    lassign $flop peer location
-    lassign $location px py
-    lappend candidates [list $peer [expr {abs($px - $centre_x) + abs($py - $centre_y)}]]
-}
-set anchor {}
-foreach candidate [lsort -integer -index 1 $candidates] {
-    set peer [lindex $candidate 0]
-    set net [[$peer findITerm QN] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set next [lmap iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ne "SI"} continue
-        set iterm
-    }]
-    if {[llength $next] == 1 && ![string match *first_stage* [$peer getName]]} {
-        set anchor $peer
-        set anchor_net $net
-        break
+# The new registers of each strip join the scan chain of the released register nearest to
+# them, in a row after it, each next to the one before.
+proc join_chain {registers flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
     }
-}
-if {$anchor eq ""} { error "eco: no released register to chain after" }
-set left [lmap entry $new_registers {lindex $entry 0}]
-set order {}
-lassign [$anchor getLocation] x y
-while {[llength $left]} {
-    set best {}
-    foreach inst $left {
-        lassign [$inst getLocation] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    set candidates {}
+    foreach flop $flops {
+        lassign $flop peer location
+        lassign $location px py
+        lappend candidates [list $peer [expr {abs($px - $centre_x) + abs($py - $centre_y)}]]
+    }
+    set anchor {}
+    foreach candidate [lsort -integer -index 1 $candidates] {
+        set peer [lindex $candidate 0]
+        set net [[$peer findITerm QN] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set next [lmap iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "SI"} continue
+            set iterm
+        }]
+        if {[llength $next] == 1 && ![string match *first_stage* [$peer getName]]} {
+            set anchor $peer
+            set anchor_net $net
+            break
         }
     }
-    lappend order $best
-    set left [lsearch -all -inline -not -exact $left $best]
-    lassign [$best getLocation] x y
+    if {$anchor eq ""} { error "eco: no released register to chain after" }
+    set left $registers
+    set order {}
+    lassign [$anchor getLocation] x y
+    while {[llength $left]} {
+        set best {}
+        foreach inst $left {
+            lassign [$inst getLocation] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        set left [lsearch -all -inline -not -exact $left $best]
+        lassign [$best getLocation] x y
+    }
+    set net $anchor_net
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    free [[lindex $next 0] getInst]
+    [lindex $next 0] disconnect
+    [lindex $next 0] connect $net
+    puts "eco: [llength $order] registers in the chain after [$anchor getName], before [[[lindex $next 0] getInst] getName]"
 }
-set net $anchor_net
-foreach inst $order {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+set east_registers {}
+set west_registers {}
+foreach entry $new_registers {
+    set inst [lindex $entry 0]
+    if {[side_of $inst] eq "east"} {
+        lappend east_registers $inst
+    } else {
+        lappend west_registers $inst
+    }
 }
-free [[lindex $next 0] getInst]
-[lindex $next 0] disconnect
-[lindex $next 0] connect $net
-puts "eco: [llength $order] registers in the chain after [$anchor getName], before [[[lindex $next 0] getInst] getName]"
+foreach registers [list $west_registers $east_registers] {
+    if {[llength $registers]} {
+        join_chain $registers $flops
+    }
+}
 
 global_connect
 check_supply_pins
@@ -431,15 +548,26 @@ proc route_touched {before stage} {
     global_route -end_incremental
 
     # A route that stops with violations goes on in a further call, with the wires of the nets
-    # at the violations taken up, since the router keeps a net's wire as it finds it.
-    for {set call 0} {$call < 4} {incr call} {
-        detailed_route -output_drc ${stage}.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    # at the violations taken up, since the router keeps a net's wire as it finds it. From the
+    # second call on, the markers are first mended in place where the router can.
+    for {set call 0} {$call < 6} {incr call} {
+        detailed_route -output_drc ${stage}.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -or_seed $call -verbose 1
         set report [open ${stage}.drc.rpt]
         set text [read $report]
         close $report
         set violations [regexp -all {violation type} $text]
         puts "eco: $violations routing violations after call [expr {$call + 1}]"
         if {!$violations} break
+        if {$call > 0 && [info commands mend_route] ne ""} {
+            mend_route
+            drt::check_drc -output_file ${stage}.drc.rpt
+            set report [open ${stage}.drc.rpt]
+            set violations [regexp -all {violation type} [read $report]]
+            close $report
+            puts "eco: $violations routing violations after mending"
+            if {!$violations} break
+        }
         foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
             set net [$block findNet [string range $name 4 end]]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -453,8 +581,7 @@ route_touched $before $stage
 write_db ${stage}_routed.odb
 
 # Slew, load, setup and hold of the new logic are repaired on the extracted wires, with the
-# released cells kept as they are, and the nets that the repair touches are routed again. The
-# offset register drives both the add beside it and the read-back at the bridge, across the die.
+# released cells kept as they are, and the nets that the repair touches are routed again.
 extract_wires ${stage}.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -489,6 +616,11 @@ foreach inst $kept {
 foreach net $kept_nets {
     $net setDoNotTouch 0
 }
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} { lappend repaired $inst }
+}
+puts "eco: [join_regions $repaired] added cells join a placement region"
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
