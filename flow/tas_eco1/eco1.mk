@@ -1,4 +1,5 @@
 # ECO 1: the SNR offset, applied to the routed top of release 1.0
+include tools/eco.mk
 
 ECO1_BUILD = build/tas_eco1
 ECO1_SOURCE = $(ECO1_BUILD)/source
@@ -117,7 +118,7 @@ eco1-equiv: FLOW_LIBS_SLOW += $(TAS_SRAM_LIB)
 eco1-equiv: $(ECO1_BUILD)/final.odb
 	sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *output \[8:0\] scan_out;/\n wire [8:0] scan_out;/' \
 	  $(ECO1_BUILD)/final.v > $(ECO1_BUILD)/final_unscanned.v
-	$(call run_equivalence,$(ECO1_BUILD)/equiv,tas,$(ECO1_BUILD)/final_unscanned.v,$(ECO1_BUILD)/synth_stages,'core_clk'$(comma) 'hclk',scan_en: 0,scan_out)
+	$(call run_equivalence_clocks,$(ECO1_BUILD)/equiv,tas,$(ECO1_BUILD)/final_unscanned.v,$(ECO1_BUILD)/synth_stages,'core_clk'$(comma) 'hclk',scan_en: 0,scan_out)
 
 # hand-off views of release 1.1, written from the ECO database and read back as for release 1.0
 ECO1_HANDOFF = build/handoff_eco1

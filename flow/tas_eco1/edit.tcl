@@ -43,6 +43,21 @@ proc free {inst} {
     }
 }
 
+# The layout holds a register's bit select escaped, as in name\[3\], and a new cell takes
+# its name so too, or its pins would read as a bus in the DEF and SPEF.
+proc odb_name {name} {
+    if {[string first "\\\[" $name] >= 0} { return $name }
+    string map {\[ \\\[ \] \\\]} $name
+}
+
+proc plan_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [odb_name $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} { error "eco: no cell $name in the layout" }
+    return $inst
+}
+
 proc plan_net {kind name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -75,6 +90,7 @@ while {[gets $plan line] >= 0} {
     switch [lindex $words 0] {
         cell {
             lassign $words - name master_name
+            set name [odb_name $name]
             if {[$block findInst $name] ne "NULL"} { error "eco: the released layout already holds $name" }
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { error "eco: no cell $master_name" }
@@ -82,12 +98,12 @@ while {[gets $plan line] >= 0} {
         }
         connect {
             lassign $words - name pin kind net_name
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [[plan_inst $name] findITerm $pin]
             $iterm connect [plan_net $kind $net_name]
         }
         move {
             lassign $words - name pin kind net_name
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [[plan_inst $name] findITerm $pin]
             set old [$iterm getNet]
             free [$iterm getInst]
             $iterm disconnect
@@ -115,8 +131,8 @@ while {[gets $plan line] >= 0} {
         }
         register {
             lassign $words - name reference_name
-            set inst [$block findInst $name]
-            set reference [$block findInst $reference_name]
+            set inst [plan_inst $name]
+            set reference [plan_inst $reference_name]
             foreach pin {CLK SE} {
                 [$inst findITerm $pin] connect [[$reference findITerm $pin] getNet]
             }
@@ -621,6 +637,21 @@ foreach inst [$block getInsts] {
     if {![dict exists $released [$inst getName]]} { lappend repaired $inst }
 }
 puts "eco: [join_regions $repaired] added cells join a placement region"
+
+# The repair legalizes its buffers and may shift a released cell by a site, which goes back,
+# and the legalizer then moves the new cell instead.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $released $name]} continue
+    lassign [dict get $released $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setLocation {*}$location
+        $inst setOrient $orient
+        incr restored
+    }
+}
+puts "eco: $restored released cells put back where they were"
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

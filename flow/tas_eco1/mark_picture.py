@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    added = {line.strip() for line in open(args.cells) if line.strip()}
+    added = {line.strip().replace("\\", "") for line in open(args.cells) if line.strip()}
     die = None
     places = []
     in_components = False
