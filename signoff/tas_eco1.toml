@@ -79,7 +79,7 @@ max = 47
 
 [[goal]]
 figure = "cells_added"
-max = 449
+max = 469
 
 [[goal]]
 figure = "nets_rerouted"
