@@ -424,7 +424,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # Each new register takes the clock leaf and the scan enable of the nearest released register
-# on the same clock, ungated.
+# on the same clock, ungated, whose leaf has taken fewer than five new registers, so that no
+# leaf's slew grows past the clock limit.
 proc clock_root {net} {
     while {![llength [$net getBTerms]]} {
         set driver {}
@@ -443,6 +444,7 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [$inst getLocation] $clock]
 }
 set roots [dict create]
+set leaf_loads [dict create]
 foreach entry $new_registers {
     lassign $entry inst reference
     set root [clock_root [[$reference findITerm CLK] getNet]]
@@ -454,6 +456,7 @@ foreach entry $new_registers {
         lassign $location px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best ne "" && $distance >= $best_distance} continue
+        if {[dict exists $leaf_loads $clock] && [dict get $leaf_loads $clock] >= 5} continue
         if {![dict exists $roots $clock]} { dict set roots $clock [clock_root $clock] }
         if {[dict get $roots $clock] ne $root} continue
         set best $peer
@@ -464,7 +467,9 @@ foreach entry $new_registers {
         $iterm disconnect
         $iterm connect [[$best findITerm $pin] getNet]
     }
+    dict incr leaf_loads [[$best findITerm CLK] getNet]
 }
+puts "eco: the new registers take [dict size $leaf_loads] clock leaves"
 
 # The new registers of each strip join the scan chain of the released register nearest to
 # them, in a row after it, each next to the one before.
