@@ -151,8 +151,8 @@ ECO 1
 The change of release 1.1 (the SNR offset, built as an ECO on the routed top of release 1.0)
 got the same review: a reviewer with no part in the plan worked concrete cases through the
 specification and the change and reported the faults it could show. The first three rows
-were found in the request itself before the plan, the fourth by the review, and the fifth
-while the testbench was written.
+were found in the request itself before the plan, the fourth by the review, the fifth
+while the testbench was written, and the last three while the ECO layout was built.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +186,10 @@ while the testbench was written.
        inverted. A chain of odd length then shifts out inverted, and the chain
        table of the integration notes no longer holds.
      - medium
-     - The ECO joins the 31 new flops to one chain, and the integration notes
-       give its new length and polarity.
+     - The ECO joins the 8 new flops of the read-back copy to a chain in the
+       sequencer strip and the 31 flops of the offset stage to a chain in the
+       east strip, and the integration notes give the new lengths and
+       polarities.
      - ``make eco1-checks`` (scan shift)
    * - DR-18
      - The cells copied from the patched synthesis keep its gate names, which
@@ -209,3 +211,30 @@ while the testbench was written.
        ECO netlist against the patched RTL covers it, and the testbench checks
        that no definition of hypotheses 0 to 47 changes after the write.
      - ``+test=offset``; run e1 (equivalence)
+   * - DR-20
+     - The ECO stage named a new register ``u_snr_offset.out_tag[1]$_SDFFE_PP0P_``
+       without the escapes that the released registers carry, so the DEF and
+       SPEF read its bit select as a bus bit. The sign-off command's power and
+       drop checks then matched none of 871 parasitic entries of the new
+       registers, and 86 nets read as partly extracted.
+     - high
+     - New cells take their names with the bit select escaped, as the layout
+       holds the released registers.
+     - run e1 (parasitics, power, ir)
+   * - DR-21
+     - A gate that the offset stage shares with the register beside the
+       definitions (the inverter after its QN, the decode of its write) went
+       east with the stage, so the register's own hold loop crossed the block
+       twice and missed setup by 94 ps (run e1, attempt 2).
+     - medium
+     - A new gate goes east only if every load of it is east. A released net in
+       the west that gains an east load drives it through a new buffer beside
+       it.
+     - run e1 (slack)
+   * - DR-22
+     - Each new register took the clock leaf of the nearest released register,
+       and 29 of them took the same leaf, whose slew then broke the clock limit
+       at the typical corner (64.8 ps against 60 ps).
+     - medium
+     - A leaf takes at most five new registers (ten leaves in all).
+     - run e1 (clocks)

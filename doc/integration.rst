@@ -10,14 +10,17 @@ north edge. The ports and their behaviour are specified in the Lungwort-TAS
 interface document. Every figure below is from the routed layout of release 1.0,
 built from a clean checkout in run t8.
 
-Release 1.1 (ECO 1) is not released yet, so these notes hold for release 1.0.
-Release 1.1 will change what the chip sees in three ways: the register
-``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite slave and
-Offset and decisions), a decision one cycle later (533 cycles idle, 541 at
-worst, against the bound of 544), and one scan chain of the top 31 flops longer,
-so that its output polarity turns over. Pins, outline, clocks, resets and power
-pins do not change.
-
+Release 1.1 (ECO 1, run e1) changes what the chip sees in three ways: the
+register ``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite
+slave and Offset and decisions), a decision one cycle later (533 cycles idle,
+541 at worst, against the bound of 544), and chains 0 and 3 of the top, which
+are 8 and 31 flops longer (see Scan). Its views are in ``build/handoff_eco1/``,
+written by ``make eco1-handoff``. The LEF, the tile netlist and the tile SPEF are
+those of release 1.0, and pins, outline, clocks, resets and power pins do not
+change. The figures below are those of release 1.0 unless a table names release
+1.1. In release 1.1 the insertion delay of ``core_clk`` at the slow corner is
+413.0 to 499.3 ps (409.6 to 497.1 ps in release 1.0), that of ``hclk`` is
+unchanged to 0.2 ps, and the workload power is 157.8 mW (157.7 mW).
 
 Views
 =====
@@ -329,6 +332,20 @@ flops shifts its data out inverted.
              ``scan_out[c]``
    8         ``scan_in[8]``,   65          ``hclk``      inverted
              ``scan_out[8]``
+   ========  ================  ==========  ============  ========================
+
+In release 1.1 the 8 flops of the offset's read-back copy join chain 0 and the
+31 flops of the offset stage join chain 3. The other chains are as above.
+
+.. table:: Scan chains that release 1.1 changes (run e1)
+
+   ========  ================  ==========  ============  ========================
+   Chain     Ports             Flops       Clock         Data at ``scan_out``
+   ========  ================  ==========  ============  ========================
+   0         ``scan_in[0]``,   2,379       ``core_clk``  inverted
+             ``scan_out[0]``
+   3         ``scan_in[3]``,   2,407       ``core_clk``  inverted
+             ``scan_out[3]``
    ========  ================  ==========  ============  ========================
 
 Chains 0 to 3 run through chain 0 to 3 of tiles 0 to 3 and chains 4 to 7

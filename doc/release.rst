@@ -5,8 +5,9 @@ Lungwort-TAS release 1.0
 Release 1.0 of ``tas`` is the layout built from a clean checkout at commit
 cd93fbd in run t8. Both levels pass the sign-off command (SIGNOFF PASS for
 ``tas_tile`` and ``tas``) and its release bars, and the project's own checks
-pass on the same layouts. Later commits change only documents and run records,
-and ``make`` rebuilds nothing from them.
+pass on the same layouts. Later commits leave every input of its stages as it
+was, so ``make`` rebuilds none of them, and release 1.1 (below) is built on its
+databases.
 
 Rebuild
 =======
@@ -75,20 +76,53 @@ Open items
 
 None. There is no ``signoff/pending`` and no ``tb/pending``.
 
-Release 1.1, not released
-=========================
+Release 1.1
+===========
 
 Release 1.1 is ECO 1: the register ``SNR_OFFSET`` at 0xC0 and a register stage
 that adds it to the effective SNR, with the decision one cycle later (533 cycles
 idle, 539 in the sustained workload, 541 at worst). The interface document and
-the specification, section ECO 1, give the change. Its patches in ``eco/`` pass
-the sign-off command's function checks on the patched copy, but the ECO layout
-does not close yet (run e1), so no view of release 1.1 is written and the views
-above stay those of release 1.0.
+the specification, section ECO 1, give the change. It was applied as a
+functional ECO to the routed top of release 1.0, and run e1 records it. The
+tiles, SRAMs, pins, outline and grid are those of release 1.0.
 
-Open items of release 1.1, each in ``signoff/pending``:
+Views
+-----
 
-* the ECO layout: 65 routing violations at the east mouth of the middle channel
-  and a setup miss on the nets that carry the offset across the die;
-* every check of ``tas_eco1`` that needs that layout, the project's checks and
-  proof on it, and the hand-off views written from it.
+``make eco1-handoff`` writes the views into ``build/handoff_eco1/`` from the ECO
+database, with the same files and corners as release 1.0, and
+``make eco1-handoff-check`` reads each back. ``tas.lef``, ``tas_tile.v`` and
+``tas_tile.spef`` are those of release 1.0 byte for byte. ``tas.gds``, ``tas.v``,
+the top's Liberty and SPEF at each corner and the resolved SDC of each mode are
+new.
+
+Sign-off
+--------
+
+``tas_eco1`` has its own configuration, ``signoff/tas_eco1.toml``, with the
+locked limits of the top, the patched RTL and testbench, the database of release
+1.0 as its frozen start (ports, pins, pin order, outline and placement, the 47
+removed gates excepted) and the ECO's goals. On the layout of run e1 it passed
+whole (SIGNOFF PASS, 30 checks) and with ``--release``. The project's checks
+(flat timing with the 32-lane accumulator table, scan shift through every
+chain, the four-state run, the targets) and the proof of the ECO netlist against
+the patched RTL passed on it.
+
+Limitations
+-----------
+
+Those of release 1.0 stand, and:
+
+- The ECO layout was built and signed off in the working build, on the databases
+  of run t8. No single ``make signoff`` from an empty build that builds both
+  releases together was run.
+- The proof of the ECO netlist runs with the checker's rule on clock control
+  off, so glitches and crossings are left to the sign-off command's crossing
+  check and to the testbench.
+- Chains 0 and 3 of the top are 8 and 31 flops longer, and chain 3 now shifts
+  out inverted (integration notes, Scan).
+
+Open items
+----------
+
+None. There is no ``signoff/pending``.

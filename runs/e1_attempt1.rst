@@ -57,6 +57,13 @@ repair buffers line the middle channel and crowd its mouth. An earlier attempt t
 offset's inverter with the read-back in the west routed clean but missed setup by 559 ps on
 the add, because the offset crossed the die twice before it.
 
+Correction
+----------
+
+The east strip is not full. It is a placement region of the floorplan, and the legalizer
+keeps out every cell that is not in the region's group, which is why the new cells landed in
+the channel mouth. Attempt 2 (``e1_attempt2.rst``) shows it and the layouts tried after it.
+
 Next step
 ---------
 

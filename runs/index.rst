@@ -122,3 +122,25 @@ taps. A dash means that the stage did not produce the figure.
      - 65
      - -
      - `e1, attempt 1 <e1_attempt1.rst>`_
+   * - e1
+     - tas, ECO 1
+     - edits on 27fafe4, not committed
+     - ECO stage, seven layouts tried
+     - -158.5 at best
+     - -
+     - -
+     - -
+     - 0 to over 600
+     - -
+     - `e1, attempt 2 <e1_attempt2.rst>`_
+   * - e1
+     - tas, ECO 1
+     - af6284a
+     - sign-off, release 1.1
+     - +18.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 1,607
+     - `e1 <e1_eco1.rst>`_

@@ -15,6 +15,22 @@ tas,setup_slack_ns,0.019401
 tas,synth_cells,7053
 tas,timed_endpoints,12552
 tas,wire_length_um,239194
+tas_eco1,bench_ahb_wait_states_max,11
+tas_eco1,bench_hypothesis_tones_per_cycle,24
+tas_eco1,bench_request_latency_cycles,539
+tas_eco1,cell_area_um2,1607.43
+tas_eco1,core_area_um2,88480.2
+tas_eco1,die_area_um2,88480.2
+tas_eco1,excepted_endpoints,3470
+tas_eco1,exceptions,12
+tas_eco1,hold_slack_ns,0.004853
+tas_eco1,max_delays_ns,10.8928
+tas_eco1,period_ns,0.8928
+tas_eco1,power_mw,157.773
+tas_eco1,setup_slack_ns,0.018742
+tas_eco1,synth_cells,7198
+tas_eco1,timed_endpoints,12708
+tas_eco1,wire_length_um,248693
 tas_tile,bench_ahb_wait_states_max,11
 tas_tile,bench_hypothesis_tones_per_cycle,24
 tas_tile,bench_request_latency_cycles,538

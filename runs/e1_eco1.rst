@@ -1,0 +1,195 @@
+=====================================================
+e1: ECO 1 on the routed top of release 1.0 (release 1.1)
+=====================================================
+
+ECO 1 adds ``SNR_OFFSET`` at 0xC0 and a register stage that adds it to the effective SNR, as a
+functional ECO on the routed top of release 1.0 (run t8). The first two attempts did not close
+(``e1_attempt1.rst``, ``e1_attempt2.rst``). This record is the layout that closed, built at
+commit af6284a by ``make eco1-final`` in the working build on the databases of run t8, and
+signed off there.
+
+Cause and plan
+==============
+
+The patched RTL (``eco/rtl.patch``) keeps ``SNR_OFFSET`` in two copies that every write loads
+at the same edge: one beside the definitions, which the bus reads back, and one in the offset
+stage beside the add. Only the write crosses the block, and the interface's rule (a decision
+uses the writes that landed at or before edge F+531) stands. The plan found 74 changed
+endpoints and 169 new cells (39 scan flops, 130 gates) and reused 44 released nets::
+
+    changed endpoints: 74
+    new cells: 169 (39 registers)
+    released nets reused: 44
+    registers moved to a new cone: 12
+    output ports with a new driver: 23
+
+The ECO stage removed the 47 gates that the new cones replace, placed the 90 cells of the
+offset stage in the east strip (as members of its placement region, 10 um east of the tiles
+and level with the middle channel), kept every gate that also feeds the west in the west,
+gave 10 released west nets a buffer of their own for their new east loads, spread the new
+registers over 10 clock leaves, and joined them to two chains. The first route of the 318
+touched nets left 9 violations, which the second call cleared. The repair then inserted 141
+buffers in 106 nets and resized 83 new cells, 3 released cells that its legalization had
+shifted by a site were put back, and the second route of 237 nets closed at once::
+
+    eco: 90 new cells for the east strip
+    eco: 10 released nets buffered for the east strip
+    eco: the new registers take 10 clock leaves
+    eco: 8 registers in the chain after u_definitions.written_def\[7\]$_DFFE_PP_, ...
+    eco: 31 registers in the chain after u_snr_convert.coarse_c\[6\]$_DFF_P_, ...
+    eco: 318 nets routed again
+    eco: 9 routing violations after call 1
+    eco: 0 routing violations after call 2
+    [INFO RSZ-0038] Inserted 141 buffers in 106 nets.
+    eco: 3 released cells put back where they were
+    eco: 237 nets routed again
+    eco: 0 routing violations after call 1
+    eco: 320 cells in the layout that release 1.0 does not hold
+
+.. image:: pictures/e1_top_routed.png
+   :width: 100%
+
+The picture shows the routed ECO layout with the 320 added cells circled: the offset stage at
+the east end of the middle channel, the read-back copy and the write buffers in the sequencer
+strip, the decode of 0xC0 in the bridge's corner, and the repair buffers of the crossing nets
+along the channel.
+
+Verdicts
+========
+
+``signoff run signoff/tas_eco1.toml --record`` on this layout::
+
+    SIGNOFF PASS tas_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and then ``signoff run signoff/tas_eco1.toml --release`` with its own ``--out``, on the same
+layout::
+
+    SIGNOFF PASS tas_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Excerpts of the reports::
+
+    frozen     PASS 6 of 6 (ports, pins, pin_order, outline, placement); placement: frozen.except allows 47 changes
+    goals      cells_moved 0 (at most 0), cells_removed 47 (at most 47), cells_added 320 (at most 469)
+               nets_rerouted = 1227, with no bound
+               24 (at least 24), 539 (at most 544), 88480 (at most 88481)
+    slack      setup/func/SS 18.742 ps, est_slot[2] to u_ingest.est_ready
+               hold/func/FF 4.853 ps, u_definitions.entry[2].value[3] to u_definitions.entry[13].value[3]/SI
+               output_hold/func/FF 54.438 ps, u_snr_offset.out_tag[1] to dec_tag[1]
+    clocks     PASS 16 of 16
+    power      157.8 mW on the run test=workload, mode func, corner TT
+    ir         0.91843 % (at most 1.5), 6.43 mV at u_sram2.u_macro (74.186, 163.104)
+               0.90271 % (at most 1.5), 6.32 mV at core_clk_u_sram2_u_macro (83.943, 204.66)
+    drc        note: the deck ran on 185 of the die's 924 windows; --seed draws others
+               note: 153158 markers lie in 14 rules that stock blocks break too, and are not judged
+    equiv      PASS 6 of 6; rtl PASS 6 of 6 (compared only with scan_en = 0)
+    mutants    PASS 2 of 2; survivors in u_tag_queue.count and a tile's reset, as in release 1.0
+
+The project's checks on the ECO layout (``make eco1-checks``), with the tile of release 1.0::
+
+    flat setup func slow: top           6.72 ps  est_slot[2] to u_ingest.est_ready
+    flat setup func slow: u_tile0      18.18 ps  (every tile alike)
+    flat hold func fast: top            5.70 ps  u_definitions.entry[1].value[12] to u_definitions.entry[11].value[15]/SI
+    accumulator loop: 32 lanes timed, worst 46.77 ps, best 85.47 ps
+    scan_shift tas: PASS, 9 chains
+    xcheck: PASS
+    check_targets: PASS
+
+Worst flat setup paths through the changed logic (func, slow corner)::
+
+    36.39  u_snr_convert.out_snr[1] -> u_snr_offset.out_snr[4]/D     (the add and its limit)
+    52.87  u_bridge.u_core.cfg_valid -> u_snr_offset.offset[7]/D      (the write, across the block)
+
+The proof of the ECO netlist against the patched RTL (``make eco1-equiv``, scan outputs taken
+off, ``scan_en`` at 0) ends ``Verdict: EQUIVALENT (exit 0)``. The same job on a copy of the
+netlist with one new NOR2 gate (``eco1__11622_``) swapped for an OR2 ends
+``Verdict: NOT-EQUIVALENT (exit 1)``.
+
+Scan chains
+===========
+
+The scan shift check flushes every chain of the ECO netlist. The 8 flops of the read-back copy
+joined chain 0 and the 31 flops of the offset stage chain 3::
+
+    chain 0: flush 2379, length 2379, 256 of 256 pattern bits right, inverted
+    chain 3: flush 2407, length 2407, 256 of 256 pattern bits right, inverted
+
+Chain 0 grew from 2,371 flops and still shifts out inverted. Chain 3 grew from 2,376 and now
+shifts out inverted. The other seven chains are as in release 1.0.
+
+Hand-off views
+==============
+
+``make eco1-handoff`` wrote the views into ``build/handoff_eco1/`` from the ECO database, and
+``make eco1-handoff-check`` read each back::
+
+    handoff files: PASS, 13 views in build/handoff_eco1
+    handoff netlist func: 259 signal pins of the LEF match the ports of the netlist, supplies VDD and VSS
+    handoff liberty: PASS
+    handoff timing: PASS
+    handoff_check: PASS
+
+Against the views of release 1.0, ``tas.lef``, ``tas_tile.v`` and ``tas_tile.spef`` are the
+same byte for byte. ``tas.gds``, ``tas.v``, the Liberty and SPEF of the top at each corner and
+both resolved SDC files differ.
+
+Against run t8
+==============
+
+Slow corner for setup, fast corner for hold, sign-off's extraction unless marked flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (t8)
+     - ECO 1 (e1)
+   * - setup, func, SS
+     - +19.4 ps
+     - +18.7 ps
+   * - hold, func and shift, FF
+     - +4.8 ps
+     - +4.9 ps
+   * - setup, shift, SS
+     - -
+     - +4,580 ps
+   * - flat setup, top
+     - +5.65 ps
+     - +6.72 ps
+   * - flat hold, top
+     - +5.74 ps
+     - +5.70 ps
+   * - worst path through the changed logic (flat setup)
+     - -
+     - +36.39 ps (the add)
+   * - placed cells of the top
+     - 11,405
+     - 11,678 (320 added, 47 removed)
+   * - cell area of the top
+     - 1,573.69 um2
+     - 1,607.43 um2
+   * - wire length of the top
+     - 239,194 um
+     - 248,693 um
+   * - power, workload
+     - 157.7 mW
+     - 157.8 mW
+   * - static drop, VDD and VSS
+     - 0.92%, 0.90%
+     - 0.92%, 0.90%
+   * - request to decision, workload
+     - 538 cycles
+     - 539 cycles
+   * - throughput
+     - 24.0
+     - 24.0
+   * - ECO figures
+     - -
+     - 0 moved, 47 removed, 320 added, 1,227 nets rerouted
+
+What was not run
+================
+
+This layout was built in the working build, by the ECO targets on the databases of run t8.
+A rerun of the ECO targets on the clean build of run t8 is reported below where it was made;
+a single ``make signoff`` from an empty build that builds release 1.0 and ECO 1 together was
+not run.

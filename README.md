@@ -19,16 +19,15 @@ layouts. No item of `tas_tile` or `tas` is open. What the
 sign-off rests on that is only estimated is listed under Limitations below, and the
 release note in `doc/` (Lungwort-TAS release 1.0) lists the views.
 
-**Release 1.1 (ECO 1), not signed off.** Release 1.1 adds `SNR_OFFSET` at 0xC0, a signed
-offset that is added to the effective SNR in a register stage of its own (decision one cycle
-later, 533 cycles idle), as a functional ECO on the routed top of release 1.0. The RTL,
-testbench and model changes are patches in `eco/`, applied to a copy under `build/`. The
-patched copy passes the sign-off command's lock, design, bench, coverage and mutant checks
-(`make function-eco1`, which CI runs): 539 cycles and 24.0 hypothesis-tones per cycle in the
-sustained workload with a non-zero offset. The ECO layout does not close yet: its first
-attempt (run e1) leaves 65 routing violations at the east mouth of the middle channel and
-misses setup on the nets that carry the offset across the die. Every layout check of
-`tas_eco1` is open in `signoff/pending`, and the record of run e1 gives the next step.
+**Release 1.1 (ECO 1), signed off.** Release 1.1 adds `SNR_OFFSET` at 0xC0, a signed offset
+that is added to the effective SNR in a register stage of its own (decision one cycle later,
+533 cycles idle), as a functional ECO on the routed top of release 1.0. The RTL, testbench and
+model changes are patches in `eco/`, applied to a copy under `build/`. The ECO layout, built
+at commit af6284a on the databases of run t8 (run e1), gave SIGNOFF PASS for `tas_eco1` (30
+checks, with no released cell moved, 47 removed and 320 added), the project's checks and its
+proof against the patched RTL passed, and its hand-off views were written and read back.
+`signoff run --release` passed on the same layout. The LEF of release 1.1 is that of release
+1.0; the register, the latency and two scan chains change (`doc/` integration notes).
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
 channels of 10.8 um is 431.19 by 205.2 um, and both outlines are held to the specification's
@@ -83,11 +82,12 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
   top's. Each is shown in run m1 to change no port under any input that the specification
   allows.
 
-- ECO 1 (release 1.1) is not signed off. Its layout stops at the ECO stage with 65 routing
-  violations and a setup miss (run e1), so the ECO's frozen, equivalence, timing, layout and
-  deck checks, the project's checks on the ECO layout (`make eco1-checks`) and the project's
-  proof of the ECO netlist (`make eco1-equiv`) have not run on it. The hand-off views of
-  release 1.1 are not written.
+- The ECO layout of release 1.1 was built and signed off in the working build, on the
+  databases of run t8. A single `make signoff` from an empty build that builds release 1.0
+  and applies ECO 1 was not run; run e1 says what was rerun on the clean build of run t8.
+- The proof of the ECO netlist runs with the checker's rule on clock control off, because the
+  top has two clocks, so glitches and crossings are left to the sign-off command's crossing
+  check and the testbench.
 - The ECO plan takes a changed endpoint from unequal signatures over random patterns and
   proves every equality that it relies on with a SAT solver. A write of `SNR_OFFSET` sent down
   the update chain as a word for hypothesis 48 would change no port, so no test can catch it
@@ -105,7 +105,7 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: common settings and one file per stage for each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any |
+| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any (none now) |
 | `designs/` | the description of each level for the sign-off command |
 | `doc/` | specification, interface, design review, integration notes and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -126,7 +126,7 @@ and on the patched copy of ECO 1, takes the tile through global placement and pr
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it; from a clean checkout with an empty home it took
-16 minutes on 15 cores (commit a607814), most of it the mutant checks.
+21 minutes on 15 cores (commit 81b100b, beside other runs), most of it the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
@@ -141,9 +141,10 @@ stage is redone when the content of its inputs changes. A rebuild from synthesis
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
 t7 and t8).
 
-ECO 1 has targets of its own, outside `make signoff` until its layout closes:
-`make eco1-edit` plans the patch and runs the ECO stage on the routed top of release 1.0,
-`make eco1-final` fills it and writes its DEF, GDS and picture, `make signoff-eco1`,
-`make eco1-checks` and `make eco1-equiv` run the sign-off command, the project's checks and
-the proof against the patched RTL on it. Release 1.0 still builds from the same checkout, and
+`make signoff` then applies ECO 1 to the routed top of release 1.0: `make eco1-edit` plans
+the patch and runs the ECO stage, `make eco1-final` fills it and writes its DEF, GDS and
+picture, `make signoff-eco1`, `make eco1-checks` and `make eco1-equiv` run the sign-off
+command, the project's checks and the proof against the patched RTL on it, and
+`make eco1-handoff` and `make eco1-handoff-check` write the views of release 1.1 into
+`build/handoff_eco1/` and read them back. Release 1.0 still builds from the same checkout, and
 its figures stay those of run t8.
