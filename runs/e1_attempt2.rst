@@ -70,3 +70,24 @@ cycle and needs a new boundary test in the testbench.
 Runs of the stage that were stopped by hand left their router processes running, which wrote
 into the same log until they were found and ended. The figures above are each from a log of
 one process.
+
+Sign-off of the first closed layouts
+====================================
+
+The first layout that routed clean (commit 78ed736) failed a whole run of the sign-off
+command::
+
+    FAIL  frozen       fail placement: 2 changes: rebuffer614 (was 137.592 105.84 R0, is 137.646 105.84 R0), rebuffer637 (...)
+    FAIL  parasitics   fail SS: 86 of 13828 loaded nets have no or partial parasitics (unrouted or open?): ...
+    ERROR power        error run: the parasitics do not fit the layout (net u_snr_offset.out_tag\[1\]$_SDFFE_PP0P_ not found)
+    FAIL  goals        fail cells_moved: 2 (at most 0)
+    SIGNOFF FAIL tas_eco1 (not signed off): 25 passed; failed: frozen, power, ir, parasitics, goals, record
+
+The repair's own legalization had shifted two released buffers by one site, and the new
+registers had names without escapes (DR-20). With both mended (commit 764d110), a second run
+failed the clock check and was stopped after it::
+
+    FAIL  clocks       fail slew/func/TT: 64.824 ps (at most 60), u_snr_offset.out_tag[4]$_SDFFE_PP0P_/CLK; 42 of 2023 pins over
+
+29 of the new registers had taken one clock leaf (DR-22). Commit af6284a spreads them, and its
+layout is run e1.

@@ -186,10 +186,31 @@ Slow corner for setup, fast corner for hold, sign-off's extraction unless marked
      - -
      - 0 moved, 47 removed, 320 added, 1,227 nets rerouted
 
-What was not run
-================
+Further DRC draws
+=================
 
-This layout was built in the working build, by the ECO targets on the databases of run t8.
-A rerun of the ECO targets on the clean build of run t8 is reported below where it was made;
-a single ``make signoff`` from an empty build that builds release 1.0 and ECO 1 together was
-not run.
+Two draws of the DRC deck beyond the whole run's, each a run restricted to drc with its own
+``--seed`` and ``--out``. Every draw passed, with no violation in the rules that the deck
+judges.
+
+.. table::
+
+   ====  =============  =========================================
+   Seed  Windows        Markers in rules that stock blocks break
+   ====  =============  =========================================
+   1     185 of 924     153,158 in 14 rules (the whole run)
+   2     185 of 924     151,244 in 14 rules
+   3     185 of 924     153,413 in 14 rules
+   ====  =============  =========================================
+
+How far the draws overlap was not worked out.
+
+Rebuild on the clean build of run t8
+====================================
+
+The ECO targets were run again (``make eco1-final``) in a fresh clone at commit af6284a whose
+``build/`` is the clean build of run t8. The patched copy, its synthesis, the plan, the ECO
+stage, fill and final stage took 19 minutes beside other runs, and the ECO stage's DEF and the
+final DEF, netlist, SPEF and GDS are the same byte for byte as those of the layout signed off
+above, so the sign-off command was not run on them a second time. A single ``make signoff``
+from an empty build that builds release 1.0 and ECO 1 together was not run.
