@@ -21,20 +21,19 @@ routed the 277 touched nets with no violation. After routing, before repair:
    eco: 149 cells added, 31 of them registers
    eco: 47 cells removed
    eco: 112 new cells for the east strip
-   [WARNING DPL-9537] On the routed layout 146 cell(s) moved over 12 rows, ... by 88.4 um
    eco: 0 routing violations after call 1
    worst slack max -723.89
    worst slack min 5.54
 
-The repair of slew, load and setup on the new nets (released cells and nets held) inserted
+The legalizer moved 146 of the new cells, one of them by 88.4 um, because it found no free
+site nearer. The repair of slew, load and setup on the new nets (released cells and nets held) inserted
 235 buffers in 148 nets and could not repair every setup path. The second incremental route
-of 383 nets then ended with violations after four calls:
+of 383 nets then ended with violations after four calls, and the extraction refused the
+layout for its 65 faults:
 
 ::
 
-   [WARNING DRT-9910] 65 violations are left after 21 rounds; this call does not close the route.
    eco: 65 routing violations after call 4
-   [ERROR RCX-0577] 65 faults of the layout; no parasitics are kept.
 
 The violations (21 shorts, 40 end-of-line and 1 cut spacing, on M2, M4 and M6) all lie at
 x 400 to 420 um, y 80 to 120 um, the east mouth of the middle channel.

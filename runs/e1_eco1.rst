@@ -40,7 +40,6 @@ shifted by a site were put back, and the second route of 237 nets closed at once
     eco: 318 nets routed again
     eco: 9 routing violations after call 1
     eco: 0 routing violations after call 2
-    [INFO RSZ-0038] Inserted 141 buffers in 106 nets.
     eco: 3 released cells put back where they were
     eco: 237 nets routed again
     eco: 0 routing violations after call 1
