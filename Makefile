@@ -48,11 +48,22 @@ signoff-tile:
 signoff-top: signoff-tile
 	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
 
+# commands and Python packages that make signoff needs, checked before an hour of layout
+# rather than at the ECO plan (python-sat) or the ECO picture (Pillow)
+.PHONY: prerequisites
+prerequisites: tools-present
+	@for command in signoff openroad yosys verilator klayout patch; do \
+	  command -v $$command >/dev/null || { echo "missing command: $$command"; exit 1; }; done
+	@$(PYTHON) -c 'import pysat.solvers, PIL.Image' 2>/dev/null || \
+	  { echo "missing Python package for $(PYTHON): python-sat and Pillow are needed"; exit 1; }
+	@$(HANDOFF_PYTHON) -c 'import klayout.db' 2>/dev/null || \
+	  { echo "missing Python module klayout for $(HANDOFF_PYTHON)"; exit 1; }
+
 # every level from a clean checkout to GDS, the sign-off command on each, the project's own
 # checks of what the command does not judge, and the hand-off views read back; then ECO 1 on
 # the routed top of release 1.0, with the same checks
 .PHONY: signoff
-signoff:
+signoff: prerequisites
 	$(MAKE) tile-final tile-views tas-final
 	$(MAKE) -k signoff-top checks tas-handoff
 	$(MAKE) handoff-check

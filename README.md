@@ -116,7 +116,8 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with 
 Yosys, Verilator and KLayout, the Python packages python-sat (the ECO plan's proofs) and
 Pillow (the ECO picture), and the synthesis, layout, simulation and equivalence tools
 that the README in `tools/` names with their versions. The ASAP7 platform is used where it lies
-under `$FLOW_HOME/platforms/asap7`.
+under `$FLOW_HOME/platforms/asap7`. `make prerequisites`, which `make signoff` runs first,
+stops with the name of any command or Python package that is missing.
 
 ## Use
 
