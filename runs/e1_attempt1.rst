@@ -61,7 +61,7 @@ Correction
 
 The east strip is not full. It is a placement region of the floorplan, and the legalizer
 keeps out every cell that is not in the region's group, which is why the new cells landed in
-the channel mouth. Attempt 2 (``e1_attempt2.rst``) shows it and the layouts tried after it.
+the channel mouth. Attempt 2 of run e1 shows it and the layouts tried after it.
 
 Next step
 ---------

@@ -91,7 +91,7 @@ In the tile's run the rtl check notes that 531 of its 6,574 compare points rest 
 random cycles, not on a proof. The project's own equivalence check of the routed tile netlist
 against the RTL (``make tile-equiv-final``, now part of ``make checks``) proves all of them
 with ``scan_en`` low, in 15 s; with one XOR2 cell of the netlist swapped for an XNOR2 it
-reports NOT-EQUIVALENT and fails.
+reports the netlists as not equivalent and fails.
 
 The DRC deck of the sign-off command samples windows. Further draws on the same layouts, each
 in a run restricted to drc, passed as well: the tile with seeds 2 and 3 (36 of its 70 windows

@@ -11,7 +11,7 @@ took 1,933 s.
 A first clean build, at commit e490ae5, passed sign-off on both levels and failed in the
 project's checks::
 
-    [ERROR STA-1000] build/tas/tile/tas_tile_slow.lib can't be read: No such file or directory
+    (the flat timing session stopped: build/tas/tile/tas_tile_slow.lib could not be read, no such file)
     MISS  floorplan                    missed: FileNotFoundError: [Errno 2] No such file or directory: 'build/tas/tile/tas_tile.lef'
     check_targets: FAIL, 2 misses: floorplan, clock build/checks/clock_top.txt
 
@@ -94,7 +94,7 @@ The project's checks on the same layouts::
     ok    slvt tile                    22.2% SLVT of 24258 cells (LVT 7952, RVT 10916, SLVT 5390; at most 28%, 6792 cells)
     ok    slvt top                     8.8% SLVT of 11405 cells (LVT 1376, RVT 9022, SLVT 1007; at most 28%, 3193 cells)
     check_targets: PASS
-    Verdict: EQUIVALENT (exit 0)        (routed tile netlist against the RTL, scan_en at 0)
+    proof: equivalent, exit status 0    (routed tile netlist against the RTL, scan_en at 0)
     handoff_check: PASS
 
 Against runs t5 and t7
