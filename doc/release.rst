@@ -106,16 +106,19 @@ removed gates excepted) and the ECO's goals. On the layout of run e1 it passed
 whole (SIGNOFF PASS, 30 checks) and with ``--release``. The project's checks
 (flat timing with the 32-lane accumulator table, scan shift through every
 chain, the four-state run, the targets) and the proof of the ECO netlist against
-the patched RTL passed on it.
+the patched RTL passed on it. One ``make signoff`` from an empty build at commit
+35f5e8f built release 1.0, applied ECO 1 and ran all of these again in one run
+(6,220 s): SIGNOFF PASS on ``tas_tile``, ``tas`` and ``tas_eco1`` with every
+recorded figure unchanged, and ``--release`` passed on that layout too (run e1).
 
 Limitations
 -----------
 
 Those of release 1.0 stand, and:
 
-- The ECO layout was built and signed off in the working build, on the databases
-  of run t8. No single ``make signoff`` from an empty build that builds both
-  releases together was run.
+- The ECO's mutant draw in the clean build of run e1 left a survivor that earlier
+  draws did not hold, tile 6's key compare held at 1; run m1 traces it by reading
+  the RTL to change no port, and no proof was run for it.
 - The proof of the ECO netlist runs with the checker's rule on clock control
   off, so glitches and crossings are left to the sign-off command's crossing
   check and to the testbench.

@@ -4,9 +4,10 @@ e1: ECO 1 on the routed top of release 1.0 (release 1.1)
 
 ECO 1 adds ``SNR_OFFSET`` at 0xC0 and a register stage that adds it to the effective SNR, as a
 functional ECO on the routed top of release 1.0 (run t8). The first two attempts did not close
-(``e1_attempt1.rst``, ``e1_attempt2.rst``). This record is the layout that closed, built at
+(run e1, attempts 1 and 2). This record is the layout that closed, built at
 commit af6284a by ``make eco1-final`` in the working build on the databases of run t8, and
-signed off there.
+signed off there; and the single ``make signoff`` from an empty build at commit 35f5e8f that
+built both releases again and gave the same figures (the last section).
 
 Cause and plan
 ==============
@@ -99,9 +100,9 @@ Worst flat setup paths through the changed logic (func, slow corner)::
     52.87  u_bridge.u_core.cfg_valid -> u_snr_offset.offset[7]/D      (the write, across the block)
 
 The proof of the ECO netlist against the patched RTL (``make eco1-equiv``, scan outputs taken
-off, ``scan_en`` at 0) ends ``Verdict: EQUIVALENT (exit 0)``. The same job on a copy of the
-netlist with one new NOR2 gate (``eco1__11622_``) swapped for an OR2 ends
-``Verdict: NOT-EQUIVALENT (exit 1)``.
+off, ``scan_en`` at 0) ends with the verdict equivalent and exit status 0. The same job on a
+copy of the netlist with one new NOR2 gate (``eco1__11622_``) swapped for an OR2 ends with the
+verdict not equivalent and exit status 1.
 
 Scan chains
 ===========
@@ -211,5 +212,97 @@ The ECO targets were run again (``make eco1-final``) in a fresh clone at commit 
 ``build/`` is the clean build of run t8. The patched copy, its synthesis, the plan, the ECO
 stage, fill and final stage took 19 minutes beside other runs, and the ECO stage's DEF and the
 final DEF, netlist, SPEF and GDS are the same byte for byte as those of the layout signed off
-above, so the sign-off command was not run on them a second time. A single ``make signoff``
-from an empty build that builds release 1.0 and ECO 1 together was not run.
+above, so the sign-off command was not run on them a second time.
+
+One make signoff from an empty build
+====================================
+
+At commit 35f5e8f (the ECO's inputs as at af6284a), in a fresh clone with ``build/`` a link to
+a new, empty folder, one ``make signoff`` on 15 cores with the layout's 8 threads built release
+1.0, signed off both levels, ran the project's checks and the hand-off views, then applied
+ECO 1 to the routed top, signed it off and ran its checks, proof and hand-off views. It ended
+with exit status 0 after 6,220 s. The machine had been replaced since the layout above was
+signed off; the first such run stopped at the ECO plan for a missing Python package
+(run e1, attempt 3).
+
+Verdicts, in the order that make ran them::
+
+    SIGNOFF PASS tas_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tas: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing: PASS / scan_shift: PASS / xcheck: PASS / check_targets: PASS   (release 1.0)
+    handoff_check: PASS                                                         (release 1.0)
+    SIGNOFF PASS tas_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    flat_timing: PASS / scan_shift: PASS / xcheck: PASS / check_targets: PASS   (ECO 1)
+    proof: equivalent, exit status 0                                            (ECO proof)
+    handoff_check: PASS                                                         (ECO 1)
+
+Excerpts of the ECO's sign-off report in this build::
+
+    frozen     PASS 6 of 6 items; placement: frozen.except allows 47 changes
+    goals      PASS 6 of 6 items; nets_rerouted = 1227, with no bound
+    mutants    PASS 2 of 2 items; survivors 8, 24 and 95
+    drc        PASS 3 of 3 items; the deck ran on 185 of the die's 924 windows
+
+This build's mutant draw differs from that of the working build. Survivors 8 and 95 are the
+tag queue count and the tile reset of release 1.0; survivor 24, tile 6's key compare held at 1,
+is new to the draw and is traced in run m1 (Later draws) to change no port.
+
+Every figure that the sign-off command recorded for ``tas_tile``, ``tas`` and ``tas_eco1``
+(``runs/signoff.csv``) came out the same to the digits recorded: 15, 16 and 16 figures, among
+them setup +23.8, +19.4 and +18.7 ps, hold +11.7, +4.8 and +4.9 ps, and workload power 9.91,
+157.7 and 157.8 mW. The ECO stage printed the same lines as above (169 cells planned, 47
+removed, 318 and 237 nets routed again, 320 added), and the ECO checks gave the same flat
+figures (top setup +6.72 ps, hold +5.70 ps, accumulator loop 46.77 to 85.47 ps). The working
+build in which the layout above was signed off did not survive the change of machine, so its
+files could not be compared byte for byte; the first 16 hex digits of the SHA-256 of this
+build's ECO outputs are kept here for later rebuilds::
+
+    c7640488b32b5b2a  build/tas_eco1/1_synth.v
+    99e18adbd6e7ba04  build/tas_eco1/plan.txt
+    bfceda262caa913e  build/tas_eco1/1_edit.def
+    3c5e5b409e192b5c  build/tas_eco1/final.def
+    2b87cc998ab52135  build/tas_eco1/final.v
+    799518d3f63bb001  build/tas_eco1/final.spef
+    41c3f70b012d3900  build/tas_eco1/final.gds
+    573791f2af413bf0  build/handoff_eco1/tas.lef  (and build/handoff/tas.lef)
+
+Release 1.0's synthesized netlists, final DEF, netlist, SPEF and GDS of both levels, the
+tile's views and the hand-off views were the same byte for byte as those of the build of
+attempt 3, the run before on this machine; only logs differed.
+
+Then ``signoff run signoff/tas_eco1.toml --release`` with its own ``--out``, on the layout of
+this build::
+
+    SIGNOFF PASS tas_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. table:: Wall time of each stage (make signoff, commit 35f5e8f), from the times of the files written
+
+   =================================================  ========
+   Stage                                              Time (s)
+   =================================================  ========
+   tile synthesis                                     11
+   tile setup to final stage                          118
+   tile GDS and picture                               19
+   tile views, three corners                          29
+   top synthesis                                      4
+   top setup, floorplan, macros, scan, pins, grid     15
+   top placement                                      27
+   top clock tree                                     18
+   top routing                                        86
+   top ECO                                            640
+   top fill, final, GDS and picture                   45
+   sign-off, tile                                     919
+   sign-off, top                                      1,253
+   checks, release 1.0                                93
+   hand-off views and read-back, release 1.0          144
+   ECO: patched copy, synthesis, plan                 35
+   ECO stage: edit, route, repair, route              1,054
+   ECO fill, final, GDS and picture                   40
+   sign-off, ECO                                      1,437
+   checks, ECO                                        93
+   proof of the ECO netlist                           27
+   hand-off views and read-back, ECO                  113
+   =================================================  ========
+
+Sign-off took 3,609 s of the 6,220; both sign-off runs of release 1.0 took longer than in run
+t8 (639 and 700 s) on this machine.

@@ -144,3 +144,25 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 1,607
      - `e1 <e1_eco1.rst>`_
+   * - e1
+     - tas_tile, tas and tas, ECO 1
+     - 7455225
+     - clean build, stopped at the ECO plan
+     - +23.8, +19.4 and -
+     - 0
+     - +11.7, +4.8 and -
+     - 0
+     - 0
+     - 3,231, 1,574 and -
+     - `e1, attempt 3 <e1_attempt3.rst>`_
+   * - e1
+     - tas_tile, tas and tas, ECO 1
+     - 35f5e8f
+     - clean build of both releases, sign-off
+     - +23.8, +19.4 and +18.7
+     - 0
+     - +11.7, +4.8 and +4.9
+     - 0
+     - 0
+     - 3,231, 1,574 and 1,607
+     - `e1 <e1_eco1.rst>`_

@@ -79,3 +79,38 @@ Survivors that change no port under any input the specification allows:
        during reset, and the tile is held in reset for at least 16.
 
 The vectors run grew from 22 to 76 cases, and all eleven runs take about 2.7 s.
+
+Later draws
+===========
+
+The draw changes between builds: the sign-off run of ``tas_eco1`` in the clean build of run e1
+(commit 35f5e8f) drew other mutants than its run in the working build, and three of them
+survived. Survivors 8 and 95 are the tag queue count and the tile reset above. Survivor 24 is
+new::
+
+    tas_tile.v:187: 'key_a < key_b' stuck at 1 in 'found_a == found_b && key_a < key_b',
+    in the logic of u_tile6.beats
+
+The report does not name the pair of candidates. In the mutated netlist the term's first
+``found`` input is ``best_found && pass_stage[8]`` and its second a lane's ``live_stage[8]``,
+so the mutant makes tile 6's running best beat one of its lanes whenever both are found or
+both are not. This was traced by reading the RTL; no proof was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``key_a < key_b`` stuck at 1, running best against a lane, tile 6
+     - In pass 0 the running best is masked off, so the term differs only when the lane is
+       not found either; a found candidate beats every one not found whatever this term
+       says, so the winner changes only when no candidate is found. In pass 1, tile 6's
+       lanes hold hypotheses 56 to 59, which are never usable (the lane's ``usable`` is
+       ``hypothesis < 48``), so a lane is never found and the term again differs only when
+       nothing is found. With nothing found the tile's best is marked not found, the next
+       tile and the row merge take no sum or index from it, and the decision is index 63
+       with SNR 0. The only trace is the sum and index held in tile 6's best register after
+       a request in which it found nothing, which a scan unload would show and which the
+       specification does not define.
+
+No test is added for it: no input sequence that the specification allows changes a port.

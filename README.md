@@ -26,7 +26,11 @@ model changes are patches in `eco/`, applied to a copy under `build/`. The ECO l
 at commit af6284a on the databases of run t8 (run e1), gave SIGNOFF PASS for `tas_eco1` (30
 checks, with no released cell moved, 47 removed and 320 added), the project's checks and its
 proof against the patched RTL passed, and its hand-off views were written and read back.
-`signoff run --release` passed on the same layout. The LEF of release 1.1 is that of release
+`signoff run --release` passed on the same layout. One `make signoff` from an empty build at
+commit 35f5e8f then built release 1.0 and applied ECO 1 in one run (6,220 s): SIGNOFF PASS for
+`tas_tile`, `tas` and `tas_eco1`, with every recorded figure as before, the project's checks,
+the ECO proof and both hand-off read-backs passing, and `signoff run --release` passed on that
+layout too (run e1). No item of `tas_eco1` is open. The LEF of release 1.1 is that of release
 1.0; the register, the latency and two scan chains change (`doc/` integration notes).
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
@@ -80,11 +84,10 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
   pessimistic than the sign-off command's.
 - The mutant check passes its quotas with four survivors in the tile's draw and two in the
   top's. Each is shown in run m1 to change no port under any input that the specification
-  allows.
+  allows. The draw changes between builds: in the clean build of run e1 the ECO's draw left
+  a third survivor, tile 6's key compare held at 1, traced in run m1 (Later draws) by reading
+  the RTL to change no port; no proof was run for it.
 
-- The ECO layout of release 1.1 was built and signed off in the working build, on the
-  databases of run t8. A single `make signoff` from an empty build that builds release 1.0
-  and applies ECO 1 was not run; run e1 says what was rerun on the clean build of run t8.
 - The proof of the ECO netlist runs with the checker's rule on clock control off, because the
   top has two clocks, so glitches and crossings are left to the sign-off command's crossing
   check and the testbench.
@@ -148,4 +151,6 @@ picture, `make signoff-eco1`, `make eco1-checks` and `make eco1-equiv` run the s
 command, the project's checks and the proof against the patched RTL on it, and
 `make eco1-handoff` and `make eco1-handoff-check` write the views of release 1.1 into
 `build/handoff_eco1/` and read them back. Release 1.0 still builds from the same checkout, and
-its figures stay those of run t8.
+its figures stay those of run t8. The whole of `make signoff`, both releases from an empty
+build, took 104 minutes on 15 cores at commit 35f5e8f (run e1), an hour of it in the three
+sign-off runs.
