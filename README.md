@@ -130,7 +130,8 @@ and on the patched copy of ECO 1, takes the tile through global placement and pr
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it; from a clean checkout with an empty home it took
-19 minutes on 15 cores (commit db0d4ae), most of it the mutant checks.
+19 minutes on 15 cores (commit db0d4ae), most of it the mutant checks, and 25 minutes at
+commit 3154a41 on a replacement machine of the same size.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
