@@ -8,7 +8,6 @@ include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include flow/tas_eco1/eco1.mk
 
 # model and generated files
 .PHONY: model-test check-generated
@@ -48,29 +47,22 @@ signoff-tile:
 signoff-top: signoff-tile
 	signoff run signoff/tas.toml --out $(SIGNOFF_OUT)/tas
 
-# commands and Python packages that make signoff needs, checked before an hour of layout
-# rather than at the ECO plan (python-sat) or the ECO picture (Pillow)
+# commands and the Python module that make signoff needs, checked before an hour of layout
 .PHONY: prerequisites
 prerequisites: tools-present
 	@for command in signoff openroad yosys verilator klayout patch; do \
 	  command -v $$command >/dev/null || { echo "missing command: $$command"; exit 1; }; done
-	@$(PYTHON) -c 'import pysat.solvers, PIL.Image' 2>/dev/null || \
-	  { echo "missing Python package for $(PYTHON): python-sat and Pillow are needed"; exit 1; }
 	@$(HANDOFF_PYTHON) -c 'import klayout.db' 2>/dev/null || \
 	  { echo "missing Python module klayout for $(HANDOFF_PYTHON)"; exit 1; }
 
 # every level from a clean checkout to GDS, the sign-off command on each, the project's own
-# checks of what the command does not judge, and the hand-off views read back; then ECO 1 on
-# the routed top of release 1.0, with the same checks
+# checks of what the command does not judge, and the hand-off views read back
 .PHONY: signoff
 signoff: prerequisites
 	$(MAKE) tile-final tile-views tas-final
 	$(MAKE) -k signoff-top checks tas-handoff
 	$(MAKE) handoff-check
-	$(MAKE) eco1-final
-	$(MAKE) -k signoff-eco1 eco1-checks eco1-equiv eco1-handoff
-	$(MAKE) eco1-handoff-check
 
 # continuous integration
 .PHONY: ci
-ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top function-eco1
+ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top

@@ -20,6 +20,7 @@
     "rtl/tas_search_step.v",
     "rtl/tas_sequencer.v",
     "rtl/tas_snr_convert.v",
+    "rtl/tas_snr_offset.v",
     "rtl/tas_sram.v",
     "rtl/tas_sync.v",
     "rtl/tas_tag_queue.v"
@@ -71,7 +72,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=ports",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=offset"
     ]
   },
   "spec": "doc/spec.rst",

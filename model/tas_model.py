@@ -16,6 +16,8 @@ PASSES = 2
 RESERVED_HYPOTHESIS = 63
 SUM_BITS = 28
 HYPOTHESIS_BITS = 6
+OFFSET_BITS = 8
+SNR_LIMIT = 255
 
 FINE_COS = (1024, 946, 724, 392)
 FINE_SIN = (0, 392, 724, 946)
@@ -181,9 +183,18 @@ def effective_snr(total):
     return low
 
 
+# snr offset
+
+def apply_offset(hypothesis, snr, offset):
+    # the register holds a two's-complement byte in quarter dB
+    if hypothesis == RESERVED_HYPOTHESIS:
+        return snr
+    return min(max(snr + signed(offset, OFFSET_BITS), 0), SNR_LIMIT)
+
+
 # decision
 
-def decide(sums, definitions, lanes=LANES):
+def decide(sums, definitions, lanes=LANES, offset=0):
     rows = []
     for row in range(TILES // TILES_PER_ROW):
         chain_best = None
@@ -205,12 +216,12 @@ def decide(sums, definitions, lanes=LANES):
     if winner is None:
         return RESERVED_HYPOTHESIS, 0
     hypothesis = winner & ((1 << HYPOTHESIS_BITS) - 1)
-    return hypothesis, effective_snr(winner >> HYPOTHESIS_BITS)
+    return hypothesis, apply_offset(hypothesis, effective_snr(winner >> HYPOTHESIS_BITS), offset)
 
 
-def evaluate(words, definitions):
+def evaluate(words, definitions, offset=0):
     sums = [lane_sum(words, definition) for definition in definitions]
-    hypothesis, snr = decide(sums, definitions)
+    hypothesis, snr = decide(sums, definitions, offset=offset)
     return sums, hypothesis, snr
 
 
@@ -241,12 +252,14 @@ class Block:
 
     Call estimate() before request() for transfers accepted in the same cycle. A
     request sees every estimate accepted up to its handshake, and the definitions
-    as they stand at start(), its first read.
+    as they stand at start(), its first read. Its decision takes the SNR offset as
+    it stands at decision(), so nothing of the offset travels with the request.
     """
 
     def __init__(self):
         self.memory = [[0] * TONES for _ in range(SLOTS)]
         self.definitions = [0] * HYPOTHESES
+        self.offset = 0
         self.held = []
         self.waiting = None
         self.reading = None
@@ -277,6 +290,12 @@ class Block:
     def read_definition(self, index):
         return self.definitions[index]
 
+    def write_offset(self, word):
+        self.offset = word & ((1 << OFFSET_BITS) - 1)
+
+    def read_offset(self):
+        return self.offset
+
     def request(self, slot, tag):
         if self.waiting is not None:
             raise ProtocolError("request accepted while another waits to start")
@@ -305,13 +324,14 @@ class Block:
         if not self.pending or not self.pending[0].finished:
             raise ProtocolError("no decision due")
         request = self.pending.pop(0)
-        return request.hypothesis, request.snr, request.tag
+        return request.hypothesis, apply_offset(request.hypothesis, request.snr, self.offset), request.tag
 
     def core_reset(self):
         # the sram keeps its words and held writes are lost. A write accepted in the
         # last cycles before the reset may land or not, and the model keeps it, so
         # such a tone must be written again before it is checked.
         self.definitions = [0] * HYPOTHESES
+        self.offset = 0
         self.held = []
         self.waiting = None
         self.reading = None

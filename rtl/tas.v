@@ -227,6 +227,8 @@ wire [15:0] cfg_rdata;
 wire        update_valid;
 wire [5:0]  update_addr;
 wire [15:0] update_def;
+wire        offset_write;
+wire [7:0]  offset_rdata;
 
 tas_ahb_bridge u_bridge (
     .hclk          (hclk),
@@ -248,7 +250,8 @@ tas_ahb_bridge u_bridge (
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rdata     (cfg_rdata)
+    .cfg_rdata     (cfg_rdata),
+    .offset_rdata  (offset_rdata)
 );
 
 tas_definitions u_definitions (
@@ -262,7 +265,9 @@ tas_definitions u_definitions (
     .start_launching (start_launching),
     .update_valid    (update_valid),
     .update_addr     (update_addr),
-    .update_def      (update_def)
+    .update_def      (update_def),
+    .offset_write    (offset_write),
+    .offset_rdata    (offset_rdata)
 );
 
 // tile rows, chained west to east
@@ -578,7 +583,7 @@ tas_tile u_tile7 (
     .east_best_hyp   (east_best_hyp[7])
 );
 
-// row merge, conversion and decision
+// row merge, conversion, offset and decision
 wire        merged_valid;
 wire        merged_found;
 wire [27:0] merged_sum;
@@ -613,6 +618,11 @@ tas_tag_queue u_tag_queue (
     .head_tag (head_tag)
 );
 
+wire        search_valid;
+wire [5:0]  search_hyp;
+wire [7:0]  search_snr;
+wire [7:0]  search_tag;
+
 tas_snr_convert u_snr_convert (
     .clk       (core_clk),
     .rst_n     (rst_n),
@@ -622,6 +632,22 @@ tas_snr_convert u_snr_convert (
     .in_hyp    (merged_hyp),
     .in_prefix (merged_prefix),
     .in_tag    (head_tag),
+    .out_valid (search_valid),
+    .out_hyp   (search_hyp),
+    .out_snr   (search_snr),
+    .out_tag   (search_tag)
+);
+
+// the SNR offset, in a register stage of its own that loads the decision
+tas_snr_offset u_snr_offset (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .offset_write (offset_write),
+    .offset_data  (cfg_wdata[7:0]),
+    .in_valid  (search_valid),
+    .in_hyp    (search_hyp),
+    .in_snr    (search_snr),
+    .in_tag    (search_tag),
     .out_valid (dec_valid),
     .out_hyp   (dec_hyp),
     .out_snr   (dec_snr),

@@ -20,7 +20,8 @@ module tas_ahb_bridge (
     output wire        cfg_write,
     output wire [5:0]  cfg_addr,
     output wire [15:0] cfg_wdata,
-    input  wire [15:0] cfg_rdata
+    input  wire [15:0] cfg_rdata,
+    input  wire [7:0]  offset_rdata
 );
 
 wire        request;
@@ -58,6 +59,7 @@ tas_ahb_bridge_core u_core (
     .request     (request),
     .cfg_write   (cfg_write),
     .cfg_rdata   (cfg_rdata),
+    .offset_rdata (offset_rdata),
     .cfg_valid   (cfg_valid),
     .acknowledge (acknowledge),
     .read_data   (core_read_data)

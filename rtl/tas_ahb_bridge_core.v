@@ -6,6 +6,7 @@ module tas_ahb_bridge_core (
     input  wire        request,
     input  wire        cfg_write,
     input  wire [15:0] cfg_rdata,
+    input  wire [7:0]  offset_rdata,
     output reg         cfg_valid,
     output reg         acknowledge,
     output reg  [15:0] read_data
@@ -52,7 +53,7 @@ end
 // the second cycle after cfg_valid.
 always @(posedge core_clk) begin
     if (read_wait) begin
-        read_data <= cfg_rdata;
+        read_data <= cfg_rdata | {8'd0, offset_rdata};
     end
 end
 

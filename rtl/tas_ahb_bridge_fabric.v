@@ -53,7 +53,8 @@ assign core_ready = test_mode ? c_rst_n : core_ready_sync;
 
 // address phase decode
 wire capture = ahb_hsel & ahb_hready & ahb_htrans[1];
-wire unmapped = &ahb_haddr[7:6];
+// 0xC0 is SNR_OFFSET; 0xC4 to 0xFC are unmapped
+wire unmapped = (&ahb_haddr[7:6]) & (|ahb_haddr[5:2]);
 wire unaligned = |ahb_haddr[1:0];
 wire not_word = ahb_hsize != 3'b010;
 wire decode_error = unmapped | unaligned | not_word;

@@ -9,7 +9,9 @@ module tas_definitions (
     input  wire        start_launching,
     output reg         update_valid,
     output reg  [5:0]  update_addr,
-    output reg  [15:0] update_def
+    output reg  [15:0] update_def,
+    output wire        offset_write,
+    output wire [7:0]  offset_rdata
 );
 
 wire [16*64-1:0] definitions;
@@ -35,9 +37,30 @@ endgenerate
 
 assign definitions[16*64-1:16*48] = {16*16{1'b0}};
 
+// Word 48 is SNR_OFFSET, a two's-complement offset on the effective SNR in quarter dB. It is
+// never sent down the tiles' definition chain. This copy serves the read-back, and the offset
+// stage keeps its own, loaded by the same write.
+wire offset_select = cfg_addr == 6'd48;
+reg [7:0] snr_offset;
+
+assign offset_write = cfg_valid & cfg_write & offset_select;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        snr_offset <= 8'd0;
+    end
+    else if (offset_write) begin
+        snr_offset <= cfg_wdata[7:0];
+    end
+end
+
 always @(posedge clk) begin
     cfg_rdata <= definitions[{cfg_addr, 4'd0} +: 16];
 end
+
+// Word 48 reads as zero from the definitions. The offset is put on the read data beside
+// them, from the held address, which stays stable until the acknowledge returns.
+assign offset_rdata = offset_select ? snr_offset : 8'd0;
 
 // update word
 reg        written_valid;
@@ -61,7 +84,7 @@ always @(posedge clk) begin
         update_valid <= 1'b0;
     end
     else begin
-        written_valid <= cfg_valid & cfg_write;
+        written_valid <= cfg_valid & cfg_write & ~offset_select;
         if (delayed_moves || !delayed_valid) begin
             delayed_valid <= written_valid;
         end

@@ -154,4 +154,18 @@ package tas_reference_pkg;
     return result;
   endfunction
 
+  // the SNR offset register is a two's-complement byte in quarter dB
+  function automatic decision_t apply_offset(decision_t base, logic [7:0] offset);
+    decision_t result;
+    int total;
+    result = base;
+    if (base.hyp != 6'(RESERVED_HYP)) begin
+      total = int'(base.snr) + int'($signed(offset));
+      if (total < 0) result.snr = 8'd0;
+      else if (total > 255) result.snr = 8'd255;
+      else result.snr = 8'(total);
+    end
+    return result;
+  endfunction
+
 endpackage
