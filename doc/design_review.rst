@@ -179,7 +179,7 @@ while the testbench was written, and the last three while the ECO layout was bui
      - medium
      - ``cells_moved`` and ``cells_removed`` follow from the plan,
        ``cells_added`` is the plan's cells plus a stated allowance for repairs,
-       and ``nets_rerouted`` is recorded without a bound (specification, ECO 1).
+       and ``nets_rerouted`` is recorded without a bound (release note, Release 1.1).
      - run e1 (goals)
    * - DR-17
      - New scan flops join a chain of SDFH flops, whose only output is

@@ -14,8 +14,8 @@ Release 1.1 (ECO 1, run e1) changes what the chip sees in three ways: the
 register ``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite
 slave and Offset and decisions), a decision one cycle later (533 cycles idle,
 541 at worst, against the bound of 544), and chains 0 and 3 of the top, which
-are 8 and 31 flops longer (see Scan). Its views are in ``build/handoff_eco1/``,
-written by ``make eco1-handoff``. The LEF, the tile netlist and the tile SPEF are
+are 8 and 31 flops longer (see Scan). Its views were written by
+``make eco1-handoff`` at commit 35f5e8f. The LEF, the tile netlist and the tile SPEF are
 those of release 1.0, and pins, outline, clocks, resets and power pins do not
 change. The figures below are those of release 1.0 unless a table names release
 1.1. In release 1.1 the insertion delay of ``core_clk`` at the slow corner is

@@ -1,16 +1,35 @@
-=========================
-Lungwort-TAS release 1.0
-=========================
+======================
+Lungwort-TAS releases
+======================
+
+Each release is built from its own commit. Release 2.0 takes the SNR offset of
+release 1.1 into the RTL and moves the core clock to 1,200 MHz, with the same
+outline, pins and port timing in cycles as release 1.1.
+
+=======  =======  ===  ======================================
+Release  Commit   Run  Core clock
+=======  =======  ===  ======================================
+1.0      cd93fbd  t8   1,120 MHz
+1.1      35f5e8f  e1   1,120 MHz, ECO 1 on the layout of 1.0
+=======  =======  ===  ======================================
+
+Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
+that stands alone, with ``build/`` empty, by ``make signoff``. Their testbench
+is that of release 1.0, so beside the locked testbench of release 2.0 the
+sign-off command's lock check fails on two files, while in a clone that stands
+alone that check does not apply. Runs t8 and e1 hold the figures and the file
+hashes to compare a rebuild with.
+
+Release 1.0
+===========
 
 Release 1.0 of ``tas`` is the layout built from a clean checkout at commit
 cd93fbd in run t8. Both levels pass the sign-off command (SIGNOFF PASS for
 ``tas_tile`` and ``tas``) and its release bars, and the project's own checks
-pass on the same layouts. Later commits leave every input of its stages as it
-was, so ``make`` rebuilds none of them, and release 1.1 (below) is built on its
-databases.
+pass on the same layouts. Release 1.1 (below) was built on its databases.
 
 Rebuild
-=======
+-------
 
 From a checkout of the release commit, with ``build/`` empty:
 
@@ -24,7 +43,7 @@ checks, and writes and reads back the hand-off views in ``build/handoff/``. On
 views from the routed databases.
 
 Views
-=====
+-----
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +70,7 @@ The Lungwort-TAS integration notes give the outline, pins, clocks, resets,
 scan chains, power and the SRAM's place in the macro.
 
 Limitations
-===========
+-----------
 
 - The SRAM ``fakeram_256x128`` has a typical-only timing view (0.7 V, 25 C),
   derated by 10% at SS and FF, so timing, power and IR drop through it are
@@ -72,7 +91,7 @@ Limitations
   covers every point with ``scan_en`` low.
 
 Open items
-==========
+----------
 
 None. There is no ``signoff/pending`` and no ``tb/pending``.
 
@@ -82,16 +101,109 @@ Release 1.1
 Release 1.1 is ECO 1: the register ``SNR_OFFSET`` at 0xC0 and a register stage
 that adds it to the effective SNR, with the decision one cycle later (533 cycles
 idle, 539 in the sustained workload, 541 at worst). The interface document and
-the specification, section ECO 1, give the change. It was applied as a
-functional ECO to the routed top of release 1.0, and run e1 records it. The
-tiles, SRAMs, pins, outline and grid are those of release 1.0.
+the section below give the change. It was applied as a functional ECO to the
+routed top of release 1.0, and run e1 records it. The tiles, SRAMs, pins,
+outline and grid are those of release 1.0.
+
+How ECO 1 was applied
+---------------------
+
+ECO 1 added ``SNR_OFFSET`` and the offset stage to the routed top of release
+1.0. Up to commit 1118eb1 the RTL, testbench and model changes were patches in
+``eco/``, which the build applied to a copy, so that release 1.0 still built
+from the same checkout. The tiles, the SRAMs, the pins, the outline and the grid
+did not change, and the tile views of release 1.0 were reused. Release 2.0 takes
+the change into the RTL itself.
+
+ECO plan
+~~~~~~~~
+
+The released and the patched RTL are synthesized alike. A register input,
+output port or macro input of the patched netlist whose logic differs from the
+released one is an endpoint of the patch: a signature over 65,536 random
+patterns tells most of them apart, and a SAT proof over the two netlists settles
+every endpoint and every reused net that the signatures call equal. The cone of
+each endpoint is copied from the patched netlist down to registers, ports, macro
+outputs and nets that the released netlist already holds, and the logic that it
+replaces is removed once it drives nothing.
+
+.. table:: Endpoints of ECO 1
+
+   ==========================================  =====  ========================================
+   Endpoints                                   Count  Change
+   ==========================================  =====  ========================================
+   ``u_snr_offset`` decision registers         23     new decision register
+   ``u_snr_offset.offset``                     8      copy of the offset beside the add
+   ``u_definitions.snr_offset``                8      copy of the offset that the bus reads
+   ``dec_valid``, ``dec_hyp``, ``dec_snr``,    23     driven by the new decision register
+   ``dec_tag``
+   ``u_bridge.u_core.read_data[7:0]``          8      read-back of the offset
+   ``address_error``, ``address_valid``,       3      0xC0 decoded as mapped
+   ``ahb_hresp`` of ``u_bridge.u_fabric``
+   ``u_definitions.written_valid``             1      no update word for word 48
+   ==========================================  =====  ========================================
+
+The offset is read back through ``read_data`` of the bridge's core half, beside
+the definitions' read register, whose read mux stays as it is. Put into that
+mux, the patched synthesis rebuilt the mux for eight bits, and the patch grew
+from 149 to 369 cells.
+
+The patch adds 169 cells (39 scan flops and 130 gates) and removes 47 gates.
+The bridge, the sequencer strip and the east strip are placement regions of the
+floorplan, and the legalizer keeps out every cell that is not in a region's
+group, so a new cell that lands in a region joins its group. The offset stage
+and the gates that feed only it (90 cells) go to the east strip, at least 10 um
+east of the tiles and level with the middle channel, because the first microns
+beside the tiles carry the wires that turn out of the channel round the tiles'
+corners. A gate that also feeds the west stays west, so that no path crosses
+the block twice. The other new gates go to the side of the tiles nearer their
+neighbours. Each new flop takes the clock leaf and the scan enable of the
+nearest released flop on the same ungated clock. The 8 flops of the read-back
+copy join the chain of the nearest released flop in the sequencer strip, and
+the 31 flops of the offset stage that of the nearest one in the east strip.
+
+Only the write of the offset crosses the block: the eight data bits and the
+write enable, 300 to 420 um from the bridge to the offset stage. A released net
+that gains a load in the east strip gets a buffer of its own beside it in the
+west (10 nets), so that its route there stays as it was and only the new net
+crosses. The repairs buffer the crossing nets at the slow corner's slew limit,
+about one buffer for every 20 to 30 um, and the repair of setup and hold of the
+new logic adds a few more. This gives the allowance of 300 repair cells below.
+
+The first attempt (run e1, attempt 1) kept a single offset register and placed
+the offset stage in the mouth of the middle channel, because the legalizer
+kept the new cells out of the east strip. With the regions joined, a single
+register beside the definitions routed clean but missed setup by 158 ps on the
+add, whose offset then crossed the block in the same cycle, and a single
+register in the east strip needed 17 crossing nets, which the router could not
+fit through the mouth of the channel. The second copy keeps the interface rule
+as it was, since both copies are loaded at the same edge.
+
+ECO targets
+~~~~~~~~~~~
+
+The sign-off command judges these as goals on the ECO layout against the routed
+database of release 1.0. The allowance of 300 repair cells was fixed before the
+first ECO run, on the plan of 149 cells (a bound of 449), and the bound follows
+the revised plan's 169 cells.
+
+=================  ===========  ==================================================
+Figure             Bound        Derivation
+=================  ===========  ==================================================
+``cells_moved``    at most 0    no released cell moves
+``cells_removed``  at most 47   the gates of the replaced logic (fill and taps are
+                                not counted)
+``cells_added``    at most 469  169 cells of the patch and 300 repair cells,
+                                the buffers of the released nets among them
+``nets_rerouted``  recorded     the router also rewires neighbouring nets
+=================  ===========  ==================================================
 
 Views
 -----
 
-``make eco1-handoff`` writes the views into ``build/handoff_eco1/`` from the ECO
-database, with the same files and corners as release 1.0, and
-``make eco1-handoff-check`` reads each back. ``tas.lef``, ``tas_tile.v`` and
+At commit 35f5e8f ``make eco1-handoff`` wrote the views into
+``build/handoff_eco1/`` from the ECO database, with the same files and corners
+as release 1.0, and ``make eco1-handoff-check`` read each back. ``tas.lef``, ``tas_tile.v`` and
 ``tas_tile.spef`` are those of release 1.0 byte for byte. ``tas.gds``, ``tas.v``,
 the top's Liberty and SPEF at each corner and the resolved SDC of each mode are
 new.
@@ -99,7 +211,7 @@ new.
 Sign-off
 --------
 
-``tas_eco1`` has its own configuration, ``signoff/tas_eco1.toml``, with the
+``tas_eco1`` had its own configuration, ``signoff/tas_eco1.toml``, with the
 locked limits of the top, the patched RTL and testbench, the database of release
 1.0 as its frozen start (ports, pins, pin order, outline and placement, the 47
 removed gates excepted) and the ECO's goals. On the layout of run e1 it passed

@@ -943,96 +943,3 @@ static IR drop                             2% per rail, 0.5% in a tile
 
 The sustained-workload run of the testbench measures the request-to-decision
 latency and the throughput, and gives the activity for the power analysis.
-
-
-ECO 1, SNR offset
-=================
-
-Release 1.1 adds ``SNR_OFFSET`` and the offset stage as a functional ECO on the
-routed top of release 1.0. The RTL, testbench and model changes are patches in
-``eco/``, which the build applies to a copy, so release 1.0 still builds from the
-same checkout. The tiles, the SRAMs, the pins, the outline and the grid do not
-change, and the tile views of release 1.0 are reused.
-
-Plan
-----
-
-The released and the patched RTL are synthesized alike. A register input,
-output port or macro input of the patched netlist whose logic differs from the
-released one is an endpoint of the patch: a signature over 65,536 random
-patterns tells most of them apart, and a SAT proof over the two netlists settles
-every endpoint and every reused net that the signatures call equal. The cone of
-each endpoint is copied from the patched netlist down to registers, ports, macro
-outputs and nets that the released netlist already holds, and the logic that it
-replaces is removed once it drives nothing.
-
-.. table:: Endpoints of ECO 1
-
-   ==========================================  =====  ========================================
-   Endpoints                                   Count  Change
-   ==========================================  =====  ========================================
-   ``u_snr_offset`` decision registers         23     new decision register
-   ``u_snr_offset.offset``                     8      copy of the offset beside the add
-   ``u_definitions.snr_offset``                8      copy of the offset that the bus reads
-   ``dec_valid``, ``dec_hyp``, ``dec_snr``,    23     driven by the new decision register
-   ``dec_tag``
-   ``u_bridge.u_core.read_data[7:0]``          8      read-back of the offset
-   ``address_error``, ``address_valid``,       3      0xC0 decoded as mapped
-   ``ahb_hresp`` of ``u_bridge.u_fabric``
-   ``u_definitions.written_valid``             1      no update word for word 48
-   ==========================================  =====  ========================================
-
-The offset is read back through ``read_data`` of the bridge's core half, beside
-the definitions' read register, whose read mux stays as it is. Put into that
-mux, the patched synthesis rebuilt the mux for eight bits, and the patch grew
-from 149 to 369 cells.
-
-The patch adds 169 cells (39 scan flops and 130 gates) and removes 47 gates.
-The bridge, the sequencer strip and the east strip are placement regions of the
-floorplan, and the legalizer keeps out every cell that is not in a region's
-group, so a new cell that lands in a region joins its group. The offset stage
-and the gates that feed only it (90 cells) go to the east strip, at least 10 um
-east of the tiles and level with the middle channel, because the first microns
-beside the tiles carry the wires that turn out of the channel round the tiles'
-corners. A gate that also feeds the west stays west, so that no path crosses
-the block twice. The other new gates go to the side of the tiles nearer their
-neighbours. Each new flop takes the clock leaf and the scan enable of the
-nearest released flop on the same ungated clock. The 8 flops of the read-back
-copy join the chain of the nearest released flop in the sequencer strip, and
-the 31 flops of the offset stage that of the nearest one in the east strip.
-
-Only the write of the offset crosses the block: the eight data bits and the
-write enable, 300 to 420 um from the bridge to the offset stage. A released net
-that gains a load in the east strip gets a buffer of its own beside it in the
-west (10 nets), so that its route there stays as it was and only the new net
-crosses. The repairs buffer the crossing nets at the slow corner's slew limit,
-about one buffer for every 20 to 30 um, and the repair of setup and hold of the
-new logic adds a few more. This gives the allowance of 300 repair cells below.
-
-The first attempt (run e1, attempt 1) kept a single offset register and placed
-the offset stage in the mouth of the middle channel, because the legalizer
-kept the new cells out of the east strip. With the regions joined, a single
-register beside the definitions routed clean but missed setup by 158 ps on the
-add, whose offset then crossed the block in the same cycle, and a single
-register in the east strip needed 17 crossing nets, which the router could not
-fit through the mouth of the channel. The second copy keeps the interface rule
-as it was, since both copies are loaded at the same edge.
-
-ECO targets
------------
-
-The sign-off command judges these as goals on the ECO layout against the routed
-database of release 1.0. The allowance of 300 repair cells was fixed before the
-first ECO run, on the plan of 149 cells (a bound of 449), and the bound follows
-the revised plan's 169 cells.
-
-=================  ===========  ==================================================
-Figure             Bound        Derivation
-=================  ===========  ==================================================
-``cells_moved``    at most 0    no released cell moves
-``cells_removed``  at most 47   the gates of the replaced logic (fill and taps are
-                                not counted)
-``cells_added``    at most 469  169 cells of the patch and 300 repair cells,
-                                the buffers of the released nets among them
-``nets_rerouted``  recorded     the router also rewires neighbouring nets
-=================  ===========  ==================================================

@@ -11,27 +11,20 @@ tiles and reduces their results.
 
 ![Routed top level, run t8](runs/pictures/t8_top_routed.png)
 
-**Release 1.0, signed off.** One `make signoff` from a clean checkout at commit cd93fbd (run
-t8) built both levels to GDS and gave SIGNOFF PASS for the tile `tas_tile` (28 checks) and for
-the top `tas` (30 checks), the project's own checks passed, and the hand-off views were
-written and read back. `signoff run --release` then passed on both levels, on the same
-layouts. No item of `tas_tile` or `tas` is open. What the
-sign-off rests on that is only estimated is listed under Limitations below, and the
-release note in `doc/` (Lungwort-TAS release 1.0) lists the views.
+**Releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f, run e1)
+are signed off at 1,120 MHz: one `make signoff` from a clean checkout gave SIGNOFF PASS on
+every level, the project's own checks passed and the hand-off views were written and read
+back, and `signoff run --release` passed on the same layouts. Release 1.1 added `SNR_OFFSET`
+at 0xC0, a signed offset added to the effective SNR in a register stage of its own (decision
+one cycle later, 533 cycles idle), as a functional ECO on the routed top of release 1.0. Each
+is rebuilt from a checkout of its commit, in a clone that stands alone, with `make signoff`;
+runs t8 and e1 hold the figures and file hashes to compare with. The release note in `doc/`
+(Lungwort-TAS releases) says why such a clone is needed.
 
-**Release 1.1 (ECO 1), signed off.** Release 1.1 adds `SNR_OFFSET` at 0xC0, a signed offset
-that is added to the effective SNR in a register stage of its own (decision one cycle later,
-533 cycles idle), as a functional ECO on the routed top of release 1.0. The RTL, testbench and
-model changes are patches in `eco/`, applied to a copy under `build/`. The ECO layout, built
-at commit af6284a on the databases of run t8 (run e1), gave SIGNOFF PASS for `tas_eco1` (30
-checks, with no released cell moved, 47 removed and 320 added), the project's checks and its
-proof against the patched RTL passed, and its hand-off views were written and read back.
-`signoff run --release` passed on the same layout. One `make signoff` from an empty build at
-commit 35f5e8f then built release 1.0 and applied ECO 1 in one run (6,220 s): SIGNOFF PASS for
-`tas_tile`, `tas` and `tas_eco1`, with every recorded figure as before, the project's checks,
-the ECO proof and both hand-off read-backs passing, and `signoff run --release` passed on that
-layout too (run e1). No item of `tas_eco1` is open. The LEF of release 1.1 is that of release
-1.0; the register, the latency and two scan chains change (`doc/` integration notes).
+**Release 2.0, in progress.** The RTL now holds the offset stage, and the testbench is that of
+release 1.1, frozen. Release 2.0 moves the core clock to 1,200 MHz with the outline, pins and
+cycle timing of release 1.1. Until it is signed off, the figures below are those of release
+1.0 (run t8).
 
 The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
 channels of 10.8 um is 431.19 by 205.2 um, and both outlines are held to the specification's
@@ -84,17 +77,12 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
   pessimistic than the sign-off command's.
 - The mutant check passes its quotas with four survivors in the tile's draw and two in the
   top's. Each is shown in run m1 to change no port under any input that the specification
-  allows. The draw changes between builds: in the clean build of run e1 the ECO's draw left
-  a third survivor, tile 6's key compare held at 1, traced in run m1 (Later draws) by reading
+  allows. The draw changes between builds: in the clean build of run e1 the draw of release
+  1.1 left a third survivor, tile 6's key compare held at 1, traced in run m1 (Later draws) by reading
   the RTL to change no port; no proof was run for it.
 
-- The proof of the ECO netlist runs with the checker's rule on clock control off, because the
-  top has two clocks, so glitches and crossings are left to the sign-off command's crossing
-  check and the testbench.
-- The ECO plan takes a changed endpoint from unequal signatures over random patterns and
-  proves every equality that it relies on with a SAT solver. A write of `SNR_OFFSET` sent down
-  the update chain as a word for hypothesis 48 would change no port, so no test can catch it
-  (DR-19).
+- A write of `SNR_OFFSET` sent down the update chain as a word for hypothesis 48 would change
+  no port, so no test can catch it (DR-19).
 
 ## Layout of the repository
 
@@ -103,7 +91,6 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model and the generators of the tables and test cases |
 | `tb/` | the self-checking top-level testbench and the SRAM model for simulation |
-| `eco/` | the RTL, testbench and model changes of ECO 1, as patches against release 1.0 |
 | `tests/cases/` | test inputs written by the project's generators |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: common settings and one file per stage for each level |
@@ -116,17 +103,16 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD with OpenSTA,
-Yosys, Verilator and KLayout, the Python packages python-sat (the ECO plan's proofs) and
-Pillow (the ECO picture), and the synthesis, layout, simulation and equivalence tools
-that the README in `tools/` names with their versions. The ASAP7 platform is used where it lies
+Yosys, Verilator and KLayout with its Python module, and the synthesis, layout, simulation and
+equivalence tools that the README in `tools/` names with their versions. The ASAP7 platform is used where it lies
 under `$FLOW_HOME/platforms/asap7`. `make prerequisites`, which `make signoff` runs first,
-stops with the name of any command or Python package that is missing.
+stops with the name of any command or module that is missing.
 
 ## Use
 
 `make ci` is the test command. It runs the model's self-check, checks the generated files,
-runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels
-and on the patched copy of ECO 1, takes the tile through global placement and proves its netlist equal to the RTL, places the top and
+runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
+takes the tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it; from a clean checkout with an empty home it took
@@ -145,13 +131,3 @@ the placed cells by unit and the routed top's pins. `build/` may be a link to a 
 stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
 t7 and t8).
-
-`make signoff` then applies ECO 1 to the routed top of release 1.0: `make eco1-edit` plans
-the patch and runs the ECO stage, `make eco1-final` fills it and writes its DEF, GDS and
-picture, `make signoff-eco1`, `make eco1-checks` and `make eco1-equiv` run the sign-off
-command, the project's checks and the proof against the patched RTL on it, and
-`make eco1-handoff` and `make eco1-handoff-check` write the views of release 1.1 into
-`build/handoff_eco1/` and read them back. Release 1.0 still builds from the same checkout, and
-its figures stay those of run t8. The whole of `make signoff`, both releases from an empty
-build, took 104 minutes on 15 cores at commit 35f5e8f (run e1), an hour of it in the three
-sign-off runs.
