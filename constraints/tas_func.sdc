@@ -1,5 +1,5 @@
 # core clock
-create_clock -name core_clk -period 892.8 [get_ports core_clk]
+create_clock -name core_clk -period 833.3 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -74,10 +74,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
 # The request and the fabric reset enter the core through two-flop synchronizers. The holding
 # register is loaded only while request and acknowledge are low, so it is stable for the two
 # synchronizer cycles before the core reads it. One core period bounds the skew between them.
-set_max_delay 892.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The acknowledge and the core reset enter the fabric side through two-flop synchronizers, and
 # the read data is held while acknowledge is high. The same bound applies.
-set_max_delay 892.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # As above, in the other direction.

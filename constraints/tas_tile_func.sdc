@@ -1,4 +1,4 @@
-set core_period 892.8
+set core_period 833.3
 
 # The best key enters the compare straight from the pins, so the sender keeps only its
 # clock-to-output and the channel (165 ps) and the receiver gets the rest of the period.

@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8928,
-      "target_ns": 0.8928
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     }
   ],
   "reset": {
@@ -62,7 +62,7 @@
       "+test=both_resets",
       "+test=ports",
       "+test=extremes",
-      "+test=offset"
+      "+test=offset +period_ns=0.8318"
     ]
   },
   "spec": "doc/spec.rst",

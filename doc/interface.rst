@@ -32,7 +32,7 @@ Ports of ``tas``
      - in
      - 1
      -
-     - Core clock, 1,120 MHz, constrained at 892.8 ps
+     - Core clock, 1,200 MHz, constrained at 833.3 ps
    * - ``core_rst_n``
      - in
      - 1
@@ -621,20 +621,21 @@ dropped its request and the core half has seen it fall. Otherwise the stale
 request would be served after the reset, although the bus was given ERROR. With
 the core logic's reset falling at time t0, the request falls by
 t0 + 4 x 2.5 ns = t0 + 10 ns, and the core half's request synchronizer shows it
-low by t0 + 10 ns + 3 x 0.8928 ns = t0 + 12.68 ns. A pin that is low for ``L``
-cycles lets the handshake run again at t0 + (L + 1) x 0.8928 ns, so ``L`` must be
-at least 14. The specified 16 cycles give 15.18 ns, two cycles of margin.
+low by t0 + 10 ns + 3 x 0.8333 ns = t0 + 12.50 ns. A pin that is low for ``L``
+cycles lets the handshake run again at t0 + (L + 1) x 0.8333 ns, so ``L`` must be
+at least 15. The specified 16 cycles give 14.17 ns, one cycle of margin. At the
+892.8 ps period of releases 1.0 and 1.1 the bound was 14 cycles.
 
 A fabric reset must outlast the end of the handshake that it cut, so that the
 first request after it does not meet the old acknowledge. The request falls at
 the first reset edge, hclk edge n+3. The acknowledge falls within four core
-cycles (3.57 ns), and the fabric half sees it low within four ``hclk`` cycles
-(10 ns) after that, 13.57 ns in all. The first new request can be loaded at edge
+cycles (3.33 ns), and the fabric half sees it low within four ``hclk`` cycles
+(10 ns) after that, 13.33 ns in all. The first new request can be loaded at edge
 m+3, L x 2.5 ns after edge n+3, so ``L`` must be at least 6. The specified 8
 cycles give 20 ns, two cycles of margin. Six cycles also let the idle cycles at
 the start of a reset clear the record of a transfer sampled in the release
 cycles, which matters only at power-up. The holding register needs less, because
-the core half uses its data for at most six core cycles (5.36 ns) after the
+the core half uses its data for at most six core cycles (5.00 ns) after the
 request falls, and the register cannot be reloaded within three ``hclk`` cycles
 (7.5 ns) of the reset edge.
 
@@ -763,21 +764,21 @@ the tile's registers.
      - Output delay
      - ``shift``
    * - ``west_tone_*``, ``west_upd_*``, ``east_tone_*``, ``east_upd_*``
-     - 461.4 ps
-     - 461.4 ps
+     - 431.65 ps
+     - 431.65 ps
      - 5,015 ps
    * - ``west_best_*``, ``east_best_*``
      - 165 ps
-     - 727.8 ps
+     - 668.3 ps
      - 5,000 ps
    * - ``rst_n``, ``tile_id``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 461.4 ps
-     - 461.4 ps
+     - 431.65 ps
+     - 431.65 ps
      - 5,015 ps
 
 The tone and update chain gives each tile half the period for its own part of a
-hop, 892.8 / 2 + 15 = 461.4 ps outside, which leaves 892.8 - 27 - 461.4 =
-404.4 ps inside before the derate. The best key enters its compare straight
+hop, 833.3 / 2 + 15 = 431.65 ps outside, which leaves 833.3 - 27 - 431.65 =
+374.65 ps inside before the derate. The best key enters its compare straight
 from the pins, so the sending tile keeps only its clock-to-output and the
 channel (165 ps) and the receiving tile gets the rest of the period. In
 ``func`` an input changes no earlier than 20 ps after the clock edge and an

@@ -11,16 +11,18 @@ hypothesis is a subset of the four transmit chains with a cyclic delay on each
 chain. The block sits between the channel estimator of the receive PHY and the
 transmit spatial mapper.
 
-The design is one hard macro in ASAP7, ``tas``, with a core clock of 1,120 MHz.
-The core clock is constrained at 892.8 ps, which is the 892.857 ps period
+The design is one hard macro in ASAP7, ``tas``, with a core clock of 1,200 MHz.
+The core clock is constrained at 833.3 ps, which is the 833.33 ps period
 rounded down, so the block is not timed slower than the target. The macro
 contains eight copies of the hardened partition ``tas_tile`` (instances
 ``u_tile0`` to ``u_tile7``) with four lanes each, eight 256x128 single-port
 SRAMs and the logic that
 feeds the tiles and reduces their results. The ports, the registers, the
 ordering rules and the resets are specified in the Lungwort-TAS interface
-document. This specification describes release 1.1, which adds the SNR offset
-to release 1.0 as a functional ECO, and says where release 1.0 differs.
+document. This specification describes release 2.0, which has the function
+and the port timing in cycles of release 1.1 (the SNR offset stage, added to
+release 1.0 as a functional ECO) at 1,200 MHz instead of 1,120 MHz, and says
+where release 1.0 differs.
 
 
 Data flow
@@ -534,7 +536,7 @@ tile and moves with it.
 Clocks, clock gates and scan
 ============================
 
-``core_clk`` (892.8 ps) clocks everything except the fabric half of the
+``core_clk`` (833.3 ps) clocks everything except the fabric half of the
 AHB-Lite bridge, which runs on ``hclk`` (2.5 ns, asynchronous to
 ``core_clk``). ``core_clk`` enters on the west edge at the height of the middle
 channel between the tile rows. Its trunk runs east along that channel to the
@@ -560,11 +562,11 @@ Every single-bit crossing between the clocks goes through ``tas_sync``. The
 only multi-bit crossings are in the bridge, the holding register towards the
 core and the core half's read data back, and the handshake keeps each stable
 while it is read. In ``func`` every path between the clocks is constrained to a
-maximum delay of 892.8 ps, one core period, without clock latency, and has no
+maximum delay of 833.3 ps, one core period, without clock latency, and has no
 hold check. The reason is that each such path ends in a synchronizer or starts
 at one of these two registers, which the handshake gives more time than that.
 The holding register is used no earlier than three core cycles after the
-request rises, which leaves two core cycles (1.786 ns), and the read data is
+request rises, which leaves two core cycles (1.667 ns), and the read data is
 taken no earlier than two ``hclk`` cycles after it changes, which leaves one
 ``hclk`` cycle.
 
@@ -780,10 +782,10 @@ only.
    ===========================================  ============  ============
    Item                                         ``core_clk``  ``hclk``
    ===========================================  ============  ============
-   period                                       892.8 ps      2,500 ps
+   period                                       833.3 ps      2,500 ps
    setup uncertainty                            27 ps         75 ps
-   available                                    865.8 ps      2,425 ps
-   path delay before the 5% late derate         824.6 ps      2,309.5 ps
+   available                                    806.3 ps      2,425 ps
+   path delay before the 5% late derate         767.9 ps      2,309.5 ps
    ===========================================  ============  ============
 
 The path delay includes the launching flop's clock-to-output and the capturing
@@ -927,7 +929,7 @@ Targets
 =========================================  ===================================
 Target                                     Value
 =========================================  ===================================
-core clock                                 1,120 MHz, constrained at 892.8 ps
+core clock                                 1,200 MHz, constrained at 833.3 ps
 fabric clock                               400 MHz, asynchronous
 modes                                      functional, scan shift at 100 MHz
 request to decision                        at most 544 cycles
@@ -943,3 +945,33 @@ static IR drop                             2% per rail, 0.5% in a tile
 
 The sustained-workload run of the testbench measures the request-to-decision
 latency and the throughput, and gives the activity for the power analysis.
+
+Release 2.0 keeps the port budgets of release 1.1 in absolute time (360 ps for
+the estimate and request ports, 400 ps for the decision port, 1.25 ns for
+AHB-Lite), because the neighbouring blocks give their figures in time. Each core
+port path therefore has 59.5 ps less inside the block than at 892.8 ps.
+
+
+Verification
+============
+
+The self-checking testbench of the top (``tb/``) runs twelve tests, one for each
+``+test=NAME``, and compares every decision and register read with the
+reference model. Every run takes the core period from ``+period_ns``, which is
+833.3 ps, and starts the phase between ``core_clk`` and ``hclk`` from its seed.
+At 833.3 ps three core periods are 0.1 ps short of one ``hclk`` period, so the
+phase between the clocks drifts through a whole core period in about 21 us of a
+run.
+
+The offset run (``+test=offset``) runs at 831.8 ps instead. Its boundary test
+finds the last ``hclk`` edge at which a write still reaches a request, for a
+definition (the request's first read) and for ``SNR_OFFSET`` (the offset
+stage's load, 532 core cycles later), with bus writes shifted by whole ``hclk``
+cycles. It therefore needs the 532 core cycles within 50 ps of a whole number of
+``hclk`` cycles. At 833.3 ps they are
+443.32 ns, 816 ps from 177 ``hclk`` cycles, so the test can't place its write.
+At 831.8 ps they are 442.52 ns, 18 ps from 177 cycles. The run therefore gives
+``+period_ns=0.8318`` ahead of the period that the sign-off command adds to
+every run, and the 1.5 ps shorter core period is only a harder case for the
+design. The testbench is frozen for release 2.0, so this is the nearest period
+at which the test can run.

@@ -10,6 +10,11 @@ synth = "build/tas/1_synth.v"
 def = "build/tas/final.def"
 gds = "build/tas/final.gds"
 
+# the 1,200 MHz speed grade of release 2.0; the locked limits bound the period only at 892.8 ps
+[[goal]]
+figure = "period_ns"
+max = 0.8333
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tas_func.sdc"]
