@@ -4,6 +4,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+repair_timing -recover_power 100
 
 report_stage repair
 save_stage
