@@ -9,7 +9,7 @@ source $::env(TAS_FLOW)/chains.tcl
 # register go into the strip between the SRAMs and the tiles, which keeps the SRAM channels
 # for the read mux. The row merge, the tag queue and the conversion go into the east strip, under
 # the dec_* pins, so that only the push of a tag crosses the block and its head stays beside
-# the decision register.
+# the decision register. A cell that an earlier fence took stays in it.
 proc fence {name x0 y0 x1 y1 patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -18,15 +18,31 @@ proc fence {name x0 y0 x1 y1 patterns} {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [get_cells $patterns] {
-        $group addInst [sta::sta_to_db_inst $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[$db_inst getGroup] ne "NULL"} continue
+        $group addInst $db_inst
         incr count
     }
     puts "fence $name: $count cells"
 }
 fence bridge 0 [expr {$die_height - 40}] $input_width $die_height \
     {u_bridge.u_fabric.* u_fabric_reset.*}
+
+# The push of a tag crosses the block in three register hops. The first stage stands beside
+# the request pins at the west edge and the second in the sequencer strip, so that no hop
+# spans more than the tile array. Fenced with the rest of the queue in the east strip, the
+# first stage left the whole width of the block to the input path of the request tag.
+set request_low $die_height
+set request_high 0
+foreach port {req_valid req_tag[0] req_tag[7]} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set request_low [expr {min($request_low, [ord::dbu_to_microns [$box yMin]])}]
+    set request_high [expr {max($request_high, [ord::dbu_to_microns [$box yMax]])}]
+}
+fence request_tag 1.08 [expr {$request_low - 3}] 7.02 [expr {$request_high + 3}] \
+    {u_tag_queue.tag_stage0* u_tag_queue.push_stage\[0\]*}
 fence sequencer $sram_east 0 $tile_west $die_height \
-    {u_sequencer.* u_definitions.* u_bridge.u_core.* u_read_mux.launch_data*}
+    {u_sequencer.* u_definitions.* u_bridge.u_core.* u_read_mux.launch_data* u_tag_queue.tag_stage1* u_tag_queue.push_stage\[1\]*}
 fence decision $tile_east 0 $die_width $die_height {u_row_merge.* u_tag_queue.* u_snr_convert.*}
 
 # The row merge meets the wires of two tile rows, the middle channel and the decision pins
