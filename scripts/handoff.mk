@@ -21,9 +21,9 @@ handoff_files = tas.gds tas.lef tas.v tas_tile.v tas_tile.spef $(foreach mode,$(
   $(foreach corner,$(HANDOFF_CORNERS),tas_$(corner).lib tas_$(corner).spef)
 
 .PHONY: handoff-check handoff-check-files handoff-check-netlist handoff-check-liberty handoff-check-gds \
-  handoff-check-timing handoff-liberty-session handoff-timing-session
+  handoff-check-timing handoff-check-lef handoff-liberty-session handoff-timing-session
 handoff-check:
-	@failed=""; for view in files netlist liberty gds timing; do \
+	@failed=""; for view in files lef netlist liberty gds timing; do \
 	  $(handoff_make) handoff-check-$$view || failed="$$failed $$view"; done; \
 	if [ -n "$$failed" ]; then echo "handoff_check: FAIL in$$failed"; exit 1; fi; echo "handoff_check: PASS"
 
@@ -35,6 +35,15 @@ handoff-check-files:
 	done; \
 	if [ -n "$$missing" ]; then echo "handoff files: FAIL, missing or stale:$$missing"; exit 1; fi; \
 	echo "handoff files: PASS, $(words $(handoff_files)) views in $(HANDOFF_VIEWS)"
+
+# the size, pin names, layers, shapes and order of release 1.1, which the top is a drop-in for
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(PYTHON) scripts/pin_positions.py $(HANDOFF_VIEWS)/tas.lef --source "the hand-off LEF" \
+	  | tail -n +2 > $(HANDOFF_CHECK)/lef_pins.txt
+	@tail -n +2 flow/tas/pins_release_1_1.txt | diff - $(HANDOFF_CHECK)/lef_pins.txt > $(HANDOFF_CHECK)/lef_pins.diff \
+	  || { head -6 $(HANDOFF_CHECK)/lef_pins.diff; echo "handoff lef: FAIL, differs from release 1.1"; exit 1; }
+	@echo "handoff lef: PASS, size and $$(($$(wc -l < $(HANDOFF_CHECK)/lef_pins.txt) - 1)) signal pins as in release 1.1"
 
 # LEF and netlists in the router with the platform's views, one session a mode for its constraints
 handoff_netlist_reports = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/netlist_$(mode).txt)

@@ -1,50 +1,46 @@
 source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/checks.tcl
 source $::env(TAS_FLOW)/geometry.tcl
 
-proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-
-# M4 tracks for pins on the west and east edges, M5 and M7 tracks for the north and south edges
-proc on_track {value offset pitch} {
-    expr {$offset + round(($value - $offset) / $pitch) * $pitch}
-}
-
-# The core clock enters on the west edge at the height of the middle channel, along which
-# its trunk runs to the tiles. The reset sits beside it.
-set clock_y [on_track $middle_y 0.012 0.048]
-place_pin -pin_name core_clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M4 -location [list 0 [expr {$clock_y + 0.96}]] -force_to_die_boundary
-
-# The fabric clock enters on the north edge over the bridge, with its reset beside it.
-set bridge_x [on_track [expr {$input_width / 2}] 0.012 0.048]
-place_pin -pin_name hclk -layer M5 -location [list $bridge_x $die_height] -force_to_die_boundary
-place_pin -pin_name hresetn -layer M5 -location [list [expr {$bridge_x + 0.96}] $die_height] -force_to_die_boundary
-
-# estimates below the clock and requests above it, on the west edge
-set_io_pin_constraint -pin_names [port_names est_*] -region left:2-[expr {$middle_y - 4}]
-set_io_pin_constraint -pin_names [port_names req_*] -region left:[expr {$middle_y + 4}]-[expr {$die_height - 2}]
-
-# AHB-Lite over the bridge in the north-west corner, from the edge to the first SRAM channel
-set_io_pin_constraint -pin_names [port_names ahb_*] -region top:2-[expr {[lindex $sram_columns 1 0] - 2}]
-
-# decisions on the east edge, over the strip of the row merge
-set_io_pin_constraint -pin_names [port_names dec_*] -region right:[expr {$middle_y - 40}]-[expr {$middle_y + 40}]
-
-# scan and test on the south edge, under the west region and the sequencer strip
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:2-[expr {$tile_west - 2}]
-
-# keep-outs over the M5 and M7 straps on the north and south edges
-set keepouts {}
-foreach strap [list $m5_strap $m7_strap] {
-    set span [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
-    for {set x [dict get $strap offset]} {$x < $die_width} {set x [expr {$x + [dict get $strap pitch]}]} {
-        set x0 [format %.3f [expr {max(0.0, $x - 0.2)}]]
-        set x1 [format %.3f [expr {min($die_width, $x + $span + 0.2)}]]
-        lappend keepouts -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
+# Release 2.0 is a drop-in for release 1.1, so every signal pin takes the layer and the
+# rectangle that the LEF of release 1.1 gives it. Those pins were placed by side: the clock
+# and reset on the west edge at the middle channel, estimates below them and requests above,
+# AHB-Lite and the fabric clock on the north edge over the bridge, decisions on the east edge
+# over the row merge, scan and test on the south edge, clear of the straps. The pin placer,
+# run on the netlist of release 2.0, moved 150 of the 261 pins. The shapes are drawn as the
+# table gives them, because some are an odd number of grid units high and a pin placed by its
+# centre would come out one unit off.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set table [open $::env(TAS_FLOW)/pins_release_1_1.txt]
+set placed {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    if {$name eq "size"} {
+        if {abs($layer - $die_width) > 0.001 || abs($x0 - $die_height) > 0.001} {
+            fail_flow "the pin table is for a die of $layer x $x0 um, not $die_width x $die_height um"
+        }
+        continue
     }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail_flow "release 1.1 has a pin $name that the netlist lacks" }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $bpin setPlacementStatus FIRM
+    lappend placed $name
 }
+close $table
 
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.384 {*}$keepouts
+set missing {}
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni $placed} { lappend missing [get_full_name $port] }
+}
+if {[llength $missing]} { fail_flow "no pin of release 1.1 for [join $missing {, }]" }
+puts "pins: [llength $placed] placed as in release 1.1"
 
 save_stage

@@ -85,7 +85,7 @@ $(TAS_BUILD)/4_macros.odb: $(TAS_BUILD)/3_floorplan.odb $(call content,$(TAS_FLO
 	$(call run_layout,$(TAS_FLOW)/macros.tcl)
 $(TAS_BUILD)/5_scan.odb: $(TAS_BUILD)/4_macros.odb $(call content,$(TAS_FLOW)/scan.tcl flow/common/scan.tcl)
 	$(call run_layout,$(TAS_FLOW)/scan.tcl)
-$(TAS_BUILD)/6_pins.odb: $(TAS_BUILD)/5_scan.odb $(call content,$(TAS_FLOW)/pins.tcl $(tas_stage_deps))
+$(TAS_BUILD)/6_pins.odb: $(TAS_BUILD)/5_scan.odb $(call content,$(TAS_FLOW)/pins.tcl $(TAS_FLOW)/pins_release_1_1.txt $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/pins.tcl)
 $(TAS_BUILD)/7_grid.odb: $(TAS_BUILD)/6_pins.odb $(call content,$(TAS_FLOW)/grid.tcl $(TAS_FLOW)/bumps.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/grid.tcl)
