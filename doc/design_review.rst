@@ -190,7 +190,7 @@ while the testbench was written, and the last three while the ECO layout was bui
        sequencer strip and the 31 flops of the offset stage to a chain in the
        east strip, and the integration notes give the new lengths and
        polarities.
-     - ``make eco1-checks`` (scan shift)
+     - run e1 (scan shift)
    * - DR-18
      - The cells copied from the patched synthesis keep its gate names, which
        the synthesis numbers afresh: 6,873 of its 7,242 names already belong to
@@ -238,3 +238,90 @@ while the testbench was written, and the last three while the ECO layout was bui
      - medium
      - A leaf takes at most five new registers (ten leaves in all).
      - run e1 (clocks)
+
+Release 2.0
+-----------
+
+Release 2.0 (the function of release 1.1 at 1,200 MHz, with the offset stage in the RTL)
+got the same review before work began: a reviewer with no part in the change worked cases
+through the specification, interface and integration notes of release 1.1, the records of
+runs t8 and e1, the locked limits, the frozen testbench and the change, and reported the
+faults it could show. The last row was found while the placed study was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The offset run's boundary test needs the 532 core cycles from a first
+       read to the offset stage's load within 50 ps of a whole number of
+       ``hclk`` cycles. At 833.3 ps they are 443.32 ns, 816 ps from 177 cycles,
+       so the run fails on every seed and no design passes the frozen bench.
+     - high
+     - The offset run gives ``+period_ns=0.8318`` (18 ps from 177 cycles) ahead
+       of the period that the sign-off command adds; the other runs take
+       0.8333. The specification, section Verification, gives the reason.
+     - the sign-off bench at 833.3 ps, ``+test=offset`` passing (runs s2, s3)
+   * - DR-24
+     - More seeds for the reset tests in the sign-off bench would make eighteen
+       runs against its limit of twelve. At 833.3 ps the phase between the
+       clocks drifts through a core period in about 21 us, so one run of
+       ``+test=fabric_reset`` (8 us) sees part of the phase range.
+     - medium
+     - The twelve runs stay; ``make bench-seeds`` runs the crossing tests at
+       further seeds outside the sign-off bench.
+     - the sign-off design and bench checks; ``make bench-seeds``
+   * - DR-25
+     - Folding the testbench alone breaks CI: the frozen bench holds 533 and
+       539 cycles and maps 0xC0, so it fails on the RTL of release 1.0, and the
+       ECO build would apply its patches a second time.
+     - high
+     - One landing folds the RTL, testbench and model patches, gives the top's
+       description the offset stage and its run, and removes the ECO-only
+       build.
+     - CI on the fold (commit c9c9537, 19 minutes)
+   * - DR-26
+     - A checkout of release 1.0 or 1.1 beside the locked testbench of release
+       2.0 fails the lock check on two files, so a rebuild there ends in
+       SIGNOFF FAIL while runs t8 and e1 record PASS.
+     - medium
+     - The README and release note give each release's commit and say to
+       rebuild it in a clone that stands alone; runs t8 and e1 hold the
+       figures and file hashes to compare with.
+     - none required
+   * - DR-27
+     - Several figures derive from the period and would stay at 892.8 ps: the
+       crossing bounds of the functional SDC, the tile's period and port
+       budgets, and the minimum reset lengths.
+     - medium
+     - Each follows 833.3 ps with its derivation (specification, interface);
+       the core reset needs 15 cycles now, and the specified 16 keep one cycle
+       of margin.
+     - the sign-off exceptions and sdc checks; ``+test=core_reset``,
+       ``+test=both_resets``
+   * - DR-28
+     - The locked limits bound the period only at 892.8 ps, so a layout that
+       closes at 860 ps would pass sign-off as release 2.0.
+     - medium
+     - Each level's configuration holds a goal ``period_ns`` of at most 0.8333,
+       and a missed period stays in ``signoff/pending``.
+     - the sign-off goals check (run s3)
+   * - DR-29
+     - A drop-in needs the pins of release 1.1, but the pin placer, run on the
+       netlist of release 2.0, moved 150 of the 261 pins.
+     - high
+     - The pins stage draws every pin from a table of release 1.1's LEF, and
+       ``make handoff-check`` compares the hand-off LEF's size, pins, shapes
+       and order with it.
+     - ``make handoff-check`` (run s3)
+
+The review's minor points are written into the change itself: the tile stays within the
+floorplan check of 58% plus or minus 3 points of utilization (CI), the static drop is
+computed with the specification's 6 mW for each SRAM at any clock (the sign-off ir check),
+no cycle of any port moves (the frozen testbench), and a unit retimed in the RTL would need a
+sequential check against release 1.1. Release 2.0 changes no RTL beyond the fold (run s2).
