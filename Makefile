@@ -7,6 +7,7 @@ PYTHON ?= python3
 include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 include scripts/checks.mk
+include scripts/bench_seeds.mk
 include scripts/handoff.mk
 
 # model and generated files

@@ -131,3 +131,12 @@ the placed cells by unit and the routed top's pins. `build/` may be a link to a 
 stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
 t7 and t8).
+
+`make bench-seeds` runs the testbench's crossing tests (`fabric_reset`, `core_reset`,
+`both_resets`, `definitions` and `collisions`) in the simulator at seeds 2 to 17 with the
+833.3 ps core period, eight runs at a time. The sign-off bench holds one seed of each, and the
+seed sets the starting phase of hclk against the core clock. In a short test such as
+`fabric_reset` that phase drifts through less than half a core period. A line for each run gives its phase and result, and
+the target passes when every run exits cleanly and ends in BENCH PASS. The logs are kept in
+`build/checks/bench_seeds/`. The 80 runs took about 40 seconds on 15 cores, and `BENCH_SEEDS`
+and `BENCH_SEED_TESTS` choose other seeds and tests.
