@@ -59,3 +59,19 @@ proc report_stage {name {timing 1}} {
     report_checks -path_delay max -group_path_count 10 -format end >> $report
     report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 }
+
+# Sign-off asks for a buffer at every port that switches, and the setup repair takes out
+# buffers that do not pay, so the port buffers are kept as they are.
+proc keep_port_buffers {} {
+    set port_buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend port_buffers [[$iterm getInst] getName]
+            }
+        }
+    }
+    set_dont_touch [get_cells $port_buffers]
+}

@@ -3,19 +3,7 @@ source $::env(FLOW_COMMON)/load.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# Sign-off asks for a buffer at every port that switches, and the setup repair takes out
-# buffers that do not pay, so the port buffers are kept as they are.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend port_buffers [[$iterm getInst] getName]
-        }
-    }
-}
-set_dont_touch [get_cells $port_buffers]
+keep_port_buffers
 
 # The repair sees the test inputs as switching, so that the nets of scan_en and test_mode
 # get buffers too. Under case analysis it leaves these constant nets as they stand, and
