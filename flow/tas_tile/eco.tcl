@@ -12,8 +12,22 @@ proc read_extraction {rules file} {
     }
 }
 
+# An input that switches must reach its logic through a buffer, which the setup repair before
+# the tree may have taken out (rst_n at 833.3 ps).
+proc unbuffered_inputs {} {
+    set ports {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] eq "core_clk"} continue
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+        lappend ports [get_full_name $port]
+    }
+    return $ports
+}
+
 proc count_misses {} {
     set misses 0
+    if {[llength [unbuffered_inputs]]} { incr misses }
     if {[sta::worst_slack -max] < 0} { incr misses }
     if {[sta::worst_slack -min] < 0} { incr misses }
     incr misses [sta::max_slew_violation_count]
@@ -41,6 +55,9 @@ if {$misses} {
 
     remove_fillers
     global_route -start_incremental
+    puts "eco: inputs without a buffer: [unbuffered_inputs]"
+    buffer_ports -inputs
+    keep_port_buffers
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin 10
