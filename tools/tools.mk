@@ -15,7 +15,8 @@ define run_synthesis
 	  > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 endef
 
-# One layout stage: $(1) is its script, which writes $@. The strict mode stops at a name that
+# One layout stage: $(1) is its script, which writes $@, with the messages on the error stream,
+# such as a failed flow check, kept beside its log. The strict mode stops at a name that
 # matches nothing. STA-1556 may pass: with two corners loaded, the checks that end a stage
 # take the first one, which is the slow corner. STA-3793 may pass at the top, where the tile's
 # timing view reports the tile pins that the top ties off (tile_id, the first tiles' west_best).
@@ -25,7 +26,8 @@ LAYOUT_ALLOW = STA-1556 STA-3793 DRT-9890
 define run_layout
 	@mkdir -p $(@D)
 	FLOW_STAGE_SCRIPT=$(1) $(LAYOUT_TOOL) -exit -no_init -no_splash --no-guess --allow $(subst $(space),$(comma),$(LAYOUT_ALLOW)) -threads $(FLOW_THREADS) \
-	  -log $(basename $@).log $(TOOLS_DIR)layout_stage.tcl > /dev/null 2>&1 || { tail -30 $(basename $@).log; exit 1; }
+	  -log $(basename $@).log $(TOOLS_DIR)layout_stage.tcl > /dev/null 2> $(basename $@).err \
+	  || { tail -30 $(basename $@).log; cat $(basename $@).err; exit 1; }
 	@grep -q "^\[ERROR" $(basename $@).log && { grep "^\[ERROR" $(basename $@).log; exit 1; } || true
 endef
 
