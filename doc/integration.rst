@@ -7,20 +7,21 @@ takes channel estimates and requests from the receive PHY's channel estimator
 and the MAC scheduler on its west edge, drives decisions to the transmit path on
 its east edge, and is configured over the fabric's AHB-Lite interconnect on its
 north edge. The ports and their behaviour are specified in the Lungwort-TAS
-interface document. Every figure below is from the routed layout of release 1.0,
-built from a clean checkout in run t8.
+interface document. Every figure below is from the routed layout of release 2.0,
+built from a clean checkout in run s3, unless a table names another run.
 
-Release 1.1 (ECO 1, run e1) changes what the chip sees in three ways: the
+Release 2.0 is a drop-in for release 1.1 at a faster clock. ``core_clk`` runs at
+1,200 MHz instead of 1,120 MHz. The outline, the pins and their order, the
+function and the cycle at which every port moves are those of release 1.1, so a
+request is decided 539 cycles after its handshake in the sustained workload,
+533 cycles when the block is idle and at most 541, which is now 449.2 ns,
+444.2 ns and 450.8 ns. The port budgets stay in absolute time. What changes for
+the chip is the timing views, the insertion delays (see Clocks), the scan chain
+lengths (see Resets and test), and the power (see Power). Release 1.1 added the
 register ``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite
-slave and Offset and decisions), a decision one cycle later (533 cycles idle,
-541 at worst, against the bound of 544), and chains 0 and 3 of the top, which
-are 8 and 31 flops longer (see Scan). Its views were written by
-``make eco1-handoff`` at commit 35f5e8f. The LEF, the tile netlist and the tile SPEF are
-those of release 1.0, and pins, outline, clocks, resets and power pins do not
-change. The figures below are those of release 1.0 unless a table names release
-1.1. In release 1.1 the insertion delay of ``core_clk`` at the slow corner is
-413.0 to 499.3 ps (409.6 to 497.1 ps in release 1.0), that of ``hclk`` is
-unchanged to 0.2 ps, and the workload power is 157.8 mW (157.7 mW).
+slave and Offset and decisions) and moved the decision one cycle later, as a
+functional ECO on release 1.0 (run e1).
+
 
 Views
 =====
@@ -60,7 +61,8 @@ is checked against flat timing of the two netlists with their parasitics at its
 corner: the setup and hold of the ``est_*``, ``req_*`` and ``ahb_*`` inputs, the
 clock-to-output of ``est_ready``, ``req_ready``, ``dec_*`` and the ``ahb_*``
 outputs, and the insertion delay of both clock pins. Every one of the 896 arcs
-agrees within 1.03 ps, against a tolerance of 5 ps, which covers the tile views'
+agrees within 1.10 ps, both with the session that wrote it and with flat timing,
+against tolerances of 2 and 5 ps, which cover the tile views'
 lumped clock load and the interpolation of the models' tables.
 
 .. table:: Worst model figure of each port group (ps)
@@ -68,16 +70,16 @@ lumped clock load and the interpolation of the models' tables.
    ========================  ========  ========
    Group                     SS        FF
    ========================  ========  ========
-   ``est_*`` setup, hold     28.6,     3.5,
-                             336.2     204.3
-   ``req_*`` setup, hold     7.0,      -9.4,
-                             358.6     208.1
-   ``ahb_*`` setup, hold     445.6,    201.6,
-                             17.7      18.7
-   ``est_ready`` to output   744.5     403.2
-   ``req_ready`` to output   755.8     406.3
-   ``dec_*`` to output       637.5     353.1
-   ``ahb_*`` to output       285.2     148.4
+   ``est_*`` setup, hold     -62.7,    -36.5,
+                             329.7     198.2
+   ``req_*`` setup, hold     -76.7,    -47.1,
+                             316.2     190.8
+   ``ahb_*`` setup, hold     392.6,    182.1,
+                             18.9      17.2
+   ``est_ready`` to output   690.0     378.8
+   ``req_ready`` to output   743.0     401.8
+   ``dec_*`` to output       637.5     350.7
+   ``ahb_*`` to output       355.0     172.2
    ========================  ========  ========
 
 A hold figure is the largest hold requirement of the group, and a setup figure
@@ -101,7 +103,7 @@ outline. No halo is needed beyond the chip's own spacing rules.
 origins along the edge, in um from the south edge for the west and east edges
 and from the west edge for the north and south edges.
 
-.. list-table:: Signal pins (run t8)
+.. list-table:: Signal pins (run t8; release 2.0 draws them from release 1.1, so they are the same)
    :header-rows: 1
    :widths: 22 8 10 10 8 22
 
@@ -270,7 +272,7 @@ of the supply straps.
 Clocks
 ======
 
-``core_clk`` runs at 1,120 MHz and is constrained at 892.8 ps with 27 ps setup
+``core_clk`` runs at 1,200 MHz and is constrained at 833.3 ps with 27 ps setup
 and 8 ps hold uncertainty. ``hclk`` runs at 400 MHz (2.5 ns) with 75 ps setup
 and 8 ps hold uncertainty. The two clocks are asynchronous, and every crossing
 between them is inside the macro. In ``shift`` both clocks run at 10 ns.
@@ -279,22 +281,23 @@ The chip's clock tree must balance each clock pin's insertion delay against its
 own registers. The models give it for each corner, and flat timing of the routed
 netlists gives the same figures to within 0.01 ps.
 
-.. table:: Insertion delay from the clock pin, rising edge, without derates (run t8)
+.. table:: Insertion delay from the clock pin, rising edge, without derates
 
    ============  ======  =============  ==========  ====================================
    Clock         Corner  Earliest and   Skew (ps)   Latest sink
                          latest (ps)
    ============  ======  =============  ==========  ====================================
-   ``core_clk``  SS      403.1, 489.5   86.4        clock pin of ``u_sram0``
-   ``core_clk``  FF      240.7, 279.7   39.0        clock pin of ``u_sram0``
-   ``hclk``      SS      59.6, 72.0     12.4        ``u_bridge.u_fabric.read_data``
-   ``hclk``      FF      36.1, 46.2     10.2        ``u_bridge.u_fabric.read_data``
+   ``core_clk``  SS      406.7, 461.9   55.2        clock pin of ``u_sram0``
+   ``core_clk``  FF      235.7, 264.7   29.0        clock pin of ``u_sram0``
+   ``hclk``      SS      60.2, 69.6     9.4         ``u_bridge.u_fabric.hold_data``
+   ``hclk``      FF      35.5, 44.8     9.3         ``u_bridge.u_fabric.hold_data``
    ============  ======  =============  ==========  ====================================
 
 The spread of ``core_clk`` includes the SRAMs' clock pins, which the tree clocks
-after the flops. With the driving cell that the constraints put on the clock
-pins, flat timing reads 409.6 to 497.1 ps for ``core_clk`` and 75.5 to 88.5 ps
-for ``hclk`` at SS, and 243.9 to 283.4 ps and 43.1 to 53.5 ps at FF. The port delays of the specification count from the mean clock
+after the flops. Release 1.0 had 403.1 to 489.5 ps at SS (run t8). With the
+driving cell that the constraints put on the clock pins, flat timing reads 413.2
+to 469.4 ps for ``core_clk`` and 76.7 to 86.7 ps for ``hclk`` at SS, and 239.0 to
+268.4 ps and 42.8 to 52.3 ps at FF. The port delays of the specification count from the mean clock
 arrival at the rising-edge flops of the port's own domain, so a port's budget
 moves with the tree. In the hand-off constraints each port delay names the flop
 whose arrival is that mean, as its reference pin.
@@ -319,34 +322,24 @@ the top joins into its nine chains at the ports, so there are 13 chains in all.
 The scan flops have only an inverting output, so a chain with an odd number of
 flops shifts its data out inverted.
 
-.. table:: Scan chains at the ports (run t8)
+.. table:: Scan chains at the ports
 
    ========  ================  ==========  ============  ========================
    Chain     Ports             Flops       Clock         Data at ``scan_out``
    ========  ================  ==========  ============  ========================
-   0         ``scan_in[0]``,   2,371       ``core_clk``  inverted
-             ``scan_out[0]``
-   1, 3, 5,  ``scan_in[c]``,   2,376 each  ``core_clk``  as shifted in
+   0, 4      ``scan_in[c]``,   2,376 each  ``core_clk``  as shifted in
+             ``scan_out[c]``
+   1, 3, 5,  ``scan_in[c]``,   2,381 each  ``core_clk``  inverted
    7         ``scan_out[c]``
-   2, 4, 6   ``scan_in[c]``,   2,372 each  ``core_clk``  as shifted in
+   2, 6      ``scan_in[c]``,   2,377 each  ``core_clk``  inverted
              ``scan_out[c]``
    8         ``scan_in[8]``,   65          ``hclk``      inverted
              ``scan_out[8]``
    ========  ================  ==========  ============  ========================
 
-In release 1.1 the 8 flops of the offset's read-back copy join chain 0 and the
-31 flops of the offset stage join chain 3. The other chains are as above.
-
-.. table:: Scan chains that release 1.1 changes (run e1)
-
-   ========  ================  ==========  ============  ========================
-   Chain     Ports             Flops       Clock         Data at ``scan_out``
-   ========  ================  ==========  ============  ========================
-   0         ``scan_in[0]``,   2,379       ``core_clk``  inverted
-             ``scan_out[0]``
-   3         ``scan_in[3]``,   2,407       ``core_clk``  inverted
-             ``scan_out[3]``
-   ========  ================  ==========  ============  ========================
+Every chain but chain 8 differs from release 1.1, whose chains 0 and 3 held 2,379
+and 2,407 flops and the others 2,372 to 2,376 (runs t8 and e1), because the top's
+flops are stitched afresh along the placement of release 2.0.
 
 Chains 0 to 3 run through chain 0 to 3 of tiles 0 to 3 and chains 4 to 7
 through chain 0 to 3 of tiles 4 to 7, each then through a share of the top's
@@ -410,13 +403,13 @@ The table gives the worst slack of each kind over the eight SRAMs from flat
 timing, with the SRAM's typical view derated by 10%. It is the margin that the
 real memory's setup, hold and access times may use up.
 
-.. table:: Worst slack through the SRAMs (ps, run t8)
+.. table:: Worst slack through the SRAMs (ps)
 
    ======================  ================  =================
    Path                    Setup at SS       Hold at FF
    ======================  ================  =================
-   into the SRAM inputs    +99.5 (SRAM 3)    +22.0 (SRAM 4)
-   from the read data      +378.8 (SRAM 0)   +188.9 (SRAM 5)
+   into the SRAM inputs    +103.0 (SRAM 3)   +21.7 (SRAM 4)
+   from the read data      +269.7 (SRAM 0)   +188.0 (SRAM 6)
    ======================  ================  =================
 
 
@@ -424,10 +417,10 @@ Performance figures
 ===================
 
 The accumulator loop of every lane of the eight tiles closes in one cycle of
-``core_clk`` in flat timing of the whole macro, with no timing exception on that
-path: +46.77, +65.09, +85.47 and +55.54 ps in lanes 0 to 3, the same in all eight
-tiles to within 0.01 ps (run t8, all 32 rows in its record).
+``core_clk`` at 833.3 ps in flat timing of the whole macro, with no timing
+exception on that path: +28.87, +64.17, +68.73 and +70.67 ps in lanes 0 to 3, the
+same in all eight tiles to within 0.01 ps (all 32 rows in the record of run s3).
 
-The sustained-workload run of the testbench decides 538 cycles after the request
-handshake, against the bound of 544 cycles, and sustains 24.0 hypothesis-tones a
-cycle (run t8).
+The sustained-workload run of the testbench decides 539 cycles (449.2 ns) after
+the request handshake, against the bound of 544 cycles, and sustains 24.0
+hypothesis-tones a cycle.

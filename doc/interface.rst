@@ -8,8 +8,8 @@ the SNR offset is on ``hclk``, which is asynchronous to ``core_clk``. Every
 output is driven directly by a register, except ``scan_out`` and the constant
 ``ahb_hrdata[31:16]``, and no path runs combinationally from an input port to
 an output port. The function behind the ports is described in the Lungwort-TAS
-specification. This document describes release 1.1, and says where release 1.0
-differs.
+specification. This document describes release 2.0, whose ports behave as those
+of release 1.1 cycle for cycle at 1,200 MHz, and says where release 1.0 differs.
 
 Times are given as rising edges of ``core_clk`` unless ``hclk`` is named. A
 transfer on a valid/ready port takes place at the edge at which valid and ready

@@ -164,7 +164,8 @@ size, as the cell estimate of 26,000 placed cells a tile asks. The tile trial
 with three lanes (run t1) placed 18,361 cells after the clock tree, and a trial
 with four lanes placed 24,231 before it, so four lanes come nearest the
 estimate. The four-lane tile then placed 23,714 cells after the clock tree
-(run t3), and 24,258 once routed (run t8).
+(run t3), and 24,258 once routed (run t8), or 25,572 at the 833.3 ps of release
+2.0 (run s3).
 
 Definition copies
 -----------------
@@ -677,15 +678,22 @@ straps, so they hold a placement blockage and no rows. Row pieces narrower than
 a tile channel are dropped, which also empties the gap behind the middle SRAM
 columns.
 
-Three fences keep units where the data flow puts them. The fabric half of the
+Four fences keep units where the data flow puts them. The fabric half of the
 bridge is held in the north 40 um of the input strip. The sequencer, the
 definitions, the core half of the bridge and the launch register are held in the
 sequencer strip, which leaves the SRAM channels to the read mux. The row merge,
 the tag queue and the conversion are held in the east strip, so that the only
-path across the block is the push of a tag, which is registered on its way. In
-release 1.1 the write of ``SNR_OFFSET`` crosses the block as well, from the
-bridge to the offset stage's copy at the ``dec_*`` pins. The copy that the bus
-reads back stays in the sequencer strip.
+path across the block is the push of a tag, which is registered on its way: its
+first stage is held in a small fence beside the ``req_tag`` pins and its second in
+the sequencer strip, so that each of its three hops spans at most the tile array.
+Release 1.0 held the whole queue in the east strip, which left the request tag the
+width of the block in the cycle of its input budget, and at 833.3 ps that path
+missed by 73 ps (run s1). The write of ``SNR_OFFSET`` crosses the block as well,
+from the bridge to the offset stage's copy at the ``dec_*`` pins. The copy that the
+bus reads back stays in the sequencer strip.
+
+The signal pins of release 2.0 are drawn from a table of the LEF of release 1.1,
+so that the macro is a drop-in for it. The sides above gave release 1.0 its pins.
 
 The tile outline is 60.696 by 97.2 um with a core of 5,563 um^2. It was sized
 for 58% utilization from the three-lane trial, which grew by 11.6% in cell area
@@ -799,9 +807,10 @@ budgets of both levels are given in the interface document.
 The accumulator loop has to close in one cycle at this budget within the SLVT
 cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
 from flat timing of the whole macro, with no timing exception on that path.
-On the routed macro of run t8 the loops of lanes 0 to 3 have +46.77, +65.09,
-+85.47 and +55.54 ps, the same in all eight tiles to within 0.01 ps. In the placed
-three-lane trial (run t1) they had +57.3, +73.6 and +66.3 ps.
+On the routed macro of release 2.0 (run s3) the loops of lanes 0 to 3 have
++28.87, +64.17, +68.73 and +70.67 ps at 833.3 ps, the same in all eight tiles to
+within 0.01 ps. At 892.8 ps release 1.0 had +46.77, +65.09, +85.47 and +55.54 ps
+(run t8), and the placed three-lane trial +57.3, +73.6 and +66.3 ps (run t1).
 
 Cells
 -----
@@ -809,7 +818,8 @@ Cells
 Cell counts are placed counts of the routed layouts, with scan flops, clock tree and
 repair cells, and without taps and fill. The size estimates of the requirements were
 26,000 cells a tile and 16,000 for the top's own logic. With ``L`` at 4, the top of its
-range, the routed tile places 24,258 cells and the top's own logic 11,405 (run t8).
+range, the routed tile places 25,572 cells and the top's own logic 11,650 in release 2.0
+(run s3), against 24,258 and 11,405 at 892.8 ps (run t8).
 
 .. list-table::
    :header-rows: 1
@@ -822,22 +832,22 @@ range, the routed tile places 24,258 cells and the top's own logic 11,405 (run t
      - SLVT placed
    * - ``tas_tile``
      - 26,000
-     - 24,258
-     - 6,792
-     - 22.2%
+     - 25,572
+     - 7,160
+     - 22.0%
    * - ``tas`` own logic
      - 16,000
-     - 11,405
-     - 3,193
-     - 8.8%
+     - 11,650
+     - 3,262
+     - 7.5%
    * - ``tas`` in all
      - 224,000
-     - 205,469
+     - 216,226
      -
      -
    * - unique
      - 42,000
-     - 35,663
+     - 37,222
      -
      -
 
@@ -848,79 +858,81 @@ SLVT limits are 28% of the placed counts.
 the buffers that the layout adds by kind. Logic that feeds registers of two units at the
 same depth is counted as shared.
 
-.. list-table:: Placed cells of a tile by unit (run t8)
+.. list-table:: Placed cells of a tile by unit (run s3)
    :header-rows: 1
    :widths: 40 14
 
    * - Unit
      - Cells
    * - lanes 0 to 3
-     - 5,339, 5,257, 5,241, 5,247
+     - 5,686, 5,487, 5,565, 5,635
    * - tile best
-     - 661
+     - 696
    * - west input register
-     - 204
+     - 206
    * - east best register
-     - 161
+     - 190
    * - shared logic and tie cells
-     - 197
+     - 221
    * - setup repair buffers
-     - 804
+     - 708
    * - hold repair buffers
-     - 683
+     - 722
    * - port buffers
-     - 356
+     - 357
    * - clock tree
-     - 108
+     - 99
 
-.. list-table:: Placed cells of the top's own logic by unit (run t8)
+.. list-table:: Placed cells of the top's own logic by unit (run s3)
    :header-rows: 1
    :widths: 40 14
 
    * - Unit
      - Cells
    * - definitions
-     - 3,061
+     - 3,076
    * - read mux
-     - 1,362
+     - 1,369
    * - ingest
-     - 906
+     - 940
    * - SNR conversion
-     - 820
+     - 824
+   * - SNR offset
+     - 114
    * - AHB-Lite bridge
-     - 281
+     - 287
    * - sequencer
-     - 276
+     - 262
    * - row merge
-     - 202
+     - 209
    * - tag queue
      - 105
    * - reset synchronizers
-     - 13
+     - 12
    * - tie cells and shared logic
-     - 305
+     - 329
    * - setup repair buffers
-     - 2,144
+     - 2,463
    * - slew and length repair buffers
-     - 601
+     - 130
    * - hold repair buffers
-     - 937
+     - 1,106
    * - port buffers
-     - 198
+     - 207
    * - clock tree
-     - 194
+     - 217
 
-A lane places about 5,270 cells, where the estimate of 26,000 with three lanes asked for
-about 8,000. Four lanes therefore fill a tile 1,742 cells short of the estimate, and a fifth
-lane is outside the range of ``L``. The tile's shared units take 1,223 cells and the
-layout's buffers and clock tree 1,951.
+A lane places about 5,590 cells at 833.3 ps (5,270 at 892.8 ps), where the estimate of
+26,000 with three lanes asked for about 8,000. Four lanes therefore fill a tile 428 cells
+short of the estimate, and a fifth lane is outside the range of ``L``. The tile's shared
+units take 1,313 cells and the layout's buffers and clock tree 1,886.
 
-The top's own logic is 4,595 cells under its estimate. Of its 1,984 flops, 1,606 are in
-the definitions, the ingest and the read mux, whose words are wide but have little logic
-behind each bit, and the definitions, the largest unit, place 3,061 cells. The buffers
-and clock tree that the layout adds take 4,074 cells, over a third of the top's own logic.
+The top's own logic is 4,350 cells under its estimate. The definitions, the largest unit,
+place 3,076 cells, and the words of the definitions, the ingest and the read mux are wide
+but have little logic behind each bit. The buffers and clock tree that the layout adds take
+4,123 cells, over a third of the top's own logic.
 
-Neither count is padded and no function is cut, so the block places 205,469 cells
+Neither count is padded and no function is cut, so the block places 216,226 cells
 against the estimate of about 225,000.
 
 Targets
