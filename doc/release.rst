@@ -11,6 +11,7 @@ Release  Commit   Run  Core clock
 =======  =======  ===  ======================================
 1.0      cd93fbd  t8   1,120 MHz
 1.1      35f5e8f  e1   1,120 MHz, ECO 1 on the layout of 1.0
+2.0      64dd92f  s3   1,200 MHz, ECO 1 in the RTL
 =======  =======  ===  ======================================
 
 Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
@@ -19,6 +20,53 @@ is that of release 1.0, so beside the locked testbench of release 2.0 the
 sign-off command's lock check fails on two files, while in a clone that stands
 alone that check does not apply. Runs t8 and e1 hold the figures and the file
 hashes to compare a rebuild with.
+
+Release 2.0
+===========
+
+Release 2.0 is the function of release 1.1 at 1,200 MHz. The SNR offset stage of release
+1.1 is part of the RTL, ``core_clk`` is constrained at 833.3 ps instead of 892.8 ps, and the
+testbench of release 1.1 is frozen. The outline, the pins and their order, the port budgets
+in absolute time and the cycle at which every port moves are those of release 1.1, so the
+macro is a drop-in for it. One ``make signoff`` from a clean checkout at commit 64dd92f
+(run s3) gave SIGNOFF PASS for ``tas_tile`` and ``tas``, the project's checks passed, and
+the hand-off views were written and read back. ``signoff run --release`` passed on both
+levels on the same layouts.
+
+The RTL did not change beyond the fold. The layout did: the tile's placed repair gives
+spare slack back for power to stay under the SLVT cap, the tag queue's first two stages
+are fenced along the request's path, the pins are drawn from release 1.1's LEF, and the
+routed tile mends an input that lost its buffer (runs s1 and s2).
+
+Rebuild
+-------
+
+From a checkout of commit 64dd92f, with ``build/`` empty, ``make signoff``. Run s3 gives
+the figures, and the SHA-256 of the views to compare a rebuild with.
+
+Views
+-----
+
+The files and corners are those of release 1.0 below, in ``build/handoff/``. Against
+release 1.1, ``tas.lef`` has the same size, pin names, layers, shapes and order, which
+``make handoff-check`` compares; run s3 lists what else differs in it. Every other view
+is new.
+
+Limitations
+-----------
+
+Those of release 1.0 below stand, with the worst setup slack into an SRAM +103.0 ps at SS
+and the worst hold slack +21.7 ps at FF, and:
+
+- The mutant draws leave four survivors in the tile and three at the top, each traced in
+  run m1; the testbench is frozen, so none got a new test.
+- The sign-off bench runs each test at one seed; ``make bench-seeds`` runs the crossing
+  tests at 16 further seeds in the simulator.
+
+Open items
+----------
+
+None. There is no ``signoff/pending``.
 
 Release 1.0
 ===========

@@ -166,3 +166,25 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,231, 1,574 and 1,607
      - `e1 <e1_eco1.rst>`_
+   * - s1
+     - tas_tile and tas
+     - c746aaa and 89ae71c
+     - study at 833.3 ps: tile routed with its placed SLVT check off, top after the tree
+     - +12.5 and -53.0
+     - 0 and -169
+     - +7.2 and +10.0
+     - -
+     - -
+     - 3,314 and 1,512
+     - `s1 <s1_study_833ps.rst>`_
+   * - s2
+     - tas_tile and tas
+     - 7ce9615
+     - sign-off, 833.3 ps
+     - +23.9 and +40.6
+     - 0
+     - +12.5 and +9.4
+     - 0
+     - 0
+     - 3,327 and 1,644
+     - `s2 <s2_closing_833ps.rst>`_

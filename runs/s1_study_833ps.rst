@@ -60,7 +60,9 @@ placement, which the repair can give when it spends the slack beyond its target 
 Top
 ===
 
-The top missed by 72.7 ps after the clock tree (TNS -169 ps, 16 endpoints):
+The top missed by 53.0 ps after the clock tree in the stage's own report (TNS -169 ps).
+A timing session of its own on the saved database, with the parasitics estimated again,
+reads -72.7 ps and 16 failing endpoints, and the table below comes from that session:
 
 .. list-table:: Worst setup slack of each class in the top after the clock tree (ps)
    :header-rows: 1

@@ -52,7 +52,7 @@ Slacks of the flow's own extraction at the slow corner, hold at the fast corner:
      - +12.5 ps, 26.2% SLVT (check taken out)
      - +15.8 ps, 22.0% SLVT, hold +6.8 ps
    * - top, after the tree
-     - -72.7 ps, TNS -169 ps
+     - -53.0 ps, TNS -169 ps
      - +24.5 ps, hold +10.9 ps
    * - top, routed
      - not reached
