@@ -358,14 +358,16 @@ pair of 4 um M9 straps 6 um apart, VDD on the west and VSS on the east, and
 joins only the strap of its own rail. The M9 straps are the supply pins of the
 LEF.
 
-In the sustained workload of the testbench the macro draws 157.7 mW, of which
-152.4 mW are in the tiles and SRAMs, as the sign-off power check counts it at TT
-(run t8). That is 225 mA on each rail and 3.5 mA a bump.
+In the sustained workload of the testbench the macro draws 169.1 mW at 1,200 MHz, of
+which 163.3 mW are in the tiles (88.4 mW) and the SRAMs, as the sign-off power check
+counts it at TT. That is 242 mA on each rail and 3.8 mA a bump. Release 1.1 drew 157.8 mW
+at 1,120 MHz (run e1), and the faster clock alone accounts for 11.2 mW of the rise.
 
 The static IR drop is at most 2% per rail, 0.5% of it inside a tile and 1.5%
 from the bumps to the tiles' pins and the top's own cells (10.5 mV at 0.7 V). At
-27 um the top's drop is 0.92% on VDD and 0.90% on VSS, and the tile's 0.23%
-(run t8). The pitch comes from that share. The drop grows nearly with the square
+27 um the top's drop is 1.08% on VDD and 1.04% on VSS, and the tile's 0.24% on VDD
+and 0.25% on VSS, with the specification's 6 mW for each SRAM. Release 1.1 had
+0.92% and 0.90% at the top. The pitch comes from that share. The drop grows nearly with the square
 of the pitch, because the mesh between bumps sets it, and a bump carries four
 times the current at twice the pitch. An analysis of the grid with the SRAMs
 alone gave 5.7 mV on VDD and 6.8 mV on VSS at 27 um, and 18.5 and 25.9 mV at

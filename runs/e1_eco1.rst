@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 e1: ECO 1 on the routed top of release 1.0 (release 1.1)
-=====================================================
+========================================================
 
 ECO 1 adds ``SNR_OFFSET`` at 0xC0 and a register stage that adds it to the effective SNR, as a
 functional ECO on the routed top of release 1.0 (run t8). The first two attempts did not close

@@ -188,3 +188,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,327 and 1,644
      - `s2 <s2_closing_833ps.rst>`_
+   * - s3
+     - tas_tile and tas
+     - 64dd92f
+     - clean build, sign-off, release 2.0
+     - +23.9 and +40.6
+     - 0
+     - +12.5 and +9.4
+     - 0
+     - 0
+     - 3,327 and 1,644
+     - `s3 <s3_clean_build.rst>`_

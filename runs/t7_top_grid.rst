@@ -1,6 +1,6 @@
-===========================================
+==============================================
 t7: top grid with M5 at half pitch, signed off
-===========================================
+==============================================
 
 Run t6 left the top's static drop open: 1.69% on VDD and 2.01% on VSS against the top's
 1.5% share. The worst points were the register tree's buffers at the east end of the

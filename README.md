@@ -5,53 +5,60 @@ access point. It keeps the latest uplink channel estimates of eight stations in 
 When the MAC scheduler names a station, it predicts the SNR of every tone group for each of 48
 transmit hypotheses (a subset of the four transmit chains with a cyclic delay on each), picks
 the hypothesis with the best effective SNR and returns it with that SNR for rate selection.
-The block is one ASAP7 hard macro, `tas`, at 1,120 MHz: eight copies of the hardened
+The block is one ASAP7 hard macro, `tas`, at 1,200 MHz: eight copies of the hardened
 partition `tas_tile` with four lanes each, eight 256x128 SRAMs, and the logic that feeds the
 tiles and reduces their results.
 
-![Routed top level, run t8](runs/pictures/t8_top_routed.png)
+![Routed top level, release 2.0, run s3](runs/pictures/s3_top_routed.png)
 
-**Releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f, run e1)
-are signed off at 1,120 MHz: one `make signoff` from a clean checkout gave SIGNOFF PASS on
-every level, the project's own checks passed and the hand-off views were written and read
-back, and `signoff run --release` passed on the same layouts. Release 1.1 added `SNR_OFFSET`
-at 0xC0, a signed offset added to the effective SNR in a register stage of its own (decision
-one cycle later, 533 cycles idle), as a functional ECO on the routed top of release 1.0. Each
-is rebuilt from a checkout of its commit, in a clone that stands alone, with `make signoff`;
-runs t8 and e1 hold the figures and file hashes to compare with. The release note in `doc/`
-(Lungwort-TAS releases) says why such a clone is needed.
+**Release 2.0, signed off at 1,200 MHz.** One `make signoff` from a clean checkout at commit
+64dd92f (run s3) built both levels to GDS and gave SIGNOFF PASS for the tile `tas_tile` and
+the top `tas`, the project's own checks passed, and the hand-off views were written and read
+back; `signoff run --release` then passed on both levels, on the same layouts. Release 2.0 is
+the function of release 1.1, with the SNR offset stage now in the RTL, at an 833.3 ps core
+clock instead of 892.8 ps. Its outline, pins and pin order and the cycle at which every port
+moves are those of release 1.1, so it is a drop-in for it. No item is open. The release
+note in `doc/` (Lungwort-TAS releases) lists the views, and the integration notes give the
+new clock, insertion delays, timing views, power and drop.
 
-**Release 2.0, in progress.** The RTL now holds the offset stage, and the testbench is that of
-release 1.1, frozen. Release 2.0 moves the core clock to 1,200 MHz with the outline, pins and
-cycle timing of release 1.1. Until it is signed off, the figures below are those of release
-1.0 (run t8).
+**Earlier releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f,
+run e1) are signed off at 1,120 MHz. Release 1.1 added `SNR_OFFSET` at 0xC0 as a functional
+ECO on the routed top of release 1.0. Each is rebuilt from a checkout of its commit, in a
+clone that stands alone, with `make signoff`; runs t8 and e1 hold the figures and file
+hashes to compare with. The release note says why such a clone is needed.
 
-The RTL is frozen at commit af6839b. The outline that puts the tiles at 58% utilization with
-channels of 10.8 um is 431.19 by 205.2 um, and both outlines are held to the specification's
-die-area goals by the sign-off command. Later RTL changes need a reason from a report, a
-review or a failing test.
+The outline that puts the tiles at 58% utilization with channels of 10.8 um is 431.19 by
+205.2 um, and both outlines are held to the specification's die-area goals by the sign-off
+command. The testbench of release 1.1 is frozen for release 2.0.
 
 ## Targets and results
 
-Every figure is from run t8, the clean build of release 1.0 at commit cd93fbd.
+Every figure of release 2.0 is from run s3, the clean build at commit 64dd92f; the last
+column gives release 1.1 (runs t8 and e1) where it differs.
 
-| Target | Specification | Measured |
-|---|---|---|
-| core clock, setup | 892.8 ps at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +19.4 ps (sign-off); flat, tile +18.2 ps, top +5.7 ps |
-| hold | at FF, 8 ps uncertainty | tile +11.7 ps, top +4.8 ps (sign-off); flat, tile +11.7 ps, top +5.7 ps |
-| fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners |
-| scan shift mode | 100 MHz | met; 4 tile chains and 9 top chains shift |
-| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +46.77 to +85.47 ps (32 lanes) |
-| request to decision | at most 544 cycles | 538 (sustained workload) |
-| throughput | 24 hypothesis-tones per cycle | 24.0 (sustained workload) |
-| tile utilization | 58% | 58.6% |
-| SLVT share | at most 28% of cells at every level | tile 22.2% (5,390 of 24,258), top 8.8% (1,007 of 11,405) |
-| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile 0.23%; top VDD 0.92%, VSS 0.90% |
-| placed cells | about 225,000 | 205,469 (8 x 24,258 + 11,405) |
-| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,899.7 um2) |
-| channels between tiles | at most 12 um | 10.8 um |
-| layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified |
-| workload power | | 157.7 mW at TT |
+| Target | Specification | Release 2.0 | Release 1.1 |
+|---|---|---|---|
+| core clock, setup | 833.3 ps (1,200 MHz) at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.9 ps, top +40.6 ps (sign-off); flat, tile +15.8 ps, top +35.0 ps | at 892.8 ps: tile +23.8 ps, top +18.7 ps |
+| hold | at FF, 8 ps uncertainty | tile +12.5 ps, top +9.4 ps (sign-off); flat, tile +12.7 ps, top +9.7 ps | tile +11.7 ps, top +4.9 ps |
+| fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners | |
+| scan shift mode | 100 MHz | met; 4 tile chains and 9 top chains shift | |
+| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +28.87 to +70.67 ps (32 lanes) | +46.77 to +85.47 ps |
+| request to decision | at most 544 cycles | 539 cycles, 449.2 ns (sustained workload) | 539 cycles, 481.2 ns |
+| throughput | 24 hypothesis-tones per cycle | 24.0 (sustained workload) | |
+| tile utilization | 58% | 60.4% | 58.6% |
+| SLVT share | at most 28% of cells at every level | tile 22.0% (5,615 of 25,572), top 7.5% (871 of 11,650) | tile 22.2%, top 8.9% |
+| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile VDD 0.24%, VSS 0.25%; top VDD 1.08%, VSS 1.04% | tile 0.23%; top 0.92%, 0.90% |
+| placed cells | about 225,000 | 216,226 (8 x 25,572 + 11,650) | 205,742 |
+| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,899.7 um2), pins as release 1.1 | |
+| channels between tiles | at most 12 um | 10.8 um | |
+| layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified | |
+| workload power at TT | | 169.1 mW | 157.8 mW |
+
+The clock alone explains 11.2 mW of the 11.4 mW that the workload power rose: with 7.1% more
+cycles a second, every dynamic part grows by that share, and leakage (about 1.5 mW) stays. The
+tiles draw 88.4 mW (79.3 mW), 11.5% more, because they also hold 5.4% more cells after the
+faster repair; the SRAMs are counted from their typical view and rise 2.3%. The drop analysis
+assumes the specification's 6 mW for each SRAM at any clock.
 
 The sign-off command's coverage check reports 100% of lines and 100% of branches for the
 tile, and 100% of lines and 99.6% of branches for the top. The two branches that the top's
@@ -59,8 +66,9 @@ runs do not reach are the `test_mode` arms of the ready signals of the bridge's 
 (`tas_ahb_bridge_core` and `tas_ahb_bridge_fabric`), because the testbench runs with
 `test_mode` low; the scan shift check runs the routed netlists with `test_mode` high, but it
 does not count towards coverage.
-No coverage exclusion is configured. The run records are in `runs/`, and the record of run t8
-holds the sign-off verdicts, the release runs, the checks and the DRC draws of this build.
+No coverage exclusion is configured. The run records are in `runs/`: run s1 is the placed
+study at 833.3 ps, run s2 the layout fixes and the first sign-off, and run s3 the clean
+build with its release runs, checks and DRC draws.
 
 ## Limitations
 
@@ -69,18 +77,22 @@ holds the sign-off verdicts, the release runs, the checks and the DRC draws of t
 - ASAP7 has no LVS deck: the sign-off command traces the GDS's metal and vias to the cells'
   pins and extracts no device. Its DRC deck runs on a sample of the die's windows in each run,
   and does not judge 14 rule classes at the top (11 in the tile) that stock blocks break too.
-- The sign-off command's comparison of the tile's netlist with its RTL settles 531 of 6,574
+- The sign-off command's comparison of the tile's netlist with its RTL settles 537 of 6,574
   compare points by 20,000 random cycles, not by proof. The project's equivalence check of
   the routed tile netlist (`make tile-equiv-final`) proves every point with `scan_en` low; it
   reports a netlist with one XOR gate swapped for an XNOR as not equivalent (run t7).
 - The flat timing across the hierarchy reads the flow's own extraction, which is more
   pessimistic than the sign-off command's.
-- The mutant check passes its quotas with four survivors in the tile's draw and two in the
-  top's. Each is shown in run m1 to change no port under any input that the specification
-  allows. The draw changes between builds: in the clean build of run e1 the draw of release
-  1.1 left a third survivor, tile 6's key compare held at 1, traced in run m1 (Later draws) by reading
-  the RTL to change no port; no proof was run for it.
-
+- The mutant check passes its quotas with four survivors in the tile's draw (19, 93, 98 and
+  110) and three in the top's (8, 24 and 95). Run m1 shows each to change no port under any
+  input that the specification allows; survivor 24 was traced by reading the RTL, with no
+  proof. The testbench is frozen for release 2.0, so no test was added.
+- The sign-off bench runs each test at one seed, which sets the phase between the clocks.
+  `make bench-seeds` runs the crossing tests at 16 further seeds in the simulator, outside
+  the sign-off command.
+- The top's setup margin moved by some 20 ps between layouts that differed only in the
+  tile's `rst_n` buffer (run s2), so a later change of either level should be judged on
+  the routed top.
 - A write of `SNR_OFFSET` sent down the update chain as a word for hypothesis 48 would change
   no port, so no test can catch it (DR-19).
 
@@ -115,18 +127,21 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks on b
 takes the tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
-routing first. `.ci/run` installs what it needs and calls it; from a clean checkout with an empty home it took
-19 minutes on 15 cores (commit db0d4ae), most of it the mutant checks, and 25 minutes at
-commit 3154a41 on a replacement machine of the same size.
+routing first. `.ci/run` installs what it needs and calls it. From a clean checkout with an
+empty home it took 19 minutes on 15 cores on the fold of ECO 1 (commit c9c9537) and 21
+minutes at commit 0ace816, with the bench at 833.3 ps and the offset run at 831.8 ps, most
+of it the mutant checks. Later commits change only documents and run records.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
 hierarchy with the accumulator table, the scan shift through every chain, a four-state run in
 which no control output is unknown after reset, the targets that the command does not judge,
-and a proof that the routed tile's netlist equals the RTL. It ends by writing the views for
-chip integration (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner,
-SDC of each mode) into `build/handoff/` and reading each of them back (`make handoff-check`).
-In run t8 it took 32 minutes on 15 cores. `make cell-units` and `make pin-table` print
+a proof that the routed tile's netlist equals the RTL, and the crossing tests at further
+seeds (`make bench-seeds`). It ends by writing the views for chip integration
+(`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC of each mode)
+into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
+the LEF's size, pins, shapes and order to those of release 1.1. In run s3 it took
+47 minutes on 15 cores, under five of them layout. `make cell-units` and `make pin-table` print
 the placed cells by unit and the routed top's pins. `build/` may be a link to a kept folder; a
 stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
