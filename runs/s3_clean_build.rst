@@ -39,6 +39,44 @@ run s2 are those of this build.
    ``handoff/tas_func.sdc``  efdb5eb737cbb465
    ========================  ================
 
+Release runs and further DRC draws
+==================================
+
+On the layouts of this build, ``signoff run --release``, each level with its own ``--out``::
+
+    SIGNOFF PASS tas_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tas: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Further draws of the DRC deck, each a run restricted to drc with its own ``--seed`` and
+``--out``. Every draw passed, with no violation in the rules that the deck judges. The
+whole runs of this build drew with the default seed (tile 36 of 70 windows, top 185 of 924).
+
+.. table::
+
+   ==========  ====  =================  =========================================
+   Level       Seed  Windows            Markers in rules that stock blocks break
+   ==========  ====  =================  =========================================
+   tas_tile    2     36 of 70           11,331 in 11 rules
+   tas_tile    3     36 of 70           11,513 in 11 rules
+   tas_tile    4     36 of 70           11,340 in 11 rules
+   tas         2     185 of 924         150,642 in 14 rules
+   tas         3     185 of 924         153,657 in 14 rules
+   tas         4     185 of 924         153,133 in 14 rules
+   ==========  ====  =================  =========================================
+
+A top draw took 918 to 967 s and a tile draw 236 to 285 s. How far the draws overlap was
+not worked out.
+
+CI
+==
+
+``.ci/run`` from a clean clone at commit 0ace816, with an empty home, passed in 21 minutes
+(1,230 s): the model test, the generated files, the lock, design, bench (at 833.3 ps, the
+offset run at 831.8 ps), coverage and mutant checks of both levels, the tile through global
+placement with its proof, the top placed and held to the floorplan targets, and the early
+sign-off of both levels. The top's mutant draw there left survivors 8 and 95 of run m1. On
+the fold alone (commit c9c9537, at 892.8 ps) it had passed in 19 minutes.
+
 Against release 1.1
 ===================
 
@@ -150,6 +188,46 @@ Of the 11.4 mW that the workload power rose, the clock alone explains 11.2 mW: 7
 cycles a second raise every dynamic part by that share, and leakage, about 1.5 mW, stays.
 The tiles draw 88.4 mW against 79.3 mW, 11.5% more, because they also place 5.4% more
 cells. The SRAMs are counted from their typical view and rise by 2.3%.
+
+Accumulator loop
+================
+
+Flat timing of the whole routed macro at SS, 833.3 ps, with no timing exception on the loop
+(``make flat-timing``), every lane of every tile::
+
+    tile     lane  slack ps  launch and capture
+    u_tile0     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile0     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile0     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile0     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile1     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile1     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile1     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile1     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile2     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile2     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile2     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile2     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile3     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile3     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile3     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile3     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile4     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile4     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile4     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile4     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile5     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile5     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile5     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile5     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile6     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile6     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile6     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile6     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
+    u_tile7     0     28.87  lane[0].u_lane.sum[1]$_DFFE_PP_ to lane[0].u_lane.sum[26]$_DFFE_PP_
+    u_tile7     1     64.17  lane[1].u_lane.sum[1]$_DFFE_PP_ to lane[1].u_lane.sum[27]$_DFFE_PP_
+    u_tile7     2     68.73  lane[2].u_lane.sum[1]$_DFFE_PP_ to lane[2].u_lane.sum[25]$_DFFE_PP_
+    u_tile7     3     70.67  lane[3].u_lane.sum[0]$_DFFE_PP_ to lane[3].u_lane.sum[27]$_DFFE_PP_
 
 Stage times
 ===========
