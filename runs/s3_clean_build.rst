@@ -39,6 +39,10 @@ run s2 are those of this build.
    ``handoff/tas_func.sdc``  efdb5eb737cbb465
    ========================  ================
 
+The pictures ``runs/pictures/s3_top_routed.png`` and ``runs/pictures/s3_tile_routed.png`` are
+the flow's pictures of the routed top and tile of this build, the tile's scaled to 600
+pixels wide.
+
 Release runs and further DRC draws
 ==================================
 
