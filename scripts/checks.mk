@@ -18,7 +18,7 @@ CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
-  check-targets clock-report
+  check-targets clock-report slack-classes
 checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
 
 # flat timing, one session a corner and mode
@@ -44,6 +44,24 @@ flat-timing:
 
 flat-session:
 	$(call run_timing,scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_timing/$(SESSION).log)
+
+# setup slack of every endpoint by class of path, flat, at the slow corner in functional mode
+SLACK_OUT ?= $(CHECKS_BUILD)/slack_classes
+slack-classes: export FLAT_TOP_NETLIST = $(TAS_FINAL).v
+slack-classes: export FLAT_TILE_NETLIST = $(TILE_FINAL).v
+slack-classes: export FLAT_TOP_SPEF = $(TAS_SPEF)
+slack-classes: export FLAT_TILE_SPEF = $(TILE_SPEF)
+slack-classes: export FLAT_LEFS = $(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF)
+slack-classes: export FLAT_LIBS = $(FLOW_LIBS_SLOW) $(CHECK_SRAM_LIB)
+slack-classes: export FLAT_SDC = $(FLAT_SDC_DIR)/tas_func.sdc
+slack-classes: export FLAT_MODE = func
+slack-classes: export FLAT_CORNER = slow
+slack-classes: export SLACK_RAW = $(SLACK_OUT)/endpoints.txt
+slack-classes:
+	@rm -f $(SLACK_RAW)
+	$(call run_timing,scripts/slack_classes.tcl,$(SLACK_OUT)/session.log)
+	python3 scripts/slack_classes.py --raw $(SLACK_RAW) --tile-def $(TILE_FINAL).def --top-def $(TAS_FINAL).def \
+	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF)) --out $(SLACK_OUT)
 
 # cell models from the kit's Liberty
 $(CHECKS_BUILD)/cells/models.v: $(FLOW_LIBS_SLOW)
