@@ -713,6 +713,310 @@ wires cross the tiles only from north to south. M8 and M9 carry only the power
 grid.
 
 
+Spare cells
+===========
+
+Spare cells serve no function. They are placed so that a fix of function found after
+the base layers are made can be a metal-only change, which can only rewire cells that
+are already placed. Release 2.1 adds them to both levels and changes nothing else.
+Every spare instance is named ``spare_<region>_<n>_<role>``, and the cells of one group
+share ``<region>_<n>``.
+
+Group mix
+---------
+
+A group covers the usual small fixes: a gate or two in a control decode or a compare, a
+changed register field or reset value, a mux on a data bit, an inverted polarity, a
+repaired or rebuffered net, and a new state bit. Its cells are those that the routed
+netlists of release 2.0 already use, in the flavour in which the design uses them most.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - Role
+     - Cell
+     - Count
+     - Use and drive
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - decode and compare terms. Synthesis chose x1 for 206 of these gates, and it drives a
+       new net of the reach below.
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - decode terms and a synchronous reset into a new bit
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 1
+     - inverted polarity, the select of a mux, or drive after a long new wire
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - an and-or term, or a changed reset value
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a mux on a data bit, or a hold term for a new bit, as the design builds its muxes
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare bit or a conditional inversion. The kit's fast library has no timing from
+       ``A`` to ``Y`` for the RVT cell, so the group takes the LVT cell that the design uses.
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - a repaired, lengthened or split net, at the drive of the repair and port buffers
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1 in a tile, 2 at the top
+     - new state bits, as the scan flop that the design uses for every register
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - free constants for a fix, because a metal-only change cannot add a tie cell
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every other input of the group low
+
+A tile group has 14 cells in a run of 5.724 um on one row (1.545 um^2) and a top group 15
+cells in 7.074 um (1.910 um^2). No spare is SLVT, so the spares lower the SLVT share that
+the 28% limit counts over all cells.
+
+Every gate input and the ``D``, ``SE`` and ``SI`` pins of the flops sit on the group's tie
+net, driven by its ``tie`` cell. Every output is unconnected, the free tie cells' too. Gates
+and tie cells are marked dont_touch, so that the repair steps neither remove nor resize
+them. All spares are placed FIRM, so that no later stage moves them.
+
+Spare flops
+-----------
+
+Spare flops are not on the scan chains and are clocked by the free-running clock of their
+domain, ``core_clk`` or ``hclk``, from the tree like any functional flop. The chains of
+release 2.1 are therefore those of release 2.0, with the same lengths and output
+polarities, and the chip's scan patterns of release 2.0 still fit. A spare flop with a tied
+clock would be an unclocked register, on which the flow's constraint check and the router's
+own end-of-stage check stop. A clock gate held off in functional mode would bring three
+hazards that this scheme avoids. The tree builder may leave a gated clock of ten flops or
+fewer without a tree, while sign-off requires a built tree. A flop marked dont_touch stops
+the tree builder, which is why spare flops are kept by their placement status alone. A fix
+that tied the gate's enable high would leave the flops behind it untimed in the flow, since
+the timer passes no edge through such a gate, so the enable would have to come from a net.
+
+A fix that uses a spare flop leaves its clock pin as it is, takes ``D`` from the new logic
+built with spare gates, and takes the flop's inverted output ``QN`` into account in that
+logic. ``SE`` and ``SI`` stay tied low. The register reset is synchronous in this design, so
+the new logic includes the reset of the domain: the tile's registered reset in a tile, the
+third synchronizer stage of ``u_core_reset`` in the top's core logic, and that of
+``u_fabric_reset`` in the bridge's fabric half. A new bit for logic behind a lane clock gate
+holds its value through the group's ``ao22`` instead of a gate. A spare flop taken into use
+adds a functional flop that no scan chain tests, and the test plan of such a fix has to
+cover it by function.
+
+The fabric half of the bridge runs on ``hclk``, and a ``core_clk`` flop used there would
+add a crossing that no crossing entry covers. The two groups in the bridge's fence therefore
+have their flops on ``hclk``, and their reset is the fabric reset. The top's stitching
+leaves out every ``spare_`` flop, so none can reach a chain of the other clock.
+
+Reach
+-----
+
+A fix that adds one gate costs about 20 ps at the slow corner even beside its spare, and a
+detour of 10 um costs about 35 ps. A spare at a distance ``d`` from the path adds about
+``2d`` of wire, out and back, so a fix costs about 20 ps plus 7 ps for every um of ``d``.
+With 5 ps kept for the difference between the flow's timing and sign-off's, an endpoint
+with a slack ``S`` can take a gate from a spare within ``d = (S - 25 ps) / 7 ps/um``.
+The slacks are flat setup slacks of run s3 at 833.3 ps (``make slack-classes``), for a tile
+endpoint the worst of its eight copies, because a fix in the tile changes all eight.
+
+.. list-table:: Slack and reach by class of path (run s3)
+   :header-rows: 1
+   :widths: 30 10 12 12 12 24
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - 10% (ps)
+     - Median (ps)
+     - Reach at 10% and median (um)
+   * - tile accumulator loop
+     - 112
+     - 28.87
+     - 81.44
+     - 151.61
+     - 8.1, 18.1
+   * - tile lane pipeline
+     - 1,780
+     - 15.81
+     - 41.65
+     - 183.90
+     - 2.4, 22.7
+   * - tile best-hypothesis compare
+     - 36
+     - 35.82
+     - 58.35
+     - 66.90
+     - 4.8, 6.0
+   * - tile port paths
+     - 172
+     - 149.89
+     - 167.00
+     - 249.24
+     - 20.3, 32.0
+   * - top read mux
+     - 520
+     - 172.74
+     - 230.03
+     - 302.64
+     - 29.3, 39.7
+   * - top SRAM inputs
+     - 912
+     - 102.96
+     - 144.17
+     - 197.98
+     - 17.0, 24.7
+   * - top ingest
+     - 233
+     - 46.72
+     - 50.93
+     - 151.72
+     - 3.7, 18.1
+   * - top sequencer and definitions
+     - 920
+     - 47.02
+     - 184.84
+     - 231.32
+     - 22.8, 29.5
+   * - top tag queue
+     - 45
+     - 148.16
+     - 172.59
+     - 309.48
+     - 21.1, 40.6
+   * - top bridge, core half
+     - 23
+     - 232.27
+     - 242.28
+     - 359.62
+     - 31.0, 47.8
+   * - top bridge, fabric half (``hclk``)
+     - 62
+     - 459.29
+     - 481.17
+     - 1,006.98
+     - 65.2, 140
+   * - top row merge
+     - 75
+     - 34.96
+     - 409.26
+     - 430.10
+     - 54.9, 57.9
+   * - top SNR conversion
+     - 107
+     - 59.01
+     - 244.69
+     - 550.73
+     - 31.4, 75
+   * - top offset stage
+     - 31
+     - 186.69
+     - 188.62
+     - 218.49
+     - 23.4, 27.6
+   * - top output ports
+     - 52
+     - 62.68
+     - 118.41
+     - 179.26
+     - 13.3, 22.0
+
+Some paths cannot take an added gate in a metal-only fix at 833.3 ps, and a fix there needs
+new base layers. These are the ten tile endpoints under 20 ps (the ``power`` registers of
+lanes 2 and 3 and of lane 0, and one rotator output of lane 2) and, in practice, every
+endpoint under 32 ps, whose reach is under 1 um. Such endpoints are among the 149 of the
+lane pipeline between 20 and 40 ps (``power``, ``index`` and rotator outputs), and lane 0's
+accumulator loop at 28.87 ps is one. The slowest bits of the best-hypothesis compare
+(35.82 ps) and the two row-merge endpoints of the top fed from ``u_tile7`` (34.96 ps) need a
+spare within about 1.5 um.
+Each class as a whole can take a gate at its tenth percentile.
+
+Groups and places
+-----------------
+
+The groups are placed by the flow right after the chains are stitched at global placement,
+over the logic that each serves. In a tile, the cells of each lane are cut into three parts
+of equal count along the longer side of their spread, and a group goes to the median of
+each part. The best-hypothesis compare gets two groups the same way. At the top, the regions
+are found from the fences, the macros and the channels, and the groups go over the cells
+that global placement put in each region, or spread along a region that holds few.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 18 44 10 10 18
+
+   * - Level
+     - Region
+     - Groups
+     - Flops
+     - Clock
+   * - ``tas_tile``
+     - each of lanes 0 to 3
+     - 3
+     - 3
+     - ``core_clk``
+   * - ``tas_tile``
+     - best-hypothesis compare
+     - 2
+     - 2
+     - ``core_clk``
+   * - ``tas``
+     - input strip, with the tag queue's first stage
+     - 3
+     - 6
+     - ``core_clk``
+   * - ``tas``
+     - bridge fence, the fabric half of the bridge
+     - 2
+     - 4
+     - ``hclk``
+   * - ``tas``
+     - SRAM channels with the read mux: two in each channel and two between the SRAM rows
+     - 6
+     - 12
+     - ``core_clk``
+   * - ``tas``
+     - sequencer strip, with the tag queue's second stage
+     - 4
+     - 8
+     - ``core_clk``
+   * - ``tas``
+     - middle channel, with the offset stage
+     - 6
+     - 12
+     - ``core_clk``
+   * - ``tas``
+     - east strip: row merge, tag queue, conversion and decision register
+     - 5
+     - 10
+     - ``core_clk``
+
+A tile has 14 groups (196 cells, 21.6 um^2, 0.39 points of its core) and the top 26 groups
+(390 cells, 49.7 um^2). The tile's outline cannot grow, and its utilization of 60.4% by the
+sign-off figure and 59.8% by the project's floorplan check in run s3 must both stay within
+58% plus or minus 3 points, which leaves about 33 um^2. That holds at most 21 groups before
+the repair and hold buffers that the spares bring. With 14 groups each serves about 400
+um^2 of the core, a square of about 20 um, so a cell lies up to about 20 um from its nearest
+group measured along the rows and columns. That is within the reach of the median lane
+endpoint but not of its tenth percentile. A reach of 2.4 um for
+the lane pipeline's tenth percentile would need a group every 5 um, about 220 groups, which
+does not fit. The top has room for more groups, and its reach at the tenth percentile is at
+least 13 um in every class but ingest, whose registers sit under their pins in the input
+strip with three groups among them. The share of each class's endpoints that can take a gate
+from the nearest group is given by ``make slack-classes`` on a layout with spares.
+
+
 Power grid
 ==========
 
