@@ -44,6 +44,7 @@ proc stitch_scan_chains {in_port out_port} {
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }

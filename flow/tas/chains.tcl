@@ -48,6 +48,7 @@ proc stitch_top_chains {} {
     set fabric {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {[[$inst findITerm CLK] getNet] eq $fabric_clock} {
             lappend fabric [list $inst $x $y]

@@ -3,6 +3,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(TAS_FLOW)/geometry.tcl
 source $::env(TAS_FLOW)/chains.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 
 # The fabric side of the bridge is fenced into the north end of the input strip, under the
 # AHB-Lite pins. The sequencer, the definitions, the core side of the bridge and the launch
@@ -54,6 +55,64 @@ set_placement_padding -instances [get_cells {u_row_merge.* u_tag_queue.* u_snr_c
 global_placement -timing_driven -routability_driven -density 0.6
 
 stitch_top_chains
+
+# Spare groups in every region, placed over the logic that global placement put there, or
+# spread along a region that holds little. The specification's section on spare cells derives
+# the mix, the count and the reach. The fabric half of the bridge gets flops on hclk.
+proc region_positions {box count} {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { lappend cells $inst }
+    }
+    if {[llength $cells] >= 4 * $count} {
+        return [spare_positions $cells $count]
+    }
+    lassign $box x0 y0 x1 y1
+    set positions {}
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {($index + 0.5) / $count}]
+        if {$x1 - $x0 >= $y1 - $y0} {
+            lappend positions [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {($y0 + $y1) / 2}]]
+        } else {
+            lappend positions [list [expr {($x0 + $x1) / 2}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+    }
+    return $positions
+}
+
+proc add_spare_region {region box count flops clock} {
+    set index 0
+    foreach position [region_positions $box $count] {
+        add_spare_group ${region}_$index {*}$position $box $flops $clock
+        incr index
+    }
+}
+
+set core_clock [[[ord::get_db_block] findBTerm core_clk] getNet]
+set fabric_clock [[[ord::get_db_block] findBTerm hclk] getNet]
+set bridge_y [expr {$die_height - 40}]
+set south_tile_top [expr {$south_tile_y + $tile_height}]
+lassign [lmap column $sram_columns { lindex $column 0 }] column0 column1 column2 column3
+
+add_spare_region bridge [list 0 $bridge_y $input_width $die_height] 2 2 $fabric_clock
+add_spare_region input [list 0 0 $input_width $bridge_y] 3 2 $core_clock
+add_spare_region channel [list [expr {$column0 + $sram_width}] 0 $column1 $die_height] 2 2 $core_clock
+add_spare_group channel_2 [expr {($input_width + $sram_east) / 2 - 20}] [expr {$die_height / 2}] \
+    [list $input_width $sram_height $sram_east $north_sram_y] 2 $core_clock
+add_spare_group channel_3 [expr {($input_width + $sram_east) / 2 + 20}] [expr {$die_height / 2}] \
+    [list $input_width $sram_height $sram_east $north_sram_y] 2 $core_clock
+set index 4
+foreach position [region_positions [list [expr {$column2 + $sram_width}] 0 $column3 $die_height] 2] {
+    add_spare_group channel_$index {*}$position [list [expr {$column2 + $sram_width}] 0 $column3 $die_height] 2 $core_clock
+    incr index
+}
+add_spare_region sequencer [list $sram_east 0 $tile_west $die_height] 4 2 $core_clock
+add_spare_region middle [list $tile_west $south_tile_top $tile_east $north_tile_y] 6 2 $core_clock
+add_spare_region east [list $tile_east 0 $die_width $die_height] 5 2 $core_clock
+global_connect
 
 check_macros
 check_supply_pins

@@ -89,7 +89,7 @@ $(TAS_BUILD)/6_pins.odb: $(TAS_BUILD)/5_scan.odb $(call content,$(TAS_FLOW)/pins
 	$(call run_layout,$(TAS_FLOW)/pins.tcl)
 $(TAS_BUILD)/7_grid.odb: $(TAS_BUILD)/6_pins.odb $(call content,$(TAS_FLOW)/grid.tcl $(TAS_FLOW)/bumps.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/grid.tcl)
-$(TAS_BUILD)/8_global.odb: $(TAS_BUILD)/7_grid.odb $(call content,$(TAS_FLOW)/place.tcl $(TAS_FLOW)/chains.tcl flow/common/scan.tcl $(tas_stage_deps))
+$(TAS_BUILD)/8_global.odb: $(TAS_BUILD)/7_grid.odb $(call content,$(TAS_FLOW)/place.tcl $(TAS_FLOW)/chains.tcl flow/common/scan.tcl flow/common/spares.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/place.tcl)
 $(TAS_BUILD)/9_placed.odb: $(TAS_BUILD)/8_global.odb $(call content,$(TAS_FLOW)/detail.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/detail.tcl)

@@ -57,7 +57,7 @@ $(TILE_BUILD)/5_pins.odb: $(TILE_BUILD)/4_scan.odb $(call content,$(TILE_FLOW)/p
 	$(call run_layout,$(TILE_FLOW)/pins.tcl)
 $(TILE_BUILD)/6_grid.odb: $(TILE_BUILD)/5_pins.odb $(call content,$(TILE_FLOW)/grid.tcl)
 	$(call run_layout,$(TILE_FLOW)/grid.tcl)
-$(TILE_BUILD)/7_global.odb: $(TILE_BUILD)/6_grid.odb $(call content,$(TILE_FLOW)/place.tcl)
+$(TILE_BUILD)/7_global.odb: $(TILE_BUILD)/6_grid.odb $(call content,$(TILE_FLOW)/place.tcl flow/common/spares.tcl)
 	$(call run_layout,$(TILE_FLOW)/place.tcl)
 $(TILE_BUILD)/8_repair.odb: $(TILE_BUILD)/7_global.odb $(call content,$(TILE_FLOW)/repair.tcl)
 	$(call run_layout,$(TILE_FLOW)/repair.tcl)
