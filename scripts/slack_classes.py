@@ -10,6 +10,11 @@ import sys
 from pathlib import Path
 
 BINS = [(None, 20), (20, 40), (40, 60), (60, 100), (100, None)]
+# A fix that adds a gate costs about 20 ps and 7 ps for every um from the path to its spare,
+# and 5 ps stay for the difference between the flow's timing and sign-off's.
+GATE_PS = 20.0
+DETOUR_PS_PER_UM = 7.0
+MARGIN_PS = 5.0
 RESET_STARTS = re.compile(r"^(tile_rst_n|u_core_reset\.|u_fabric_reset\.)")
 TOP_CLASSES = [
     ("read mux", r"^u_read_mux\."),
@@ -107,6 +112,23 @@ def top_class(name):
     return "other"
 
 
+def spare_groups(centres):
+    """Centre of each spare group, the mean of its cells' centres."""
+    cells = {}
+    for name, point in centres.items():
+        match = re.match(r"(spare_\w+?_\d+)_", name)
+        if match:
+            cells.setdefault(match.group(1), []).append(point)
+    return [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            for points in cells.values()]
+
+
+def in_reach(row, groups):
+    reach = (row["slack"] - GATE_PS - MARGIN_PS) / DETOUR_PS_PER_UM
+    distance = min(abs(row["x"] - x) + abs(row["y"] - y) for x, y in groups)
+    return reach >= distance
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
@@ -116,9 +138,9 @@ def bin_counts(values):
     return [sum(1 for v in values if (low is None or v >= low) and (high is None or v < high)) for low, high in BINS]
 
 
-def table(title, groups):
+def table(title, groups, spares):
     header = (f"{'class':<30} {'ends':>5} {'worst':>7} {'p10':>7} {'median':>7} {'<20':>5} {'20-40':>5} "
-              f"{'40-60':>5} {'60-100':>6} {'>=100':>5} {'reset':>5}  bounding box (um)")
+              f"{'40-60':>5} {'60-100':>6} {'>=100':>5} {'reset':>5} {'reach':>6}  bounding box (um)")
     lines = [title, header]
     for label, rows in groups:
         slacks = [row["slack"] for row in rows]
@@ -127,9 +149,10 @@ def table(title, groups):
         box = f"({min(xs):.1f}, {min(ys):.1f}) to ({max(xs):.1f}, {max(ys):.1f})"
         counts = bin_counts(slacks)
         resets = sum(1 for row in rows if RESET_STARTS.match(row["start"]))
+        reach = f"{100.0 * sum(in_reach(row, spares) for row in rows) / len(rows):5.1f}%" if spares else "-"
         lines.append(f"{label:<30} {len(rows):>5} {min(slacks):>7.2f} {percentile(slacks, 0.1):>7.2f} "
                      f"{statistics.median(slacks):>7.2f} {counts[0]:>5} {counts[1]:>5} {counts[2]:>5} "
-                     f"{counts[3]:>6} {counts[4]:>5} {resets:>5}  {box}")
+                     f"{counts[3]:>6} {counts[4]:>5} {resets:>5} {reach:>6}  {box}")
     return lines
 
 
@@ -164,6 +187,8 @@ def main():
         endpoint, slack, start, clock = line.split("\t")
         level = "tile" if re.match(r"u_tile\d/", endpoint) else "top"
         # Scan data pins are timed through the scan mux, which functional mode holds off.
+        if re.match(r"(u_tile\d/)?spare_", endpoint):
+            continue
         if endpoint.endswith("/SI") or endpoint.endswith("/SE"):
             if slack != "-":
                 scan_slacks.append(float(slack))
@@ -224,15 +249,22 @@ def main():
     top_groups = [(label, rows) for label, rows in top_groups if rows]
     top_groups.append(("all top endpoints", top_rows))
 
+    # share of each class that can take a gate from the nearest spare group
+    tile_spares = spare_groups(tile_centres)
+    top_spares = spare_groups(top_centres)
+
     partial = [row["endpoint"] for row in tile_rows if row["copies"] != 8]
-    lines = table("tile, worst of the eight copies, slack in ps", tile_groups)
+    lines = table("tile, worst of the eight copies, slack in ps", tile_groups, tile_spares)
     lines.append(f"{len(tile_rows)} tile endpoints, {len(untimed['tile'])} data pins without a timed path, "
                  f"{len(partial)} timed in fewer than eight copies")
     lines.append("")
-    lines += table("top, slack in ps", top_groups)
+    lines += table("top, slack in ps", top_groups, top_spares)
     lines.append(f"{len(top_rows)} top endpoints, {len(untimed['top'])} data pins and ports without a timed path")
     if scan_slacks:
         lines.append(f"{len(scan_slacks)} scan data pins left out, worst {min(scan_slacks):.2f} ps")
+    lines.append(f"reach: share of the endpoints that can take a gate from the nearest of {len(tile_spares)} tile "
+                 f"and {len(top_spares)} top spare groups, at {GATE_PS:.0f} ps and {DETOUR_PS_PER_UM:.0f} ps/um "
+                 f"with {MARGIN_PS:.0f} ps kept")
     print("\n".join(lines))
     (out / "table.txt").write_text("\n".join(lines) + "\n")
 
