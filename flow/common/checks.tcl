@@ -4,6 +4,30 @@ proc fail_flow {message} {
 }
 
 proc check_constraints {} {
+    # spare cells and the clocks at their flops
+    set cells 0
+    set clocked [dict create core_clk 0 hclk 0]
+    set flops 0
+    set unclocked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        incr cells
+        if {![[$inst getMaster] isSequential]} continue
+        set clocks [get_property [get_pins $name/CLK] clocks]
+        if {![llength $clocks]} {
+            lappend unclocked $name
+            continue
+        }
+        incr flops
+        foreach clock $clocks { dict incr clocked [get_name $clock] }
+    }
+    set domains [join [lmap {clock count} $clocked { format "%s %d" $clock $count }] ", "]
+    puts "constraints: $cells spare cells, $flops spare flops clocked ($domains)"
+    if {[llength $unclocked]} {
+        fail_flow "[llength $unclocked] spare flops without a clock: [lrange $unclocked 0 4]"
+    }
+
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
     if {[string trim $text] ne ""} {
         puts $text
