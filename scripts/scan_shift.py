@@ -7,7 +7,9 @@ import sys
 
 
 def module_counts(paths):
+    """Scan flops of each module, functional and spare apart, and the instances of other masters."""
     scan_flops = {}
+    spare_flops = {}
     instances = {}
     for path in paths:
         module = None
@@ -16,20 +18,23 @@ def module_counts(paths):
             if words[:1] == ["module"]:
                 module = re.match(r"\\?([\w$]+)", words[1]).group(1)
                 scan_flops[module] = 0
+                spare_flops[module] = 0
                 instances[module] = {}
             elif module and len(words) >= 2 and re.fullmatch(r"\w+", words[0]):
-                if words[0].startswith("SDF"):
+                if words[0].startswith("SDF") and words[1].lstrip("\\").startswith("spare_"):
+                    spare_flops[module] += 1
+                elif words[0].startswith("SDF"):
                     scan_flops[module] += 1
                 else:
                     instances[module][words[0]] = instances[module].get(words[0], 0) + 1
-    return scan_flops, instances
+    return scan_flops, spare_flops, instances
 
 
-def flops_under(module, scan_flops, instances):
-    total = scan_flops.get(module, 0)
+def flops_under(module, flops, instances):
+    total = flops.get(module, 0)
     for child, count in instances.get(module, {}).items():
-        if child in scan_flops and child != module:
-            total += count * flops_under(child, scan_flops, instances)
+        if child in flops and child != module:
+            total += count * flops_under(child, flops, instances)
     return total
 
 
@@ -41,11 +46,12 @@ def main():
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
-    scan_flops, instances = module_counts(args.netlists)
+    scan_flops, spare_flops, instances = module_counts(args.netlists)
     if args.top not in scan_flops:
         print("scan_shift %s: FAIL, module %s is in no netlist" % (args.top, args.top))
         return 1
     expected = flops_under(args.top, scan_flops, instances)
+    spares = flops_under(args.top, spare_flops, instances)
 
     chains = {}
     passed = False
@@ -66,9 +72,12 @@ def main():
         if flush != length or right != bits or int(length) == 0:
             misses.append("chain %d" % chain)
     total = sum(int(chains[c][1]) for c in chains)
-    print("scan flops in the chains %d, in the netlist %d" % (total, expected))
-    if total != expected:
-        misses.append("%d of %d scan flops shifted" % (total, expected))
+    print("scan flops in the chains %d, functional scan flops in the netlist %d" % (total, expected))
+    if total == expected:
+        print("spare flops off the chains %d" % spares)
+    else:
+        print("spare flops in the netlist %d" % spares)
+        misses.append("%d scan flops shifted, %d functional ones in the netlist" % (total, expected))
     if not passed:
         misses.append("no pass line from the simulation")
 
