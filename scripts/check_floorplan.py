@@ -2,24 +2,54 @@
 """Holds the placed top and tile to the floorplan and scan targets of the specification."""
 
 import argparse
+import collections
 import re
 import sys
 
+# spare groups planned in each region of each level
+SPARE_GROUPS = {
+    "tile": {"lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3, "best": 2},
+    "top": {"input": 3, "bridge": 2, "channel": 6, "sequencer": 4, "middle": 6, "east": 5},
+}
+SPARE_FLOPS = {"tile": 1, "top": 2}
+SPARE_GATES = [
+    ("nand2_0", "NAND2x1_ASAP7_75t_R"), ("nand2_1", "NAND2x1_ASAP7_75t_R"),
+    ("nor2_0", "NOR2x1_ASAP7_75t_R"), ("nor2_1", "NOR2x1_ASAP7_75t_R"),
+    ("inv", "INVx2_ASAP7_75t_R"), ("aoi21", "AOI21x1_ASAP7_75t_R"), ("oai21", "OAI21x1_ASAP7_75t_R"),
+    ("ao22", "AO22x1_ASAP7_75t_R"), ("xor2", "XOR2x1_ASAP7_75t_L"), ("buf", "BUFx4_ASAP7_75t_R"),
+]
+SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+SPARE_TIES = [("tiehi", "TIEHIx1_ASAP7_75t_L"), ("tielo", "TIELOx1_ASAP7_75t_L"), ("tie", "TIELOx1_ASAP7_75t_L")]
 
-def read_lef_sizes(paths):
+# functional cells that span each region of the tile
+TILE_REGIONS = {"lane%d" % lane: r"^lane\[%d\]\.u_lane\." % lane for lane in range(4)}
+TILE_REGIONS["best"] = r"^best_"
+
+
+def read_lef(paths):
+    """Sizes of the cells, macros and sites, and the signal pins of each cell by direction."""
     sizes = {}
+    pins = collections.defaultdict(dict)
     for path in paths:
-        name = None
+        name = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
-                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                if len(words) >= 2 and (words[0] == "MACRO" or (words[0] == "SITE" and name is None)):
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[name][pin] = words[1]
+                elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    pins[name].pop(pin, None)
+                elif name and words[:1] == ["END"] and words[1:2] == [pin]:
+                    pin = None
                 elif name and words[:1] == ["END"] and words[1:2] == [name]:
                     name = None
-    return sizes
+    return sizes, pins
 
 
 def statements(text, section):
@@ -36,8 +66,10 @@ class Design:
         die = [float(v) / self.units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
         self.die = die
         self.components = {}
+        self.masters = {}
         for body in statements(text, "COMPONENTS"):
             words = body.split()
+            self.masters[words[0].replace("\\", "")] = words[1]
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", body)
             if place:
                 x, y = float(place.group(2)) / self.units, float(place.group(3)) / self.units
@@ -57,6 +89,14 @@ class Design:
         for body in statements(text, "NETS"):
             name = body.split()[0].replace("\\", "")
             self.nets[name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", body)]
+        self.net_of = {}
+        for net, terms in self.nets.items():
+            for term in terms:
+                self.net_of.setdefault(term, net)
+        self.regions = {}
+        for body in statements(text, "REGIONS"):
+            rects = re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", body)
+            self.regions[body.split()[0]] = [[float(v) / self.units for v in rect] for rect in rects]
         self.rows = [(m[0], float(m[1]) / self.units, float(m[2]) / self.units, int(m[3]), float(m[4]) / self.units)
                      for m in re.findall(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) \S+ ;", text, re.M)]
         self.blockages = []
@@ -106,10 +146,7 @@ def layer_number(name):
 
 def trace_chains(design, count, blocks):
     """Follows each scan_in[k] through scan flops, buffers and blocks (scan_in[i] to scan_out[i])."""
-    net_of = {}
-    for net, terms in design.nets.items():
-        for term in terms:
-            net_of.setdefault(term, net)
+    net_of = design.net_of
 
     def next_stage(net):
         queue = [net]
@@ -168,19 +205,163 @@ def trace_chains(design, count, blocks):
                 seen.add(step[0])
             net = net_of.get(step)
         chains.append((ended, flops))
-    scan_flops = [n for n, c in design.components.items() if c[0].startswith("SDF")]
-    return chains, len(scan_flops) - len(seen & set(scan_flops))
+    return chains, seen
 
 
-def check_tile(report, tile, sizes, settings):
-    cells = 0.0
+def check_chains(report, level, design, count, blocks):
+    chains, chained = trace_chains(design, count, blocks)
+    complete = sum(1 for ended, flops in chains if ended and flops)
+    scan_flops = {n for n, c in design.components.items() if c[0].startswith("SDF")}
+    spares = {n for n in scan_flops if n.startswith("spare_")}
+    loose = scan_flops - spares - chained
+    stitched = spares & chained
+    report.item("%s scan chains" % level, complete == count and not loose and not stitched,
+                "%d of %d chains complete (%s%s flops), %d functional scan flops in no chain, "
+                "%d spare flops off the chains, %d in one%s"
+                % (complete, count, "/".join(str(f) for _, f in chains), " top" if blocks else "", len(loose),
+                   len(spares - stitched), len(stitched), (": " + " ".join(sorted(stitched)[:4])) if stitched else ""))
+
+
+def spare_roles(level):
+    flops = [("flop_%d" % index, SPARE_FLOP) for index in range(SPARE_FLOPS[level])]
+    return dict(SPARE_GATES + flops + SPARE_TIES)
+
+
+def clock_nets(design, port):
+    """The clock's net and those of its tree, through buffers and inverters but not clock gates."""
+    nets = set()
+    queue = [design.net_of.get(("PIN", port))]
+    while queue:
+        net = queue.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        for comp, pin in design.nets.get(net, []):
+            if pin == "A" and design.masters.get(comp, "").startswith(("BUF", "INV", "HB")):
+                queue.append(design.net_of.get((comp, "Y")))
+    return nets
+
+
+def inside(cell, rects):
+    return any(r[0] - 0.001 <= cell[0] and cell[2] <= r[2] + 0.001 and r[1] - 0.001 <= cell[1] and cell[3] <= r[3] + 0.001
+               for r in rects)
+
+
+def overlaps(cell, rects):
+    return any(cell[0] < r[2] - 0.001 and r[0] < cell[2] - 0.001 and cell[1] < r[3] - 0.001 and r[1] < cell[3] - 0.001
+               for r in rects)
+
+
+def check_spares(report, level, design, sizes, pins, regions, fences, domains):
+    """Spare groups against the plan of the level: counts, places and connections.
+
+    regions holds the rectangles of each region and domains the clock port of its flops. The
+    cells of a region that is not in fences keep out of every rectangle in fences.
+    """
+    planned = SPARE_GROUPS[level]
+    roles = spare_roles(level)
+    name_pattern = re.compile(r"^spare_(%s)_(\d+)_(\w+)$" % "|".join(sorted(planned, key=len, reverse=True)))
+
+    groups = collections.defaultdict(dict)
+    strays = []
+    for name, master in design.masters.items():
+        if not name.startswith("spare_"):
+            continue
+        match = name_pattern.match(name)
+        if not match or roles.get(match.group(3)) != master:
+            strays.append(name)
+            continue
+        groups[(match.group(1), int(match.group(2)))][match.group(3)] = name
+    cells = sum(len(members) for members in groups.values())
+    report.item("%s spare names" % level, cells > 0 and not strays,
+                "%d spare cells in %d groups, %d off the plan of regions, roles and cells%s"
+                % (cells, len(groups), len(strays), (": " + " ".join(sorted(strays)[:4])) if strays else ""))
+
+    # counts by kind in each region
+    for region, count in planned.items():
+        kinds = collections.Counter()
+        expected = collections.Counter()
+        numbers = sorted(number for (where, number) in groups if where == region)
+        incomplete = []
+        for number in numbers:
+            members = groups[(region, number)]
+            for role in members:
+                kinds[re.sub(r"_\d+$", "", role)] += 1
+            if set(members) != set(roles):
+                incomplete.append("%s_%d" % (region, number))
+        for role in roles:
+            expected[re.sub(r"_\d+$", "", role)] += count
+        ok = kinds == expected and numbers == list(range(count)) and not incomplete
+        report.item("%s spares %s" % (level, region), ok,
+                    "%d of %d groups%s: %s"
+                    % (len(numbers), count, (", incomplete " + " ".join(incomplete[:4])) if incomplete else "",
+                       ", ".join("%s %d/%d" % (kind, kinds[kind], expected[kind]) for kind in expected)))
+
+    # places
+    outside = []
+    for (region, number), members in groups.items():
+        for name in members.values():
+            if name not in design.components:
+                outside.append(name + " (not placed)")
+                continue
+            cell = box(design, sizes, name) if design.components[name][0] in sizes else None
+            if cell is None or not regions.get(region) or not inside(cell, regions[region]) \
+                    or (region not in fences and overlaps(cell, sum(fences.values(), []))):
+                outside.append(name)
+    report.item("%s spare places" % level, cells > 0 and not outside,
+                "%d of %d spare cells inside their regions%s"
+                % (cells - len(outside), cells, (", off: " + " ".join(sorted(outside)[:4])) if outside else "")
+                if cells else "no spare cells")
+
+    # connections
+    trees = {port: clock_nets(design, port) for port in set(domains.values())}
+    faults = []
+    clocked = 0
+    for (region, number), members in sorted(groups.items()):
+        group = "%s_%d" % (region, number)
+        tied = design.net_of.get(("spare_%s_tie" % group, "L")) if "tie" in members else None
+        if tied != "spare_%s_tied" % group:
+            faults.append("tie of %s drives %s" % (group, tied or "no net"))
+            tied = None
+        for role, name in members.items():
+            if not pins.get(design.masters[name]):
+                faults.append("no LEF pins for %s" % design.masters[name])
+            for pin, direction in sorted(pins.get(design.masters[name], {}).items()):
+                net = design.net_of.get((name, pin))
+                if role == "tie" and pin == "L":
+                    continue
+                if direction == "OUTPUT" and net is not None:
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+                elif direction == "INPUT" and pin == "CLK":
+                    if net in trees[domains[region]]:
+                        clocked += 1
+                    else:
+                        faults.append("%s/CLK on %s, off the %s tree" % (name, net or "no net", domains[region]))
+                elif direction == "INPUT" and (net is None or net != tied):
+                    faults.append("%s/%s %s" % (name, pin, "on " + net if net else "floating"))
+        names = set(members.values())
+        for comp, pin in design.nets.get(tied, []):
+            if comp not in names:
+                faults.append("%s reaches %s/%s" % (tied, comp, pin))
+    report.item("%s spare pins" % level, cells > 0 and not faults,
+                "inputs on their groups' tie nets, %d clock pins on %s, outputs open%s"
+                % (clocked, " and ".join(sorted(trees)), (", faults: " + "; ".join(faults[:3])) if faults else "")
+                if cells else "no spare cells")
+
+
+def check_tile(report, tile, sizes, pins, settings):
+    area = collections.Counter()
+    placed = collections.Counter()
     for name, (master, x, y, orient) in tile.components.items():
         if master in sizes and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
-            cells += sizes[master][0] * sizes[master][1]
+            kind = "spare" if name.startswith("spare_") else "functional"
+            area[kind] += sizes[master][0] * sizes[master][1]
+            placed[kind] += 1
     core_area = sum(count * step * sizes[site][1] for site, x, y, count, step in tile.rows)
-    utilization = 100.0 * cells / core_area
+    utilization = 100.0 * sum(area.values()) / core_area
     report.item("tile utilization", abs(utilization - 58.0) <= 3.0,
-                "%.1f%% of %.0f um2 (target 58 +- 3)" % (utilization, core_area))
+                "%.1f%% of %.0f um2 (target 58 +- 3), %d functional cells of %.0f um2, %d spare cells of %.1f um2"
+                % (utilization, core_area, placed["functional"], area["functional"], placed["spare"], area["spare"]))
 
     pairs_ok = True
     for name in tile.pins:
@@ -200,14 +381,19 @@ def check_tile(report, tile, sizes, settings):
     report.item("tile routing layers", top == 6 and max(pin_layers) <= 6,
                 "flow signal layers %s, pins up to M%d" % (settings["tile_layers"], max(pin_layers)))
 
-    chains, loose = trace_chains(tile, 4, set())
-    complete = sum(1 for ended, flops in chains if ended and flops)
-    report.item("tile scan chains", complete == 4 and loose == 0,
-                "%d of 4 chains complete (%s flops), %d scan flops in no chain"
-                % (complete, "/".join(str(f) for _, f in chains), loose))
+    check_chains(report, "tile", tile, 4, set())
+
+    regions = {}
+    for region, pattern in TILE_REGIONS.items():
+        cells = [box(tile, sizes, name) for name, component in tile.components.items()
+                 if re.search(pattern, name) and component[0] in sizes]
+        if cells:
+            regions[region] = [[min(c[0] for c in cells), min(c[1] for c in cells),
+                                max(c[2] for c in cells), max(c[3] for c in cells)]]
+    check_spares(report, "tile", tile, sizes, pins, regions, {}, dict.fromkeys(TILE_REGIONS, "core_clk"))
 
 
-def check_top(report, top, sizes, settings):
+def check_top(report, top, sizes, pins, settings):
     x0, y0, x1, y1 = top.die
     width, height = x1 - x0, y1 - y0
     report.item("outline", 1.8 <= width / height <= 2.3, "%.2f x %.2f um, aspect %.2f" % (width, height, width / height))
@@ -292,11 +478,22 @@ def check_top(report, top, sizes, settings):
     report.item("top supply layers", {"M8", "M9"} <= top.supply_layers and "M9" in top.supply_pin_layers,
                 "grid on %s, supply pins on %s" % (" ".join(sorted(top.supply_layers)), " ".join(sorted(top.supply_pin_layers))))
 
-    chains, loose = trace_chains(top, 9, {"tas_tile"})
-    complete = sum(1 for ended, flops in chains if ended and flops)
-    report.item("top scan chains", complete == 9 and loose == 0,
-                "%d of 9 chains complete (%s top flops), %d scan flops in no chain"
-                % (complete, "/".join(str(f) for _, f in chains), loose))
+    check_chains(report, "top", top, 9, {"tas_tile"})
+
+    # Regions of the spare groups. The strips and channels follow from the macros, and the
+    # fenced regions are the fences themselves.
+    fences = {"bridge": top.regions.get("bridge", []), "sequencer": top.regions.get("sequencer", []),
+              "east": top.regions.get("decision", [])}
+    others = {name: rects for name, rects in top.regions.items() if name not in ("bridge", "sequencer", "decision")}
+    regions = dict(fences)
+    if srams and tiles:
+        regions["input"] = [[x0, y0, min(b[0] for b in srams.values()), y1]]
+        regions["channel"] = [[min(b[0] for b in srams.values()), y0, max(b[2] for b in srams.values()), y1]]
+        regions["middle"] = [[min(tiles[n][0] for n in tiles), max(tiles[n][3] for n in south),
+                              max(tiles[n][2] for n in tiles), min(tiles[n][1] for n in north)]]
+    domains = dict.fromkeys(SPARE_GROUPS["top"], "core_clk")
+    domains["bridge"] = "hclk"
+    check_spares(report, "top", top, sizes, pins, regions, dict(fences, **others), domains)
 
 
 def main():
@@ -317,10 +514,10 @@ def main():
             print("MISS  setting %s not found in the flow" % key)
             return 1
 
-    sizes = read_lef_sizes(args.lef)
+    sizes, pins = read_lef(args.lef)
     report = Report()
-    check_tile(report, Design(args.tile), sizes, settings)
-    check_top(report, Design(args.top), sizes, settings)
+    check_tile(report, Design(args.tile), sizes, pins, settings)
+    check_top(report, Design(args.top), sizes, pins, settings)
     print("floorplan check: %s" % ("pass" if not report.misses else "%d misses" % report.misses))
     return 1 if report.misses else 0
 
