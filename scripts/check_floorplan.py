@@ -88,7 +88,8 @@ class Design:
         self.nets = {}
         for body in statements(text, "NETS"):
             name = body.split()[0].replace("\\", "")
-            self.nets[name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", body)]
+            terms = re.split(r"\s\+\s", body, maxsplit=1)[0]
+            self.nets[name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", terms)]
         self.net_of = {}
         for net, terms in self.nets.items():
             for term in terms:
