@@ -103,7 +103,14 @@ def main():
         if index in label:
             continue
         added = next((kind for kind, pattern in ADDED if pattern.search(name)), None)
-        if master.startswith(("TIEHI", "TIELO")):
+        # Spare cells drive nothing, so no search reaches them, and each takes the unit that
+        # its name matches, as a register does.
+        if name.startswith("spare_"):
+            unit = register_unit(name, units)
+            if unit is None:
+                sys.exit("cell units: spare cell %s matches no unit" % name)
+            label[index] = unit
+        elif master.startswith(("TIEHI", "TIELO")):
             label[index] = "tie cells"
         elif added:
             label[index] = added

@@ -25,7 +25,9 @@ class Report:
 
 
 def flavour_counts(path, module):
+    """Kit cells of the module by flavour, and the number of them that are spare cells."""
     counts = {"L": 0, "R": 0, "SL": 0}
+    spares = 0
     inside = False
     for line in open(path):
         words = line.split()
@@ -35,12 +37,14 @@ def flavour_counts(path, module):
             match = re.fullmatch(r"(\w+)_ASAP7_75t_(L|R|SL)", words[0])
             if match and not match.group(1).startswith(("TAPCELL", "FILLER", "DECAP")):
                 counts[match.group(2)] += 1
-    return counts
+                if len(words) > 1 and words[1].lstrip("\\").startswith("spare_"):
+                    spares += 1
+    return counts, spares
 
 
 def check_flavours(report, level, path, module):
     try:
-        counts = flavour_counts(path, module)
+        counts, spares = flavour_counts(path, module)
     except OSError as error:
         return report.unread("slvt %s" % level, error)
     total = sum(counts.values())
@@ -49,8 +53,8 @@ def check_flavours(report, level, path, module):
     share = 100.0 * counts["SL"] / total
     limit = int(total * SLVT_LIMIT_PCT / 100.0)
     report.item("slvt %s" % level, counts["SL"] <= limit,
-                "%.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d; at most %.0f%%, %d cells)"
-                % (share, total, counts["L"], counts["R"], counts["SL"], SLVT_LIMIT_PCT, limit))
+                "%.1f%% SLVT of %d cells, %d functional and %d spare (LVT %d, RVT %d, SLVT %d; at most %.0f%%, %d cells)"
+                % (share, total, total - spares, spares, counts["L"], counts["R"], counts["SL"], SLVT_LIMIT_PCT, limit))
 
 
 def check_floorplan(report, args):

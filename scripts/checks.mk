@@ -145,9 +145,9 @@ check-targets: clock-report
 	  --clock $(CHECKS_BUILD)/clock_tile.txt --clock $(CHECKS_BUILD)/clock_top.txt
 
 # placed cells of each level by unit of the specification
-tile_units = 'lane_0=^lane\[0\]' 'lane_1=^lane\[1\]' 'lane_2=^lane\[2\]' 'lane_3=^lane\[3\]' \
+tile_units = 'spare_cells=^spare_' 'lane_0=^lane\[0\]' 'lane_1=^lane\[1\]' 'lane_2=^lane\[2\]' 'lane_3=^lane\[3\]' \
   'east_best_register=^east_best' 'tile_best=^best_' 'west_input_register=^(tone_|upd_|pass_stage|last_stage|first_stage|tile_index)'
-top_units = 'definitions=^u_definitions' 'read_mux=^u_read_mux' 'ingest=^u_ingest' 'SNR_conversion=^u_snr_convert' \
+top_units = 'spare_cells=^spare_' 'definitions=^u_definitions' 'read_mux=^u_read_mux' 'ingest=^u_ingest' 'SNR_conversion=^u_snr_convert' \
   'SNR_offset=^u_snr_offset' 'AHB-Lite_bridge=^u_bridge' 'row_merge=^u_row_merge' 'sequencer=^u_sequencer' 'tag_queue=^u_tag_queue' \
   'reset_synchronizers=^(u_fabric_reset|u_core_reset|tile_rst_n)'
 
