@@ -69,9 +69,12 @@ $(CHECKS_BUILD)/cells/models.v: $(FLOW_LIBS_SLOW)
 	{ $(foreach lib,$^,echo "read_liberty -ignore_miss_func $(lib)";) echo "write_verilog -noattr $@"; } > $(@D)/models.ys
 	TMPDIR=/tmp yosys -q $(@D)/models.ys > $(@D)/models.log 2>&1 || { tail $(@D)/models.log; exit 1; }
 
-# empty modules for the cells without pins, such as taps: $(1) netlists, $(2) output
+# empty modules for the cells written without pins, such as taps: $(1) netlists, $(2) output.
+# A cell that the models define, such as a spare tie cell with its output open, keeps its model.
 define physical_cells
-	grep -ohE '^\s*\w+ \S+ \(\);' $(1) | awk '{print $$1}' | sort -u | awk '{print "module " $$1 ";\nendmodule"}' > $(2)
+	grep -ohE '^\s*\w+ \S+ \(\);' $(1) | awk '{print $$1}' | sort -u | \
+	  awk 'NR == FNR { if ($$1 == "module") { sub(/\(.*/, "", $$2); known[$$2] = 1 }; next } \
+	    !($$1 in known) { print "module " $$1 ";\nendmodule" }' $(CHECKS_BUILD)/cells/models.v - > $(2)
 endef
 
 cell_models = $(CHECKS_BUILD)/cells/models.v tb/tas_clock_gate_cell.v
