@@ -18,7 +18,7 @@ CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
-  check-targets clock-report slack-classes
+  check-targets clock-report slack-classes spare-pictures
 checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
 
 # flat timing, one session a corner and mode
@@ -168,3 +168,11 @@ cell-units:
 pin-table:
 	@mkdir -p $(CHECKS_BUILD)
 	@python3 scripts/pin_table.py $(TAS_FINAL).def | tee $(CHECKS_BUILD)/pin_table.txt
+
+# pictures of both routed levels with the spare groups marked
+spare-pictures:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/spare_picture.py --def $(TILE_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS)) \
+	  --title "tas_tile, routed" --out $(CHECKS_BUILD)/spares_tile.png
+	python3 scripts/spare_picture.py --def $(TAS_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
+	  --title "tas, routed" --out $(CHECKS_BUILD)/spares_top.png
