@@ -950,7 +950,11 @@ over the logic that each serves. In a tile, the cells of each lane are cut into 
 of equal count along the longer side of their spread, and a group goes to the median of
 each part. The best-hypothesis compare gets two groups the same way. At the top, the regions
 are found from the fences, the macros and the channels, and the groups go over the cells
-that global placement put in each region, or spread along a region that holds few.
+that global placement put in each region, or spread along a region that holds few. The
+middle channel's groups are spread evenly along its length: its own logic, the offset stage,
+sits at its east mouth beside the east strip's groups, and the nets between the tiles and the
+east strip run its whole length. Placed over its cells, five of its six groups fell within
+25 um of that mouth (run p1).
 
 .. list-table:: Spare groups by region
    :header-rows: 1

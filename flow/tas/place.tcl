@@ -57,9 +57,11 @@ global_placement -timing_driven -routability_driven -density 0.6
 stitch_top_chains
 
 # Spare groups in every region, placed over the logic that global placement put there, or
-# spread along a region that holds little. The specification's section on spare cells derives
+# spread along a region that holds little. The middle channel's groups are spread along its
+# length, since its logic (the offset stage) sits at its east mouth beside the east strip's
+# groups, and the tiles' nets run its whole length. The specification's section on spare cells derives
 # the mix, the count and the reach. The fabric half of the bridge gets flops on hclk.
-proc region_positions {box count} {
+proc region_positions {box count {spread 0}} {
     lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +69,7 @@ proc region_positions {box count} {
         lassign [$inst getLocation] x y
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { lappend cells $inst }
     }
-    if {[llength $cells] >= 4 * $count} {
+    if {!$spread && [llength $cells] >= 4 * $count} {
         return [spare_positions $cells $count]
     }
     lassign $box x0 y0 x1 y1
@@ -83,9 +85,9 @@ proc region_positions {box count} {
     return $positions
 }
 
-proc add_spare_region {region box count flops clock} {
+proc add_spare_region {region box count flops clock {spread 0}} {
     set index 0
-    foreach position [region_positions $box $count] {
+    foreach position [region_positions $box $count $spread] {
         add_spare_group ${region}_$index {*}$position $box $flops $clock
         incr index
     }
@@ -110,7 +112,7 @@ foreach position [region_positions [list [expr {$column2 + $sram_width}] 0 $colu
     incr index
 }
 add_spare_region sequencer [list $sram_east 0 $tile_west $die_height] 4 2 $core_clock
-add_spare_region middle [list $tile_west $south_tile_top $tile_east $north_tile_y] 6 2 $core_clock
+add_spare_region middle [list $tile_west $south_tile_top $tile_east $north_tile_y] 6 2 $core_clock 1
 add_spare_region east [list $tile_east 0 $die_width $die_height] 5 2 $core_clock
 global_connect
 
