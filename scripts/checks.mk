@@ -18,7 +18,7 @@ CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
-  check-targets clock-report slack-classes spare-pictures
+  check-targets clock-report slack-classes spare-pictures spare-trials
 checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
 
 # flat timing, one session a corner and mode
@@ -176,3 +176,12 @@ spare-pictures:
 	  --title "tas_tile, routed" --out $(CHECKS_BUILD)/spares_tile.png
 	python3 scripts/spare_picture.py --def $(TAS_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
 	  --title "tas, routed" --out $(CHECKS_BUILD)/spares_top.png
+
+# the floorplan check's spare rules, each seen to fail once on a broken copy of the placed
+# DEF that the floorplan check reads (not in CI)
+TRIAL_TOP ?= build/tas/9_placed.def
+TRIAL_TILE ?= build/tas_tile/10_clock.def
+spare-trials:
+	python3 scripts/spare_trials.py --top $(TRIAL_TOP) --tile $(TRIAL_TILE) \
+	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) --flow flow \
+	  --out $(CHECKS_BUILD)/spare_trials
