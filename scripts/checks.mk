@@ -18,7 +18,7 @@ CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
-  check-targets clock-report slack-classes spare-pictures spare-trials
+  check-targets clock-report slack-classes spare-pictures spare-trials spare-power
 checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
 
 # flat timing, one session a corner and mode
@@ -185,3 +185,14 @@ spare-trials:
 	python3 scripts/spare_trials.py --top $(TRIAL_TOP) --tile $(TRIAL_TILE) \
 	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) --flow flow \
 	  --out $(CHECKS_BUILD)/spare_trials
+
+# power of the spare cells of both levels at the typical corner
+spare-power: export FLAT_TOP_NETLIST = $(TAS_FINAL).v
+spare-power: export FLAT_TILE_NETLIST = $(TILE_FINAL).v
+spare-power: export FLAT_TOP_SPEF = $(TAS_SPEF)
+spare-power: export FLAT_TILE_SPEF = $(TILE_SPEF)
+spare-power: export FLAT_LEFS = $(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF)
+spare-power: export FLAT_LIBS = $(FLOW_LIBS_TYPICAL) $(CHECK_SRAM_LIB)
+spare-power: export FLAT_SDC = constraints/tas_func.sdc
+spare-power:
+	$(call run_timing,scripts/spare_power.tcl,$(CHECKS_BUILD)/spare_power.log)
