@@ -196,3 +196,16 @@ spare-power: export FLAT_LIBS = $(FLOW_LIBS_TYPICAL) $(CHECK_SRAM_LIB)
 spare-power: export FLAT_SDC = constraints/tas_func.sdc
 spare-power:
 	$(call run_timing,scripts/spare_power.tcl,$(CHECKS_BUILD)/spare_power.log)
+
+# spare cells of each level and the free tracks around each group, for a metal-only fix
+.PHONY: spare-table
+spare-table:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/spare_table_tile.txt $(CHECKS_BUILD)/spare_table_top.txt
+	@status=0; \
+	python3 scripts/spare_table.py --level tile --def $(TILE_FINAL).def --layers M2-M6 \
+	  $(addprefix --lef ,$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS)) --out $(CHECKS_BUILD)/spare_table_tile.txt || status=1; \
+	python3 scripts/spare_table.py --level top --def $(TAS_FINAL).def --layers M2-M7 \
+	  $(addprefix --lef ,$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
+	  --out $(CHECKS_BUILD)/spare_table_top.txt || status=1; \
+	exit $$status
