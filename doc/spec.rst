@@ -949,12 +949,17 @@ The groups are placed by the flow right after the chains are stitched at global 
 over the logic that each serves. In a tile, the cells of each lane are cut into three parts
 of equal count along the longer side of their spread, and a group goes to the median of
 each part. The best-hypothesis compare gets two groups the same way. At the top, the regions
-are found from the fences, the macros and the channels, and the groups go over the cells
-that global placement put in each region, or spread along a region that holds few. The
-middle channel's groups are spread evenly along its length: its own logic, the offset stage,
-sits at its east mouth beside the east strip's groups, and the nets between the tiles and the
-east strip run its whole length. Placed over its cells, five of its six groups fell within
-25 um of that mouth (run p1).
+are found from the fences, the macros and the channels. In the input strip, the bridge's
+fence and the east strip the groups go over the cells that global placement put there, the
+same way. In the sequencer strip, the SRAM channels and the middle channel they are spread
+evenly along the region, because their logic lies along it: the definitions run the whole
+sequencer strip, with the core half of the bridge at its north end; the SRAMs' pins line the
+channels over the height of each SRAM; and the nets between the tiles and the east strip run
+the length of the middle channel, whose own logic, the offset stage, sits at its east mouth
+beside the east strip's groups. Placed over their cells, five of the middle channel's six
+groups fell within 25 um of that mouth, the sequencer strip's four kept the bridge's core
+half 65 um from the nearest, and the channels' six reached 30% of the SRAM input pins
+(run p1).
 
 .. list-table:: Spare groups by region
    :header-rows: 1
@@ -986,14 +991,16 @@ east strip run its whole length. Placed over its cells, five of its six groups f
      - 4
      - ``hclk``
    * - ``tas``
-     - SRAM channels with the read mux: two in each channel and two between the SRAM rows
-     - 6
-     - 12
+     - SRAM channels with the read mux: three along each SRAM row in each of the two
+       channels, and two between the SRAM rows
+     - 14
+     - 28
      - ``core_clk``
    * - ``tas``
-     - sequencer strip, with the tag queue's second stage
-     - 4
-     - 8
+     - sequencer strip, with the definitions, the tag queue's second stage and the core
+       half of the bridge
+     - 5
+     - 10
      - ``core_clk``
    * - ``tas``
      - middle channel, with the offset stage
@@ -1006,8 +1013,8 @@ east strip run its whole length. Placed over its cells, five of its six groups f
      - 10
      - ``core_clk``
 
-A tile has 14 groups (196 cells, 21.6 um^2, 0.39 points of its core) and the top 26 groups
-(390 cells, 49.7 um^2). The tile's outline cannot grow, and its utilization of 60.4% by the
+A tile has 14 groups (196 cells, 21.6 um^2, 0.39 points of its core) and the top 35 groups
+(525 cells, 66.9 um^2). The tile's outline cannot grow, and its utilization of 60.4% by the
 sign-off figure and 59.8% by the project's floorplan check in run s3 must both stay within
 58% plus or minus 3 points, which leaves about 33 um^2. That holds at most 21 groups before
 the repair and hold buffers that the spares bring. With 14 groups each serves about 400
@@ -1015,10 +1022,13 @@ um^2 of the core, a square of about 20 um, so a cell lies up to about 20 um from
 group measured along the rows and columns. That is within the reach of the median lane
 endpoint but not of its tenth percentile. A reach of 2.4 um for
 the lane pipeline's tenth percentile would need a group every 5 um, about 220 groups, which
-does not fit. The top has room for more groups, and its reach at the tenth percentile is at
-least 13 um in every class but ingest, whose registers sit under their pins in the input
-strip with three groups among them. The share of each class's endpoints that can take a gate
-from the nearest group is given by ``make slack-classes`` on a layout with spares.
+does not fit. The top has room for more groups, and its 35 groups are set by the reach of
+its classes: three along each SRAM row of a channel put every SRAM input pin within about
+14 um of a group, the reach of the tenth percentile of that class. Ingest is the exception:
+its registers sit under their pins in the input strip with three groups among them, and its
+endpoints between 20 and 60 ps can take a gate only from a group within 5 um. The share of
+each class's endpoints that can take a gate from the nearest group is given by ``make
+slack-classes`` on a layout with spares; run p1 gives it for release 2.1.
 
 
 Power grid

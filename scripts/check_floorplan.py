@@ -9,7 +9,7 @@ import sys
 # spare groups planned in each region of each level
 SPARE_GROUPS = {
     "tile": {"lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3, "best": 2},
-    "top": {"input": 3, "bridge": 2, "channel": 6, "sequencer": 4, "middle": 6, "east": 5},
+    "top": {"input": 3, "bridge": 2, "channel": 14, "sequencer": 5, "middle": 6, "east": 5},
 }
 SPARE_FLOPS = {"tile": 1, "top": 2}
 SPARE_GATES = [

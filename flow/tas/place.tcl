@@ -57,10 +57,9 @@ global_placement -timing_driven -routability_driven -density 0.6
 stitch_top_chains
 
 # Spare groups in every region, placed over the logic that global placement put there, or
-# spread along a region that holds little. The middle channel's groups are spread along its
-# length, since its logic (the offset stage) sits at its east mouth beside the east strip's
-# groups, and the tiles' nets run its whole length. The specification's section on spare cells derives
-# the mix, the count and the reach. The fabric half of the bridge gets flops on hclk.
+# spread evenly along a region whose logic lies along it. The specification's section on spare
+# cells derives the mix, the count, the reach and where each region's groups go. The fabric
+# half of the bridge gets flops on hclk.
 proc region_positions {box count {spread 0}} {
     lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
     set cells {}
@@ -101,17 +100,23 @@ lassign [lmap column $sram_columns { lindex $column 0 }] column0 column1 column2
 
 add_spare_region bridge [list 0 $bridge_y $input_width $die_height] 2 2 $fabric_clock
 add_spare_region input [list 0 0 $input_width $bridge_y] 3 2 $core_clock
-add_spare_region channel [list [expr {$column0 + $sram_width}] 0 $column1 $die_height] 2 2 $core_clock
-add_spare_group channel_2 [expr {($input_width + $sram_east) / 2 - 20}] [expr {$die_height / 2}] \
-    [list $input_width $sram_height $sram_east $north_sram_y] 2 $core_clock
-add_spare_group channel_3 [expr {($input_width + $sram_east) / 2 + 20}] [expr {$die_height / 2}] \
-    [list $input_width $sram_height $sram_east $north_sram_y] 2 $core_clock
-set index 4
-foreach position [region_positions [list [expr {$column2 + $sram_width}] 0 $column3 $die_height] 2] {
-    add_spare_group channel_$index {*}$position [list [expr {$column2 + $sram_width}] 0 $column3 $die_height] 2 $core_clock
+# three groups along each SRAM row of both channels, beside the SRAMs' pins, and two in the
+# gap between the SRAM rows
+set index 0
+foreach {x0 x1} [list [expr {$column0 + $sram_width}] $column1 [expr {$column2 + $sram_width}] $column3] {
+    foreach {y0 y1} [list 0 $sram_height $north_sram_y $die_height] {
+        foreach position [region_positions [list $x0 $y0 $x1 $y1] 3 1] {
+            add_spare_group channel_$index {*}$position [list $x0 0 $x1 $die_height] 2 $core_clock
+            incr index
+        }
+    }
+}
+foreach offset {-20 20} {
+    add_spare_group channel_$index [expr {($input_width + $sram_east) / 2 + $offset}] [expr {$die_height / 2}] \
+        [list $input_width $sram_height $sram_east $north_sram_y] 2 $core_clock
     incr index
 }
-add_spare_region sequencer [list $sram_east 0 $tile_west $die_height] 4 2 $core_clock
+add_spare_region sequencer [list $sram_east 0 $tile_west $die_height] 5 2 $core_clock 1
 add_spare_region middle [list $tile_west $south_tile_top $tile_east $north_tile_y] 6 2 $core_clock 1
 add_spare_region east [list $tile_east 0 $die_width $die_height] 5 2 $core_clock
 global_connect
