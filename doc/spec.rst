@@ -949,17 +949,20 @@ The groups are placed by the flow right after the chains are stitched at global 
 over the logic that each serves. In a tile, the cells of each lane are cut into three parts
 of equal count along the longer side of their spread, and a group goes to the median of
 each part. The best-hypothesis compare gets two groups the same way. At the top, the regions
-are found from the fences, the macros and the channels. In the input strip, the bridge's
-fence and the east strip the groups go over the cells that global placement put there, the
-same way. In the sequencer strip, the SRAM channels and the middle channel they are spread
+are found from the fences, the macros and the channels. In the bridge's fence and the east
+strip the groups go over the cells that global placement put there, the same way. In the
+input strip they keep out of the ingest registers, which sit under their pins on the input
+path that sets the top's margin: one goes just south and one just north of the ingest's
+cells in the strip, by the tag queue's first stage, and one at the strip's north end. In the sequencer strip, the SRAM channels and the middle channel they are spread
 evenly along the region, because their logic lies along it: the definitions run the whole
 sequencer strip, with the core half of the bridge at its north end; the SRAMs' pins line the
 channels over the height of each SRAM; and the nets between the tiles and the east strip run
 the length of the middle channel, whose own logic, the offset stage, sits at its east mouth
 beside the east strip's groups. Placed over their cells, five of the middle channel's six
 groups fell within 25 um of that mouth, the sequencer strip's four kept the bridge's core
-half 65 um from the nearest, and the channels' six reached 30% of the SRAM input pins
-(run p1).
+half 65 um from the nearest, the channels' six reached 30% of the SRAM input pins, and two of
+the input strip's three sat in the middle of the ingest registers, where the top's worst
+path fell in every such layout (run p1).
 
 .. list-table:: Spare groups by region
    :header-rows: 1

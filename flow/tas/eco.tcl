@@ -29,12 +29,15 @@ set before [net_pins]
 
 # Slew and load are repaired only where a limit is broken, the test nets included, because
 # the repair also buffers nets into or over the tiles that break none.
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
-    repair_design
+proc repair_limits {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
+        repair_design
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_limits
 # The router's extraction and the sign-off's differ by some ps, so setup keeps 10 ps in hand.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
@@ -42,22 +45,41 @@ detailed_placement
 
 # Only the nets whose pins changed, moved or were resized lose their wires and are routed
 # again, so that the rest of the routing stands.
-set touched 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc route_touched {before} {
+    set touched 0
+    dict for {name terms} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
     }
-    incr touched
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc ${::stage}.drc.rpt -bottom_routing_layer $::bottom_layer \
+        -top_routing_layer $::top_layer -verbose 1
 }
-puts "eco: $touched nets routed again"
-global_route -end_incremental
-detailed_route -output_drc ${stage}.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_touched $before
+extract_wires ${stage}.spef
+
+# A net that the route above gave a longer path can break the slew limit on its extracted
+# wires, where the estimate before it did not: weak drivers in the crowded sequencer strip
+# did. Such nets are repaired on the extracted wires and routed once more.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$limits} {
+    puts "eco: $limits pins over a limit after routing"
+    set before [net_pins]
+    global_route -start_incremental
+    repair_limits
+    detailed_placement
+    route_touched $before
+    extract_wires ${stage}.spef
+}
 
 check_supply_pins
 save_stage
-
-extract_wires ${stage}.spef
 report_stage eco
 report_worst_slack -min >> ${stage}.rpt

@@ -99,7 +99,21 @@ set south_tile_top [expr {$south_tile_y + $tile_height}]
 lassign [lmap column $sram_columns { lindex $column 0 }] column0 column1 column2 column3
 
 add_spare_region bridge [list 0 $bridge_y $input_width $die_height] 2 2 $fabric_clock
-add_spare_region input [list 0 0 $input_width $bridge_y] 3 2 $core_clock
+# The ingest registers sit under their pins in the input strip, on the input path that sets
+# the top's margin, so the strip's groups keep out of them: one at each end of the ingest's
+# cells in the strip and one at the strip's north end, by the tag queue's first stage.
+set ingest_ys {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_ingest.* [$inst getName]]} continue
+    lassign [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] x y
+    if {$x < $input_width && $y < $bridge_y} { lappend ingest_ys $y }
+}
+if {![llength $ingest_ys]} { fail_flow "no ingest cell in the input strip" }
+set ingest_ys [lsort -real $ingest_ys]
+set input_box [list 0 0 $input_width $bridge_y]
+add_spare_group input_0 [expr {$input_width / 2}] [expr {[lindex $ingest_ys 0] - 4}] $input_box 2 $core_clock
+add_spare_group input_1 [expr {$input_width / 2}] [expr {[lindex $ingest_ys end] + 4}] $input_box 2 $core_clock
+add_spare_group input_2 [expr {$input_width / 2}] [expr {$bridge_y - 4}] $input_box 2 $core_clock
 # three groups along each SRAM row of both channels, beside the SRAMs' pins, and two in the
 # gap between the SRAM rows
 set index 0
