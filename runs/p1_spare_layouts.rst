@@ -1,5 +1,5 @@
 ================================================================
-p1: spare cells in both levels, the scheme and three top layouts
+p1: spare cells in both levels, the scheme and four top layouts
 ================================================================
 
 Release 2.1 is release 2.0 (run s3) with spare cells in both levels. This run records what
@@ -116,7 +116,7 @@ and the table below are of it.
 The top
 =======
 
-.. list-table:: Three top layouts on the same tile (flow's extraction, slow corner)
+.. list-table:: Four top layouts on the same tile (flow's extraction, slow corner)
    :header-rows: 1
 
    * - Attempt, commit
@@ -139,6 +139,12 @@ The top
      - +13.9 ps
      - 12,481, 15.9%
      - 93.8% of the top's
+   * - d, a7a2623
+     - 35, the input strip's three out of the ingest registers; limits repaired after the
+       ECO route
+     - +13.1 ps
+     - 13,142, 12.6%
+     - 88.3% of the top's
 
 Attempt a placed every region's groups over the cells that global placement put in it. The
 spare picture showed five of the middle channel's six groups within 25 um of its east
@@ -160,7 +166,7 @@ Attempt c spreads five groups along the sequencer strip and puts three along eac
 of both channels, with the two between the rows. The shares rose to 100% and 96.6%, and to
 93.8% over all top endpoints:
 
-.. list-table:: Share of endpoints within reach of a group, attempt c (flat, flow's extraction)
+.. list-table:: Share of endpoints within reach of a group, attempt c (flat, flow's extraction; the tile's rows hold for every attempt)
    :header-rows: 1
 
    * - Class
@@ -240,12 +246,87 @@ clear its last two M4 spacing markers.
 
 A ``make signoff`` from a clean checkout at 1956dfc gave the tile and top DEFs of attempt b
 byte for byte; it was stopped during the tile's sign-off when attempt c was started.
-Attempt c is the layout of release 2.1: run p2 built it again from a clean checkout, with
+Attempt c's whole sign-off of the top (with ``--record``) failed two checks. The electrical
+check found 9 pins over the SS slew limit (worst 365.4 ps against 320 ps), all on nets of
+weak ``u_definitions`` flops in the crowded middle of the sequencer strip that the ECO stage
+had routed again; the flow's final report listed the same pins, while the ECO stage's own
+repair, on the extraction before its route, saw none. The levels check found no run of the
+tile's own at its default folder, because that run had been given another ``--out``, and
+the top's power then left the tiles out (80.9 mW): those figures were not kept. Its setup
+was +13.9 ps, with ``est_valid`` to ``u_ingest.ingest_tone[5]`` the worst path: in every
+layout with spares so far the top's worst path had fallen on the ingest registers or their
+handshake cone, where two of the input strip's three groups sat in the middle of the ingest's
+cells under their pins (+46.1 ps in release 2.0).
+
+Attempt d puts the input strip's groups just south and north of the ingest's cells and at
+the strip's north end, and the ECO stage now extracts after its route and, where a limit is
+broken, repairs on the extracted wires and routes the touched nets again. In its ECO stage
+that found 5 pins over the limit and routed 203 nets again; the final report lists none.
+The ingest's worst flat slack rose from +20.0 to +29.6 ps (tenth percentile +30.1 to +59.8
+ps); the top's worst flat path is now the row merge from ``u_tile7`` (+14.2 ps). With its
+groups out of the ingest's cells, 33% of the ingest endpoints are within reach of a group
+(57.5% in attempt c), and 88.3% of all top endpoints:
+
+.. list-table:: Share of top endpoints within reach of a group, attempt d
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst, 10%, median (ps)
+     - Within reach
+   * - read mux
+     - 520
+     - 124.52, 223.19, 285.36
+     - 93.8%
+   * - ingest
+     - 233
+     - 29.61, 59.81, 144.23
+     - 33.0%
+   * - SRAM inputs
+     - 912
+     - 50.25, 138.76, 206.16
+     - 89.6%
+   * - sequencer and definitions
+     - 920
+     - 22.95, 204.11, 250.64
+     - 94.5%
+   * - tag queue
+     - 45
+     - 195.76, 224.91, 312.25
+     - 100%
+   * - bridge, core half
+     - 23
+     - 176.98, 210.86, 329.83
+     - 91.3%
+   * - bridge, fabric half
+     - 62
+     - 408.79, 477.65, 1,016.00
+     - 100%
+   * - row merge
+     - 75
+     - 14.23, 334.96, 439.51
+     - 96.0%
+   * - SNR conversion
+     - 107
+     - 57.52, 187.57, 543.96
+     - 100%
+   * - offset stage
+     - 31
+     - 125.88, 131.87, 162.88
+     - 100%
+   * - output ports
+     - 52
+     - 70.80, 118.26, 169.72
+     - 80.8%
+
+The tile's shares are those of the table above, since the tile did not change.
+
+Attempt d is the layout of release 2.1: run p2 built it again from a clean checkout, with
 the same DEFs byte for byte.
 
 Pictures
 ========
 
 ``runs/pictures/p1_top_spares.png`` and ``runs/pictures/p1_tile_spares.png`` are ``make
-spare-pictures`` of attempt c: standard cells grey, macros outlined, spare cells red and
+spare-pictures`` of attempt d: standard cells grey, macros outlined, spare cells red and
 each group ringed and named.
