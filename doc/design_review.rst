@@ -325,3 +325,100 @@ floorplan check of 58% plus or minus 3 points of utilization (CI), the static dr
 computed with the specification's 6 mW for each SRAM at any clock (the sign-off ir check),
 no cycle of any port moves (the frozen testbench), and a unit retimed in the RTL would need a
 sequential check against release 1.1. Release 2.0 changes no RTL beyond the fold (run s2).
+
+Release 2.1
+-----------
+
+Release 2.1 (release 2.0 with spare cells in both levels) got the same review before work
+began: a reviewer given the requirements, the change, the specification, the records of runs
+s2 and s3, the sign-off configurations and the layout scripts of release 2.0 worked cases
+through them, and a second reader, started before the first had reported, confirmed four of
+its faults with cases of its own and showed two more (DR-35 and DR-36). The fixes were written
+into the change before it was filed, and the specification's section Spare cells answers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - "Every input tied, every output unconnected" cannot hold for a scan flop
+       on a chain (``SI``, ``SE`` and ``QN`` are wired) or behind a held-off
+       clock gate. Off the chains with every pin tied, the scan shift and
+       floorplan checks fail (they want every scan flop on a chain) and the
+       flow's constraint check stops on an unclocked register. Spares placed
+       after global placement miss the chains, which are stitched there.
+     - high
+     - One scheme: spare flops off the chains, clocked by the free-running
+       clock of their domain, ``D``, ``SE`` and ``SI`` tied low, outputs open.
+       The scan shift check, the floorplan check and the constraint check name
+       spares by their prefix, count them apart, and still fail on a
+       functional flop off a chain or without a clock.
+     - ``make checks`` and the floorplan check (run p2); the bad-input trials
+       of run p1 and ``make spare-trials``
+   * - DR-31
+     - An added gate costs about 20 ps at SS beside its spare and a 10 um
+       detour about 35 ps, while the tile's lane pipeline had +15.8 ps flat in
+       run s3, so "every functional cell within reach" has no solution.
+     - high
+     - The reach of each class of path follows from run s3's flat slacks, and
+       the specification names the endpoints that cannot take an added gate at
+       833.3 ps.
+     - the specification, section Spare cells; ``make slack-classes`` and
+       ``make spare-table`` on the routed layouts (run p2)
+   * - DR-32
+     - The utilization that bounds the spares was not named: the floorplan
+       check read 59.8% and the sign-off figure 60.4%, which within 61% leave
+       67 or 33 um^2, and the tile's outline cannot grow.
+     - medium
+     - Both figures are reported and both are held within 58% plus or minus 3
+       points; the plan takes 21.6 um^2 of the 33.
+     - the floorplan check in CI; the sign-off figures of run p2
+   * - DR-33
+     - A held-off clock gate brings three hazards: the tree builder may leave a
+       gated clock of ten flops or fewer without a tree, dont_touch on a spare
+       flop stops the tree builder, and a fix that ties the gate's enable high
+       leaves the flops behind it untimed in the flow.
+     - medium
+     - No clock gate: spare flops hang on the free-running clock tree, and are
+       kept by their FIRM placement, not by dont_touch.
+     - the sign-off clocks check of both levels (run p2)
+   * - DR-34
+     - A fix in the fabric half of the bridge finds only ``core_clk`` spares;
+       one used there adds a crossing that no crossing entry covers.
+     - medium
+     - Two groups in the bridge's fence have their flops on ``hclk``; their
+       reset is the fabric reset.
+     - the floorplan check's count by region and its clock rule; ``make
+       spare-table`` (run p2)
+   * - DR-35
+     - Scan flops have only an inverting output, so spare flops on the chains
+       lengthen each top chain and, at an odd count, invert its output; the
+       chip's scan patterns of release 2.0 would no longer fit. A spare on a
+       chain with a tied clock would also break the flush length.
+     - high
+     - Spare flops stay off the chains, so the chains of release 2.1 are those
+       of release 2.0; a spare flop taken into use is not tested by scan, and
+       the specification says so.
+     - ``make scan-shift`` with lengths and polarities (run p2)
+   * - DR-36
+     - A metal-only fix cannot add a tie cell, and a group whose inputs are all
+       tied low has no constant 1 to give.
+     - medium
+     - Every group has a free ``tiehi`` and a free ``tielo`` besides the
+       ``tie`` cell that holds its own inputs.
+     - the floorplan check's count by kind; ``make spare-table`` (run p2)
+
+The review's minor points are written into the change itself: the hand-off LEF is held byte
+for byte to release 2.0's (run p2 gives its SHA-256, and ``make handoff-check`` compares its pins); the
+functional cell count is set against the specification's estimate (README); the tag queue's
+first two stages, in the input strip and the sequencer strip, are named among the regions;
+the bad-input trials stay outside CI; the free tracks around each group are read from the
+routed DEF, not from global route (``make spare-table``); and the top's stitching would send
+an ``hclk`` spare to a ``core_clk`` chain unless its clock pin were on ``hclk`` itself, which
+does not arise since no spare flop is stitched.

@@ -7,20 +7,20 @@ takes channel estimates and requests from the receive PHY's channel estimator
 and the MAC scheduler on its west edge, drives decisions to the transmit path on
 its east edge, and is configured over the fabric's AHB-Lite interconnect on its
 north edge. The ports and their behaviour are specified in the Lungwort-TAS
-interface document. Every figure below is from the routed layout of release 2.0,
-built from a clean checkout in run s3, unless a table names another run.
+interface document. Every figure below is from the routed layout of release 2.1,
+built from a clean checkout in run p2, unless a table names another run.
 
-Release 2.0 is a drop-in for release 1.1 at a faster clock. ``core_clk`` runs at
-1,200 MHz instead of 1,120 MHz. The outline, the pins and their order, the
-function and the cycle at which every port moves are those of release 1.1, so a
-request is decided 539 cycles after its handshake in the sustained workload,
-533 cycles when the block is idle and at most 541, which is now 449.2 ns,
-444.2 ns and 450.8 ns. The port budgets stay in absolute time. What changes for
-the chip is the timing views, the insertion delays (see Clocks), the scan chain
-lengths (see Resets and test), and the power (see Power). Release 1.1 added the
-register ``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite
-slave and Offset and decisions) and moved the decision one cycle later, as a
-functional ECO on release 1.0 (run e1).
+Release 2.1 is a drop-in for release 2.0: the same RTL, function, clocks, outline, pins and
+pin order, the same cycle at which every port moves, and the same scan chains, with spare
+cells added to both levels (see Spare cells and metal-only fixes). The hand-off LEF is
+release 2.0's byte for byte. What changes for the chip is the timing views, the insertion
+delays (see Clocks), the power and the drop (see Power); the netlists and GDS hold the
+spares. Release 2.0 moved ``core_clk`` to 1,200 MHz from the 1,120 MHz of release 1.1, with
+a request decided 539 cycles after its handshake in the sustained workload, 533 cycles when
+the block is idle and at most 541, which is 449.2 ns, 444.2 ns and 450.8 ns. Release 1.1
+added the register ``SNR_OFFSET`` at 0xC0 (the Lungwort-TAS interface, sections AHB-Lite
+slave and Offset and decisions) and moved the decision one cycle later, as a functional ECO
+on release 1.0 (run e1).
 
 
 Views
@@ -61,7 +61,7 @@ is checked against flat timing of the two netlists with their parasitics at its
 corner: the setup and hold of the ``est_*``, ``req_*`` and ``ahb_*`` inputs, the
 clock-to-output of ``est_ready``, ``req_ready``, ``dec_*`` and the ``ahb_*``
 outputs, and the insertion delay of both clock pins. Every one of the 896 arcs
-agrees within 1.10 ps, both with the session that wrote it and with flat timing,
+agrees within 1.19 ps, both with the session that wrote it and with flat timing,
 against tolerances of 2 and 5 ps, which cover the tile views'
 lumped clock load and the interpolation of the models' tables.
 
@@ -70,16 +70,16 @@ lumped clock load and the interpolation of the models' tables.
    ========================  ========  ========
    Group                     SS        FF
    ========================  ========  ========
-   ``est_*`` setup, hold     -62.7,    -36.5,
-                             329.7     198.2
-   ``req_*`` setup, hold     -76.7,    -47.1,
-                             316.2     190.8
-   ``ahb_*`` setup, hold     392.6,    182.1,
-                             18.9      17.2
-   ``est_ready`` to output   690.0     378.8
-   ``req_ready`` to output   743.0     401.8
-   ``dec_*`` to output       637.5     350.7
-   ``ahb_*`` to output       355.0     172.2
+   ``est_*`` setup, hold     -39.3,    -22.0,
+                             357.8     212.3
+   ``req_*`` setup, hold     -90.4,    -50.7,
+                             371.1     211.0
+   ``ahb_*`` setup, hold     429.1,    196.7,
+                             19.0      17.1
+   ``est_ready`` to output   684.7     380.0
+   ``req_ready`` to output   704.8     384.2
+   ``dec_*`` to output       621.5     347.3
+   ``ahb_*`` to output       322.8     159.7
    ========================  ========  ========
 
 A hold figure is the largest hold requirement of the group, and a setup figure
@@ -287,17 +287,19 @@ netlists gives the same figures to within 0.01 ps.
    Clock         Corner  Earliest and   Skew (ps)   Latest sink
                          latest (ps)
    ============  ======  =============  ==========  ====================================
-   ``core_clk``  SS      406.7, 461.9   55.2        clock pin of ``u_sram0``
-   ``core_clk``  FF      235.7, 264.7   29.0        clock pin of ``u_sram0``
-   ``hclk``      SS      60.2, 69.6     9.4         ``u_bridge.u_fabric.hold_data``
-   ``hclk``      FF      35.5, 44.8     9.3         ``u_bridge.u_fabric.hold_data``
+   ``core_clk``  SS      405.5, 475.6   70.1        clock pin of ``u_sram0``
+   ``core_clk``  FF      235.3, 271.0   35.8        clock pin of ``u_sram0``
+   ``hclk``      SS      60.9, 73.2     12.4        ``u_bridge.u_fabric.read_data``
+   ``hclk``      FF      36.5, 47.5     11.0        ``u_bridge.u_fabric.read_data``
    ============  ======  =============  ==========  ====================================
 
 The spread of ``core_clk`` includes the SRAMs' clock pins, which the tree clocks
-after the flops. Release 1.0 had 403.1 to 489.5 ps at SS (run t8). With the
-driving cell that the constraints put on the clock pins, flat timing reads 413.2
-to 469.4 ps for ``core_clk`` and 76.7 to 86.7 ps for ``hclk`` at SS, and 239.0 to
-268.4 ps and 42.8 to 52.3 ps at FF. The port delays of the specification count from the mean clock
+after the flops. Release 2.0 had 406.7 to 461.9 ps for ``core_clk`` and 60.2 to 69.6 ps
+for ``hclk`` at SS (run s3): the latest sinks of release 2.1 arrive 13.7 and 3.6 ps later,
+with the 182 spare flops on the trees and a different tree, and release 1.0 had 403.1 to
+489.5 ps (run t8). With the driving cell that the constraints put on the clock pins, flat
+timing reads 412.0 to 483.2 ps for ``core_clk`` and 77.4 to 90.4 ps for ``hclk`` at SS, and
+238.6 to 274.7 ps and 43.8 to 55.0 ps at FF. The port delays of the specification count from the mean clock
 arrival at the rising-edge flops of the port's own domain, so a port's budget
 moves with the tree. In the hand-off constraints each port delay names the flop
 whose arrival is that mean, as its reference pin.
@@ -337,9 +339,11 @@ flops shifts its data out inverted.
              ``scan_out[8]``
    ========  ================  ==========  ============  ========================
 
-Every chain but chain 8 differs from release 1.1, whose chains 0 and 3 held 2,379
-and 2,407 flops and the others 2,372 to 2,376 (runs t8 and e1), because the top's
-flops are stitched afresh along the placement of release 2.0.
+The chains of release 2.1 are those of release 2.0, with the same lengths and output
+polarities (``make scan-shift``, run p2): the spare flops are left off them, so the chip's
+scan patterns of release 2.0 still fit. Every chain but chain 8 differs from release 1.1,
+whose chains 0 and 3 held 2,379 and 2,407 flops and the others 2,372 to 2,376 (runs t8 and
+e1), because the top's flops were stitched afresh along the placement of release 2.0.
 
 Chains 0 to 3 run through chain 0 to 3 of tiles 0 to 3 and chains 4 to 7
 through chain 0 to 3 of tiles 4 to 7, each then through a share of the top's
@@ -358,16 +362,19 @@ pair of 4 um M9 straps 6 um apart, VDD on the west and VSS on the east, and
 joins only the strap of its own rail. The M9 straps are the supply pins of the
 LEF.
 
-In the sustained workload of the testbench the macro draws 169.1 mW at 1,200 MHz, of
-which 163.3 mW are in the tiles (88.4 mW) and the SRAMs, as the sign-off power check
-counts it at TT. That is 242 mA on each rail and 3.8 mA a bump. Release 1.1 drew 157.8 mW
-at 1,120 MHz (run e1), and the faster clock alone accounts for 11.2 mW of the rise.
+In the sustained workload of the testbench the macro draws 169.9 mW at 1,200 MHz, of
+which 163.9 mW are in the tiles (89.0 mW, 11.13 mW each) and the SRAMs, as the sign-off power
+check counts it at TT. That is 243 mA on each rail and 3.8 mA a bump. Release 2.0 drew 169.1
+mW (run s3). The spares switch nothing: at TT their leakage is 0.5 uW in all, and the clock
+pins of the 182 spare flops draw 0.26 mW from the trees (``make spare-power``, 0.16 mW in the
+eight tiles and 0.10 mW at the top), besides the tree buffers that drive them. Release 1.1
+drew 157.8 mW at 1,120 MHz (run e1).
 
 The static IR drop is at most 2% per rail, 0.5% of it inside a tile and 1.5%
 from the bumps to the tiles' pins and the top's own cells (10.5 mV at 0.7 V). At
-27 um the top's drop is 1.08% on VDD and 1.04% on VSS, and the tile's 0.24% on VDD
-and 0.25% on VSS, with the specification's 6 mW for each SRAM. Release 1.1 had
-0.92% and 0.90% at the top. The pitch comes from that share. The drop grows nearly with the square
+27 um the top's drop is 0.99% on VDD and 1.00% on VSS, and the tile's 0.26% on VDD
+and 0.25% on VSS, with the specification's 6 mW for each SRAM. Release 2.0 had 1.08% and
+1.04% at the top and 0.24% and 0.25% in the tile, release 1.1 0.92% and 0.90% at the top. The pitch comes from that share. The drop grows nearly with the square
 of the pitch, because the mesh between bumps sets it, and a bump carries four
 times the current at twice the pitch. An analysis of the grid with the SRAMs
 alone gave 5.7 mV on VDD and 6.8 mV on VSS at 27 um, and 18.5 and 25.9 mV at
@@ -410,9 +417,123 @@ real memory's setup, hold and access times may use up.
    ======================  ================  =================
    Path                    Setup at SS       Hold at FF
    ======================  ================  =================
-   into the SRAM inputs    +103.0 (SRAM 3)   +21.7 (SRAM 4)
-   from the read data      +269.7 (SRAM 0)   +188.0 (SRAM 6)
+   into the SRAM inputs    +50.3 (SRAM 3)    +22.2 (SRAM 5)
+   from the read data      +152.1 (SRAM 0)   +193.1 (SRAM 6)
    ======================  ================  =================
+
+Release 2.0 had +103.0 and +269.7 ps of setup (run s3). The worst path into the inputs, from
+``u_sequencer.read_select[7]`` to SRAM 3, and the read data of SRAM 0 lost about half of
+that in release 2.1, whose channels hold 14 spare groups beside the SRAMs' pins; the margin
+left is what the real memory's timing may use, and a memory whose input setup exceeds the
+model's by more than 50 ps needs the top timed and repaired again.
+
+
+Spare cells and metal-only fixes
+================================
+
+Release 2.1 adds groups of spare cells to both levels, so that a fix of function found
+after the chip's base layers are made can be a metal-only change. The spares serve no
+function. The Lungwort-TAS specification, section Spare cells, gives the mix, the scheme of
+the spare flops, the reach of each class of path and the places; ``make spare-table`` prints
+every spare with its cell, group, region and place from the routed DEFs, and the free
+routing tracks around each group.
+
+.. table:: Spare groups and cells by region (routed layouts of release 2.1, ``make spare-table``)
+
+   ========  =========================================================  ======  =====  =====  ========
+   Level     Region                                                     Groups  Cells  Flops  um2
+   ========  =========================================================  ======  =====  =====  ========
+   tile      each of lanes 0 to 3                                       3       42     3      4.64
+   tile      best-hypothesis compare                                    2       28     2      3.09
+   tile      in all, one tile                                           14      196    14     21.64
+   top       input strip, with the tag queue's first stage              3       45     6      5.73
+   top       bridge fence, fabric half of the bridge (``hclk``)         2       30     4      3.82
+   top       SRAM channels with the read mux                            14      210    28     26.74
+   top       sequencer strip, definitions, bridge core half             5       75     10     9.55
+   top       middle channel, offset stage                               6       90     12     11.46
+   top       east strip, row merge, tag queue, conversion, decision     5       75     10     9.55
+   top       in all, the top's own                                      35      525    70     66.85
+   macro     in all, eight tiles and the top                            147     2,093  182    240.0
+   ========  =========================================================  ======  =====  =====  ========
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Role
+     - Cell
+     - Count
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 1
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1 in a tile, 2 at the top
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each, free for a fix
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1, holds the group's inputs
+
+Instances are named ``spare_<region>_<n>_<role>``, in the tile ``u_tile<k>/spare_...``. Every
+gate input and the flops' ``D``, ``SE`` and ``SI`` are on the group's net
+``spare_<region>_<n>_tied``, driven low by its ``tie`` cell, and every output is open. The
+spare flops are off the scan chains and clocked from the tree by the free-running clock of
+their domain, ``hclk`` for the two bridge groups and ``core_clk`` for every other.
+
+What a metal-only fix may change
+--------------------------------
+
+- Wires and vias of the signal layers: in the tile V1 and M2 to M6 with V2 to V5, at the
+  top V1 and M2 to M7 with V2 to V6. A fix in the tile changes all eight copies, since the
+  top places one tile layout eight times.
+- Nothing else: every cell and its place, the taps, the fill and decap cells, M1 (the cells'
+  own metal and rails), the power grid (M5 to M9 straps, the tile's M6 supply pins, V6 to V8)
+  and the pins of both levels stay as drawn. The hand-off LEF therefore stays that of
+  release 2.0.
+- A fix takes a spare gate's inputs off the tie net, wires its output, and may take a free
+  ``tiehi`` or ``tielo`` for a constant. A spare flop keeps its clock pin; its ``D`` takes
+  the new logic, which must include the synchronous reset of its domain (the tile's
+  registered reset, the core reset synchronizer's last stage, or the fabric reset's in the
+  bridge fence) and the inversion of its only output, ``QN``. ``SE`` and ``SI`` stay tied,
+  so a spare flop taken into use is not tested by the scan chains; the fix's test plan has
+  to cover it by function.
+- Free tracks: in a tile, M5 and M6 cross each group's window (its box grown by 5 um) with
+  115 to 222 and 62 to 118 free tracks, while M2 to M4 carry almost no track that runs
+  free across the whole window, so a fix reaches a group by short M2 to M4 stubs and runs
+  on M5 and M6. At the top every group has free tracks on M3, M5 and M7 across its window.
+
+Paths that cannot take a fix
+----------------------------
+
+A fix that adds a gate costs about 20 ps at SS beside its spare and about 7 ps for each um
+between the path and the spare. Endpoints with under about 32 ps of flat setup slack cannot
+take an added gate in a metal-only fix at 833.3 ps, and a fix there needs new base layers:
+in release 2.1 these are 59 of the tile's lane pipeline endpoints (``power``, ``index`` and
+rotator outputs of every lane), 3 bits of the best-hypothesis compare, and at the top 3
+row-merge endpoints fed from the tiles, 2 ingest registers and 1 sequencer register. Run p1
+gives the share of each class within reach of a group: in the tile 74% of the lane pipeline,
+64% of the compare, 96% of the accumulator loop and 99% of the port paths; at the top 33% of
+ingest, 81% of the output ports and 90% to 100% of every other class.
 
 
 Performance figures
@@ -420,8 +541,8 @@ Performance figures
 
 The accumulator loop of every lane of the eight tiles closes in one cycle of
 ``core_clk`` at 833.3 ps in flat timing of the whole macro, with no timing
-exception on that path: +28.87, +64.17, +68.73 and +70.67 ps in lanes 0 to 3, the
-same in all eight tiles to within 0.01 ps (all 32 rows in the record of run s3).
+exception on that path: +53.62, +73.97, +72.75 and +71.65 ps in lanes 0 to 3, the
+same in all eight tiles to within 0.01 ps (all 32 rows in the record of run p2).
 
 The sustained-workload run of the testbench decides 539 cycles (449.2 ns) after
 the request handshake, against the bound of 544 cycles, and sustains 24.0

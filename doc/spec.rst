@@ -165,7 +165,7 @@ with three lanes (run t1) placed 18,361 cells after the clock tree, and a trial
 with four lanes placed 24,231 before it, so four lanes come nearest the
 estimate. The four-lane tile then placed 23,714 cells after the clock tree
 (run t3), and 24,258 once routed (run t8), or 25,572 at the 833.3 ps of release
-2.0 (run s3).
+2.0 (run s3), and 25,553 functional cells besides 196 spares in release 2.1 (run p2).
 
 Definition copies
 -----------------
@@ -1020,7 +1020,10 @@ A tile has 14 groups (196 cells, 21.6 um^2, 0.39 points of its core) and the top
 (525 cells, 66.9 um^2). The tile's outline cannot grow, and its utilization of 60.4% by the
 sign-off figure and 59.8% by the project's floorplan check in run s3 must both stay within
 58% plus or minus 3 points, which leaves about 33 um^2. That holds at most 21 groups before
-the repair and hold buffers that the spares bring. With 14 groups each serves about 400
+the repair and hold buffers that the spares bring. In release 2.1 the tile's utilization is
+60.7% by the sign-off figure and 60.1% by the floorplan check (run p2), and the tile places
+25,749 cells against 25,572 in release 2.0: the 196 spares, with 19 fewer functional cells,
+so the spares brought no net repair or hold buffers. With 14 groups each serves about 400
 um^2 of the core, a square of about 20 um, so a cell lies up to about 20 um from its nearest
 group measured along the rows and columns. That is within the reach of the median lane
 endpoint but not of its tenth percentile. A reach of 2.4 um for
@@ -1028,8 +1031,9 @@ the lane pipeline's tenth percentile would need a group every 5 um, about 220 gr
 does not fit. The top has room for more groups, and its 35 groups are set by the reach of
 its classes: three along each SRAM row of a channel put every SRAM input pin within about
 14 um of a group, the reach of the tenth percentile of that class. Ingest is the exception:
-its registers sit under their pins in the input strip with three groups among them, and its
-endpoints between 20 and 60 ps can take a gate only from a group within 5 um. The share of
+its registers sit under their pins in the input strip, the groups keep out of them and sit
+just south and north of them, and its endpoints under 60 ps can take a gate only from a
+group within 5 um. The share of
 each class's endpoints that can take a gate from the nearest group is given by ``make
 slack-classes`` on a layout with spares; run p1 gives it for release 2.1.
 
@@ -1130,131 +1134,148 @@ cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
 from flat timing of the whole macro, with no timing exception on that path.
 On the routed macro of release 2.0 (run s3) the loops of lanes 0 to 3 have
 +28.87, +64.17, +68.73 and +70.67 ps at 833.3 ps, the same in all eight tiles to
-within 0.01 ps. At 892.8 ps release 1.0 had +46.77, +65.09, +85.47 and +55.54 ps
+within 0.01 ps. In release 2.1 (run p2) they have +53.62, +73.97, +72.75 and +71.65 ps,
+again the same in all eight tiles. At 892.8 ps release 1.0 had +46.77, +65.09, +85.47 and +55.54 ps
 (run t8), and the placed three-lane trial +57.3, +73.6 and +66.3 ps (run t1).
 
 Cells
 -----
 
 Cell counts are placed counts of the routed layouts, with scan flops, clock tree and
-repair cells, and without taps and fill. The size estimates of the requirements were
-26,000 cells a tile and 16,000 for the top's own logic. With ``L`` at 4, the top of its
-range, the routed tile places 25,572 cells and the top's own logic 11,650 in release 2.0
-(run s3), against 24,258 and 11,405 at 892.8 ps (run t8).
+repair cells, and without taps and fill. The spare cells of release 2.1 serve no function,
+so every count gives the functional cells and the spares apart, and the functional count is
+the one set against the size estimates of the requirements: 26,000 cells a tile and 16,000
+for the top's own logic. With ``L`` at 4, the top of its range, the routed tile places 25,553
+functional cells and 196 spares, and the top's own logic 12,617 and 525, in release 2.1
+(run p2), against 25,572 and 11,650 cells in release 2.0 (run s3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 14 20
+   :widths: 18 12 14 12 14 12
 
    * - Level
      - Estimate
-     - Placed
+     - Functional
+     - Spare
      - SLVT limit
      - SLVT placed
    * - ``tas_tile``
      - 26,000
-     - 25,572
-     - 7,160
-     - 22.0%
+     - 25,553
+     - 196
+     - 7,209
+     - 24.4%
    * - ``tas`` own logic
      - 16,000
-     - 11,650
-     - 3,262
-     - 7.5%
+     - 12,617
+     - 525
+     - 3,679
+     - 12.6%
    * - ``tas`` in all
      - 224,000
-     - 216,226
+     - 217,041
+     - 2,093
      -
      -
    * - unique
      - 42,000
-     - 37,222
+     - 38,170
+     - 721
      -
      -
 
-SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted, so the
-SLVT limits are 28% of the placed counts.
+SLVT cells are at most 28% of the cells at every level, spares included, and LVT is
+unrestricted, so the SLVT limits are 28% of the placed counts with the spares. No spare is
+SLVT.
 
 ``make cell-units`` gives each unit its registers and the logic that feeds them, and counts
-the buffers that the layout adds by kind. Logic that feeds registers of two units at the
-same depth is counted as shared.
+the buffers that the layout adds by kind, and the spare cells as a unit of their own. Logic
+that feeds registers of two units at the same depth is counted as shared.
 
-.. list-table:: Placed cells of a tile by unit (run s3)
+.. list-table:: Placed cells of a tile by unit (run p2)
    :header-rows: 1
    :widths: 40 14
 
    * - Unit
      - Cells
    * - lanes 0 to 3
-     - 5,686, 5,487, 5,565, 5,635
+     - 5,686, 5,502, 5,566, 5,631
    * - tile best
-     - 696
+     - 695
    * - west input register
-     - 206
+     - 204
    * - east best register
-     - 190
-   * - shared logic and tie cells
-     - 221
+     - 179
+   * - shared logic
+     - 206
+   * - tie cells
+     - 12
    * - setup repair buffers
-     - 708
+     - 697
    * - hold repair buffers
-     - 722
+     - 718
    * - port buffers
      - 357
    * - clock tree
-     - 99
+     - 100
+   * - spare cells
+     - 196
 
-.. list-table:: Placed cells of the top's own logic by unit (run s3)
+.. list-table:: Placed cells of the top's own logic by unit (run p2)
    :header-rows: 1
    :widths: 40 14
 
    * - Unit
      - Cells
    * - definitions
-     - 3,076
+     - 3,081
    * - read mux
-     - 1,369
+     - 1,363
    * - ingest
-     - 940
+     - 930
    * - SNR conversion
-     - 824
+     - 851
    * - SNR offset
-     - 114
+     - 125
    * - AHB-Lite bridge
-     - 287
+     - 280
    * - sequencer
-     - 262
+     - 299
    * - row merge
-     - 209
+     - 203
    * - tag queue
      - 105
    * - reset synchronizers
      - 12
    * - tie cells and shared logic
-     - 329
+     - 314
    * - setup repair buffers
-     - 2,463
+     - 2,901
    * - slew and length repair buffers
-     - 130
+     - 711
    * - hold repair buffers
-     - 1,106
+     - 1,012
    * - port buffers
      - 207
    * - clock tree
-     - 217
+     - 223
+   * - spare cells
+     - 525
 
-A lane places about 5,590 cells at 833.3 ps (5,270 at 892.8 ps), where the estimate of
-26,000 with three lanes asked for about 8,000. Four lanes therefore fill a tile 428 cells
+A lane places about 5,600 functional cells at 833.3 ps, where the estimate of 26,000 with
+three lanes asked for about 8,000. Four lanes therefore fill a tile 447 functional cells
 short of the estimate, and a fifth lane is outside the range of ``L``. The tile's shared
-units take 1,313 cells and the layout's buffers and clock tree 1,886.
+units take 1,296 cells and the layout's buffers and clock tree 1,872.
 
-The top's own logic is 4,350 cells under its estimate. The definitions, the largest unit,
-place 3,076 cells, and the words of the definitions, the ingest and the read mux are wide
-but have little logic behind each bit. The buffers and clock tree that the layout adds take
-4,123 cells, over a third of the top's own logic.
+The top's own logic is 3,383 functional cells under its estimate. The definitions, the
+largest unit, place 3,081 cells, and the words of the definitions, the ingest and the read
+mux are wide but have little logic behind each bit. The buffers and clock tree that the
+layout adds take 5,054 cells, two fifths of the top's functional logic, against 4,123 in
+release 2.0. That count moves by hundreds between layouts: the four top layouts of run p1
+placed 11,956 to 12,686 functional cells on the same netlist.
 
-Neither count is padded and no function is cut, so the block places 216,226 cells
-against the estimate of about 225,000.
+Neither count is padded and no function is cut, so the block places 217,041 functional
+cells against the estimate of about 225,000, and 2,093 spare cells besides.
 
 Targets
 -------
