@@ -4,22 +4,89 @@ Lungwort-TAS releases
 
 Each release is built from its own commit. Release 2.0 takes the SNR offset of
 release 1.1 into the RTL and moves the core clock to 1,200 MHz, with the same
-outline, pins and port timing in cycles as release 1.1.
+outline, pins and port timing in cycles as release 1.1. Release 2.1 is release
+2.0 with spare cells in both levels.
 
-=======  =======  ===  ======================================
-Release  Commit   Run  Core clock
-=======  =======  ===  ======================================
-1.0      cd93fbd  t8   1,120 MHz
-1.1      35f5e8f  e1   1,120 MHz, ECO 1 on the layout of 1.0
-2.0      64dd92f  s3   1,200 MHz, ECO 1 in the RTL
-=======  =======  ===  ======================================
+=======  =========  ===  ======================================
+Release  Commit     Run  Core clock
+=======  =========  ===  ======================================
+1.0      cd93fbd    t8   1,120 MHz
+1.1      35f5e8f    e1   1,120 MHz, ECO 1 on the layout of 1.0
+2.0      64dd92f    s3   1,200 MHz, ECO 1 in the RTL
+2.1      093e5c4    p2   1,200 MHz, spare cells in both levels
+=======  =========  ===  ======================================
 
 Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
 that stands alone, with ``build/`` empty, by ``make signoff``. Their testbench
 is that of release 1.0, so beside the locked testbench of release 2.0 the
 sign-off command's lock check fails on two files, while in a clone that stands
 alone that check does not apply. Runs t8 and e1 hold the figures and the file
-hashes to compare a rebuild with.
+hashes to compare a rebuild with. Release 2.0 is rebuilt the same way from its
+commit, and run s3 holds its figures and hashes.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with spare cells designed into both levels, so that a fix of
+function found after the chip's base layers are made can be a metal-only change. Nothing
+else changed: the RTL, function, testbench, clocks and modes, outline, pins and pin order,
+the cycle at which every port moves and the scan chains are those of release 2.0, and the
+hand-off LEF is release 2.0's byte for byte. It is a drop-in for release 2.0. One ``make
+signoff`` from a clean checkout at commit 093e5c4 (run p2) gave SIGNOFF PASS for
+``tas_tile`` and ``tas``, the project's checks passed, and the hand-off views were written and
+read back. ``signoff run --release`` passed on both levels on the same layouts.
+
+Each tile holds 14 spare groups (196 cells, 21.6 um2) and the top's own logic 35 (525
+cells, 66.9 um2): 147 groups and 2,093 cells in the macro. The Lungwort-TAS specification,
+section Spare cells, gives the mix, the scheme of the spare flops, the reach of each class of
+path and the places; the integration notes give the summary by region and what a metal-only
+fix may change. ``make spare-table`` lists every spare and the free tracks around each group
+from the routed DEFs, and ``make spare-pictures`` draws both levels with the groups marked.
+
+Spare flops are off the scan chains and clocked by the free-running clock of their domain,
+so the chains have the lengths and output polarities of release 2.0, and the chip's scan
+patterns of release 2.0 still fit. A spare flop taken into use by a later fix is not tested
+by the chains.
+
+Rebuild
+-------
+
+From a checkout of commit 093e5c4, with ``build/`` empty, ``make signoff``. Run p2 gives
+the figures, and the SHA-256 of the views to compare a rebuild with.
+
+Views
+-----
+
+The files and corners are those of release 1.0 below, in ``build/handoff/``. ``tas.lef`` is
+release 2.0's byte for byte. Every other view is new: the netlists and GDS hold the spare
+cells, and the timing models, parasitics and constraints follow the new layouts.
+
+Limitations
+-----------
+
+Those of release 2.0 below stand, and:
+
+- A spare flop taken into use by a metal-only fix is off the scan chains, so no chain tests
+  it; the fix's test plan has to cover it by function.
+- Endpoints with under about 32 ps of flat setup slack cannot take an added gate at 833.3 ps,
+  so a fix there needs new base layers: in release 2.1, 59 of the tile's lane pipeline
+  endpoints and 3 of its compare's, and at the top 3 row-merge endpoints, 2 ingest registers
+  and 1 of the sequencer (run p1's layout d, flow's extraction). Within
+  reach of a group lie 74% of the lane pipeline's endpoints, 64% of the compare's, 33% of
+  the ingest's, 81% of the output ports and 90% to 100% of every other class (run p1).
+- The tile's northmost 17 um holds 37 lane endpoints above 100 ps that no spare group
+  reaches (run p1).
+- The top's setup margin fell from +40.6 to +21.0 ps, and the worst setup into an SRAM
+  from +103.0 to +50.3 ps, which is what the real memory's input timing may use.
+- The free tracks that ``make spare-table`` counts run free across a group's whole window;
+  spacing to neighbouring wires is not checked.
+- The bad-input trials of the scan shift check and of the flow's constraint check ran on
+  databases of release 2.0 with spares added in a scratch build (run p1).
+
+Open items
+----------
+
+None. There is no ``signoff/pending``.
 
 Release 2.0
 ===========

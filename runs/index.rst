@@ -199,3 +199,25 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,327 and 1,644
      - `s3 <s3_clean_build.rst>`_
+   * - p1
+     - tas_tile and tas
+     - 66be599 to a7a2623
+     - spare cells: tile routed, four top layouts routed (flow's figures), two top sign-offs
+     - +15.8 and +11.1 to +16.8
+     - 0
+     - +6.6 and +6.8 (d), +10.3 (a)
+     - 0
+     - 0
+     - 3,344 and 1,726 to 1,772
+     - `p1 <p1_spare_layouts.rst>`_
+   * - p2
+     - tas_tile and tas
+     - 093e5c4
+     - clean build, sign-off, release 2.1
+     - +23.8 and +21.0
+     - 0
+     - +12.6 and +8.6
+     - 0
+     - 0
+     - 3,344 and 1,772
+     - `p2 <p2_clean_build.rst>`_
