@@ -6,6 +6,7 @@ PYTHON ?= python3
 
 include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
+include flow/tas_eco2/eco2.mk
 include scripts/checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
