@@ -8,6 +8,7 @@ include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 include flow/tas_eco2/eco2.mk
 include scripts/checks.mk
+include scripts/eco2_checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
 

@@ -1,0 +1,1 @@
+# checks of the ECO 2 layout
