@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 18
 
 # the 1,200 MHz speed grade of release 2.0; the locked limits bound the period only at 892.8 ps
 [[goal]]
