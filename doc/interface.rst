@@ -8,8 +8,10 @@ the SNR offset is on ``hclk``, which is asynchronous to ``core_clk``. Every
 output is driven directly by a register, except ``scan_out`` and the constant
 ``ahb_hrdata[31:16]``, and no path runs combinationally from an input port to
 an output port. The function behind the ports is described in the Lungwort-TAS
-specification. This document describes release 2.0, whose ports behave as those
-of release 1.1 cycle for cycle at 1,200 MHz, and says where release 1.0 differs.
+specification. This document describes release 2.2, whose ports behave as those
+of release 1.1 cycle for cycle at 1,200 MHz, but for the limit of ``dec_snr`` at
+254, and says where earlier releases differ. Releases 2.0 and 2.1 have the ports
+of release 1.1.
 
 Times are given as rising edges of ``core_clk`` unless ``hclk`` is named. A
 transfer on a valid/ready port takes place at the edge at which valid and ready
@@ -107,7 +109,7 @@ Ports of ``tas``
      - out
      - 8
      - ``core_clk``
-     - Effective SNR plus ``SNR_OFFSET`` in quarter dB, limited to 0 to 255,
+     - Effective SNR plus ``SNR_OFFSET`` in quarter dB, limited to 0 to 254,
        and 0 with index 63
    * - ``dec_tag``
      - out
@@ -281,11 +283,14 @@ least 512 cycles apart.
 
 ``dec_hyp`` is the hypothesis with the smallest sum, the lower index winning a
 tie, and ``dec_snr`` is its effective SNR plus the offset in ``SNR_OFFSET``,
-limited to 0 and 255. When no hypothesis is enabled, ``dec_hyp`` is 63 and
-``dec_snr`` is 0, and the offset is not applied. The values are those of the
-reference model for the slot contents and definitions that the request sees and
-for the offset that the decision takes (see Ordering). In release 1.0
-``dec_snr`` is the effective SNR, with no offset.
+limited to 0 and 254. Code 255 never appears on ``dec_snr``, because the MAC's
+rate selection reads it as no estimate. When no hypothesis is enabled,
+``dec_hyp`` is 63 and ``dec_snr`` is 0, and the offset is not applied. The
+values are those of the reference model for the slot contents and definitions
+that the request sees and for the offset that the decision takes (see
+Ordering). The limit of 254 holds from release 2.2 on. In releases 1.1 to 2.1
+the sum is limited to 0 and 255, so 255 can appear, and in release 1.0
+``dec_snr`` is the effective SNR, with no offset, which can be 255.
 
 The decision register is loaded, and ``dec_valid`` rises, at edge ``F + 532``.
 The request to decision latency is counted from the handshake edge ``H`` to

@@ -143,3 +143,12 @@ eco2-endpoints: $(ECO2_BUILD)/final.odb
 .PHONY: eco2-endpoint-session
 eco2-endpoint-session:
 	$(call run_timing,$(ECO2_FLOW)/endpoints.tcl,$(ECO2_BUILD)/endpoints/$(SESSION).log)
+
+# the logic ahead of the changed register, as the routed netlist of release 2.1 has it
+.PHONY: eco2-query
+eco2-query: $(TAS_BUILD)/final.odb
+	@QUERY_DB=$(TAS_BUILD)/final.odb $(MAKE) -s --no-print-directory eco2-query-session
+
+.PHONY: eco2-query-session
+eco2-query-session:
+	$(call run_timing,$(ECO2_FLOW)/query.tcl,$(ECO2_BUILD)/query.log)
