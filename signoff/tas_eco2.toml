@@ -19,6 +19,15 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "ECO 2 rewires spare gates placed in release 2.1 and routes its nets on M2 to M4 with every other net held"
 
+# the limit of release 2.1 and a limit one step low, each in the built copy of the patched RTL
+[[fault]]
+patch = "eco/faults/limit_255.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/limit_253.patch"
+fails = "bench"
+
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -13,7 +13,13 @@ $(ECO2_SOURCE)/applied: $(call content,$(eco2_patches) $(eco2_released))
 	mkdir -p $(ECO2_SOURCE)
 	cp -r rtl tb model tests $(ECO2_SOURCE)/
 	for patch in $(eco2_patches); do patch -d $(ECO2_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) $(ECO2_SOURCE)/model/gen_cases.py --out $(ECO2_SOURCE)/tests/cases
 	touch $@
+
+# the patched model against its own cases
+.PHONY: model-test-eco2
+model-test-eco2: $(ECO2_SOURCE)/applied
+	$(PYTHON) $(ECO2_SOURCE)/model/test_model.py
 
 # synthesis of the patched top, as for release 2.1, for the equivalence checks only
 eco2_synth = $(ECO2_BUILD)/1_synth.v
