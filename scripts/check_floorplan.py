@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed top and tile to the floorplan and scan targets of the specification."""
+"""Holds the placed or routed top and tile to the floorplan and scan targets of the specification."""
 
 import argparse
 import collections
@@ -253,11 +253,13 @@ def overlaps(cell, rects):
                for r in rects)
 
 
-def check_spares(report, level, design, sizes, pins, regions, fences, domains):
+def check_spares(report, level, design, sizes, pins, regions, fences, domains, in_use):
     """Spare groups against the plan of the level: counts, places and connections.
 
     regions holds the rectangles of each region and domains the clock port of its flops. The
-    cells of a region that is not in fences keep out of every rectangle in fences.
+    cells of a region that is not in fences keep out of every rectangle in fences. A spare in
+    in_use has been taken into use by a fix, so its inputs and outputs are not held to the
+    tie and open-output rules, while its clock pin is.
     """
     planned = SPARE_GROUPS[level]
     roles = spare_roles(level)
@@ -274,20 +276,24 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains):
             continue
         groups[(match.group(1), int(match.group(2)))][match.group(3)] = name
     cells = sum(len(members) for members in groups.values())
+    used = sorted(name for name in design.masters if name in in_use)
     report.item("%s spare names" % level, cells > 0 and not strays,
-                "%d spare cells in %d groups, %d off the plan of regions, roles and cells%s"
-                % (cells, len(groups), len(strays), (": " + " ".join(sorted(strays)[:4])) if strays else ""))
+                "%d spare cells in %d groups%s, %d off the plan of regions, roles and cells%s"
+                % (cells, len(groups), " (%d in use)" % len(used) if used else "", len(strays),
+                   (": " + " ".join(sorted(strays)[:4])) if strays else ""))
 
     # counts by kind in each region
     for region, count in planned.items():
         kinds = collections.Counter()
+        taken = collections.Counter()
         expected = collections.Counter()
         numbers = sorted(number for (where, number) in groups if where == region)
         incomplete = []
         for number in numbers:
             members = groups[(region, number)]
-            for role in members:
+            for role, name in members.items():
                 kinds[re.sub(r"_\d+$", "", role)] += 1
+                taken[re.sub(r"_\d+$", "", role)] += name in in_use
             if set(members) != set(roles):
                 incomplete.append("%s_%d" % (region, number))
         for role in roles:
@@ -296,7 +302,9 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains):
         report.item("%s spares %s" % (level, region), ok,
                     "%d of %d groups%s: %s"
                     % (len(numbers), count, (", incomplete " + " ".join(incomplete[:4])) if incomplete else "",
-                       ", ".join("%s %d/%d" % (kind, kinds[kind], expected[kind]) for kind in expected)))
+                       ", ".join("%s %d/%d%s" % (kind, kinds[kind], expected[kind],
+                                                 " (%d in use)" % taken[kind] if taken[kind] else "")
+                                 for kind in expected)))
 
     # places
     outside = []
@@ -318,6 +326,7 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains):
     trees = {port: clock_nets(design, port) for port in set(domains.values())}
     faults = []
     clocked = 0
+    driving = []
     for (region, number), members in sorted(groups.items()):
         group = "%s_%d" % (region, number)
         tied = design.net_of.get(("spare_%s_tie" % group, "L")) if "tie" in members else None
@@ -330,6 +339,10 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains):
             for pin, direction in sorted(pins.get(design.masters[name], {}).items()):
                 net = design.net_of.get((name, pin))
                 if role == "tie" and pin == "L":
+                    continue
+                if name in in_use and pin != "CLK":
+                    if direction == "OUTPUT" and net is not None:
+                        driving.append(name)
                     continue
                 if direction == "OUTPUT" and net is not None:
                     faults.append("%s/%s drives %s" % (name, pin, net))
@@ -345,12 +358,16 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains):
             if comp not in names:
                 faults.append("%s reaches %s/%s" % (tied, comp, pin))
     report.item("%s spare pins" % level, cells > 0 and not faults,
-                "inputs on their groups' tie nets, %d clock pins on %s, outputs open%s"
-                % (clocked, " and ".join(sorted(trees)), (", faults: " + "; ".join(faults[:3])) if faults else "")
+                "inputs on their groups' tie nets, %d clock pins on %s, outputs open%s%s"
+                % (clocked, " and ".join(sorted(trees)), ", except the %d in use" % len(used) if used else "",
+                   (", faults: " + "; ".join(faults[:3])) if faults else "")
                 if cells else "no spare cells")
+    if used:
+        report.item("%s spares in use" % level, True,
+                    "%d, %d of them driving a net: %s" % (len(used), len(set(driving)), " ".join(used)))
 
 
-def check_tile(report, tile, sizes, pins, settings):
+def check_tile(report, tile, sizes, pins, settings, in_use):
     area = collections.Counter()
     placed = collections.Counter()
     for name, (master, x, y, orient) in tile.components.items():
@@ -391,10 +408,10 @@ def check_tile(report, tile, sizes, pins, settings):
         if cells:
             regions[region] = [[min(c[0] for c in cells), min(c[1] for c in cells),
                                 max(c[2] for c in cells), max(c[3] for c in cells)]]
-    check_spares(report, "tile", tile, sizes, pins, regions, {}, dict.fromkeys(TILE_REGIONS, "core_clk"))
+    check_spares(report, "tile", tile, sizes, pins, regions, {}, dict.fromkeys(TILE_REGIONS, "core_clk"), in_use)
 
 
-def check_top(report, top, sizes, pins, settings):
+def check_top(report, top, sizes, pins, settings, in_use):
     x0, y0, x1, y1 = top.die
     width, height = x1 - x0, y1 - y0
     report.item("outline", 1.8 <= width / height <= 2.3, "%.2f x %.2f um, aspect %.2f" % (width, height, width / height))
@@ -494,15 +511,16 @@ def check_top(report, top, sizes, pins, settings):
                               max(tiles[n][2] for n in tiles), min(tiles[n][1] for n in north)]]
     domains = dict.fromkeys(SPARE_GROUPS["top"], "core_clk")
     domains["bridge"] = "hclk"
-    check_spares(report, "top", top, sizes, pins, regions, dict(fences, **others), domains)
+    check_spares(report, "top", top, sizes, pins, regions, dict(fences, **others), domains, in_use)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="placed DEF of tas")
-    parser.add_argument("--tile", required=True, help="placed DEF of tas_tile")
+    parser.add_argument("--top", required=True, help="placed or routed DEF of tas")
+    parser.add_argument("--tile", required=True, help="placed or routed DEF of tas_tile")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the sizes of cells and macros")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--in-use", help="spares that a fix has taken into use, one instance name a line")
     args = parser.parse_args()
 
     settings = {
@@ -515,10 +533,24 @@ def main():
             print("MISS  setting %s not found in the flow" % key)
             return 1
 
+    in_use = set()
+    if args.in_use:
+        in_use = {line.split("#")[0].strip() for line in open(args.in_use)} - {""}
+
     sizes, pins = read_lef(args.lef)
     report = Report()
-    check_tile(report, Design(args.tile), sizes, pins, settings)
-    check_top(report, Design(args.top), sizes, pins, settings)
+    tile = Design(args.tile)
+    top = Design(args.top)
+    check_tile(report, tile, sizes, pins, settings, in_use)
+    check_top(report, top, sizes, pins, settings, in_use)
+
+    # every listed name is a spare of either level
+    if args.in_use:
+        unknown = sorted(name for name in in_use
+                         if not (name.startswith("spare_") and (name in top.masters or name in tile.masters)))
+        report.item("spares in use", bool(in_use) and not unknown,
+                    "%d listed in %s%s" % (len(in_use), args.in_use,
+                                           (", no such spare: " + " ".join(unknown[:4])) if unknown else ""))
     print("floorplan check: %s" % ("pass" if not report.misses else "%d misses" % report.misses))
     return 1 if report.misses else 0
 

@@ -650,7 +650,7 @@ def table(rows):
     return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
 
 
-def report(design, level):
+def report(design, level, in_use):
     units = design.units
     um = lambda value: "%.3f" % (value / units)
     area = lambda cells: "%.2f" % (sum(spare["area"] for spare in cells) / units / units)
@@ -658,11 +658,15 @@ def report(design, level):
     warnings = []
 
     lines = ["spare cells of %s in %s" % (design.name, design.path), ""]
-    rows = [("instance", "cell", "group", "region", "x_um", "y_um", "orient")]
+    rows = [("instance", "cell", "group", "region", "x_um", "y_um", "orient", "use")]
     for spare in spares:
         rows.append((spare["name"], spare["cell"], spare["group"] or "-", spare["region"] or "-",
-                     um(spare["x"]), um(spare["y"]), spare["orient"]))
+                     um(spare["x"]), um(spare["y"]), spare["orient"], "in use" if spare["name"] in in_use else "free"))
     lines += table(rows)
+    used = [spare for spare in spares if spare["name"] in in_use]
+    names = {spare["name"] for spare in spares}
+    for name in sorted(in_use - names):
+        warnings.append("%s is listed in use but is no spare of this level" % name)
 
     # roles and cells of each group
     members = collections.OrderedDict()
@@ -685,10 +689,11 @@ def report(design, level):
     lines += ["", "A free track crosses the whole window and touches no wire, via, pin, cell or macro shape",
               "or routing blockage of its layer there. The window is the group's box grown by %.1f um on" % MARGIN_UM,
               "each side and cut at the die. Counts are free/crossing.", ""]
-    rows = [("group", "region", "cells", "box_um", "window_um") + tuple(design.layers)]
+    rows = [("group", "region", "cells", "in_use", "box_um", "window_um") + tuple(design.layers)]
     for window in design.windows:
         counts = [design.free_tracks(window, layer) for layer in design.layers]
         rows.append((window.group, window.group.rsplit("_", 1)[0], len(members[window.group]),
+                     sum(1 for spare in members[window.group].values() if spare["name"] in in_use),
                      " ".join(um(value) for value in window.cells), " ".join(um(value) for value in window.box))
                     + tuple("%d/%d" % count for count in counts))
         if not any(free for free, crossing in counts):
@@ -697,17 +702,19 @@ def report(design, level):
     lines += table(rows)
 
     # summary by region and by kind
-    summary = ["%s (%s): %d spare groups, %d spare cells, %s um2"
-               % (level, design.name, len(members), len(spares), area(spares))]
+    summary = ["%s (%s): %d spare groups, %d spare cells, %s um2%s"
+               % (level, design.name, len(members), len(spares), area(spares),
+                  ", %d in use" % len(used) if in_use else "")]
     regions = list(SPARE_GROUPS[level])
     regions += sorted({spare["region"] for spare in spares if spare["region"]} - set(regions))
-    rows = [("region", "planned", "groups", "cells", "flops", "area_um2")]
+    rows = [("region", "planned", "groups", "cells", "flops", "area_um2", "in_use")]
     for region in regions:
         cells = [spare for spare in spares if spare["region"] == region]
         groups = len({spare["group"] for spare in cells})
         plan = SPARE_GROUPS[level].get(region)
         rows.append((region, "-" if plan is None else plan, groups, len(cells),
-                     sum(1 for spare in cells if kind(spare["role"]) == "flop"), area(cells)))
+                     sum(1 for spare in cells if kind(spare["role"]) == "flop"), area(cells),
+                     sum(1 for spare in cells if spare["name"] in in_use)))
         if groups != (plan or 0):
             warnings.append("region %s has %d group%s, %s planned"
                             % (region, groups, "" if groups == 1 else "s", plan or "none"))
@@ -715,10 +722,13 @@ def report(design, level):
     kinds = collections.OrderedDict()
     for spare in spares:
         kinds.setdefault((kind(spare["role"]) if spare["role"] else "-", spare["cell"]), []).append(spare)
-    rows = [("kind", "cell", "cells", "area_um2")]
+    rows = [("kind", "cell", "cells", "area_um2", "in_use", "free")]
     for (name, cell), cells in sorted(kinds.items()):
-        rows.append((name, cell, len(cells), area(cells)))
+        taken = sum(1 for spare in cells if spare["name"] in in_use)
+        rows.append((name, cell, len(cells), area(cells), taken, len(cells) - taken))
     summary += table(rows)
+    if used:
+        summary += ["", "in use: " + " ".join(spare["name"] for spare in used)]
     summary += ["warning: " + warning for warning in warnings]
     return lines + [""] + summary, summary
 
@@ -729,6 +739,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--layers", required=True, help="routing layers of the level, such as M2-M6")
+    parser.add_argument("--in-use", help="spares that a fix has taken into use, one instance name a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -747,7 +758,15 @@ def main():
         print("spare_table %s: FAIL, %s" % (args.level, error))
         return 1
 
-    lines, summary = report(design, args.level)
+    in_use = set()
+    if args.in_use:
+        try:
+            in_use = {line.split("#")[0].strip() for line in open(args.in_use)} - {""}
+        except OSError as error:
+            print("spare_table %s: FAIL, %s" % (args.level, error))
+            return 1
+
+    lines, summary = report(design, args.level, in_use)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(summary))
