@@ -67,7 +67,7 @@ signoff: prerequisites
 	$(MAKE) -k signoff-top checks tas-handoff
 	$(MAKE) handoff-check
 	$(MAKE) eco2-final
-	$(MAKE) -k signoff-eco2 eco2-checks eco2-equiv eco2-equiv-base eco2-layers eco2-endpoints eco2-handoff
+	$(MAKE) -k signoff-eco2 eco2-checks eco2-equiv eco2-equiv-base eco2-layers eco2-endpoints eco2-picture eco2-handoff
 	$(MAKE) eco2-handoff-check
 
 # continuous integration

@@ -64,14 +64,14 @@ eco2-equiv-base: $(eco2_synth) $(TAS_BUILD)/final.v
 	$(call run_equivalence_clocks,$(ECO2_BUILD)/equiv_release,tas,$(ECO2_BUILD)/release_unscanned.v,$(ECO2_BUILD)/synth_stages,'core_clk'$(comma) 'hclk',scan_en: 0,scan_out,differ)
 
 # layers of the ECO's GDS against release 2.1's
-ECO2_RELEASE_GDS_SHA256 = bdf239f7d26cced5e3682124e6eda5107f092335e13508107bb625d6047fd709
-ECO2_LAYERS_ALLOWED ?= V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+# The plan routes on M2 to M4, and its vias land on the cells' M1 pins.
+ECO2_LAYERS_ALLOWED ?= V1 M2 V2 M3 V3 M4
 eco2_layers = $(HANDOFF_PYTHON) scripts/gds_layers.py --technology $(FLOW_LAYER_TECH) \
   --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --allow $(ECO2_LAYERS_ALLOWED)
 
 eco2-layers:
 	@mkdir -p $(ECO2_CHECKS)
-	@echo "$(ECO2_RELEASE_GDS_SHA256)  $(TAS_BUILD)/final.gds" | sha256sum --check --status || \
+	@grep ' $(TAS_BUILD)/final.gds$$' $(ECO2_FLOW)/base.sha256 | sha256sum --check --status || \
 	  { echo "eco2_layers: FAIL, $(TAS_BUILD)/final.gds is not the GDS of release 2.1 (run p2)"; exit 1; }
 	$(eco2_layers) --base $(TAS_BUILD)/final.gds --changed $(ECO2_BUILD)/final.gds --out $(ECO2_CHECKS)/layers.txt
 
