@@ -60,6 +60,8 @@ def check_flavours(report, level, path, module):
 def check_floorplan(report, args):
     command = [sys.executable, "scripts/check_floorplan.py", "--top", args.top_def, "--tile", args.tile_def,
                "--flow", "flow"] + [word for lef in args.lef for word in ("--lef", lef)]
+    if args.in_use:
+        command += ["--in-use", args.in_use]
     result = subprocess.run(command, capture_output=True, text=True)
     for line in result.stdout.splitlines():
         print("      " + line)
@@ -111,6 +113,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True, help="figures from the clock report")
+    parser.add_argument("--in-use", help="spares that a fix has taken into use, for the floorplan check")
     parser.add_argument("--tile-limits", default="signoff/tas_tile.limits.toml")
     parser.add_argument("--top-limits", default="signoff/tas.limits.toml")
     args = parser.parse_args()

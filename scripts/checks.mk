@@ -145,7 +145,8 @@ check-targets: clock-report
 	python3 scripts/check_targets.py --tile-netlist $(TILE_FINAL).v --top-netlist $(TAS_FINAL).v \
 	  --tile-def $(TILE_FINAL).def --top-def $(TAS_FINAL).def \
 	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
-	  --clock $(CHECKS_BUILD)/clock_tile.txt --clock $(CHECKS_BUILD)/clock_top.txt
+	  --clock $(CHECKS_BUILD)/clock_tile.txt --clock $(CHECKS_BUILD)/clock_top.txt \
+	  $(if $(CHECK_SPARES_IN_USE),--in-use $(CHECK_SPARES_IN_USE))
 
 # placed cells of each level by unit of the specification
 tile_units = 'spare_cells=^spare_' 'lane_0=^lane\[0\]' 'lane_1=^lane\[1\]' 'lane_2=^lane\[2\]' 'lane_3=^lane\[3\]' \

@@ -11,7 +11,8 @@ eco2_lefs = $(FLOW_CELL_LEFS) $(TAS_SRAM_LEF) $(TAS_TILE_LEF)
 # the project's checks on the ECO layout, with the tile of release 2.1
 eco2-checks: $(ECO2_SOURCE)/applied
 	$(MAKE) -k flat-timing scan-shift xcheck check-targets eco2-scan-chains eco2-floorplan eco2-spare-table \
-	  TAS_FINAL=$(ECO2_BUILD)/final CHECKS_BUILD=$(ECO2_CHECKS) XCHECK_DESIGN=designs/tas_eco2.json
+	  TAS_FINAL=$(ECO2_BUILD)/final CHECKS_BUILD=$(ECO2_CHECKS) XCHECK_DESIGN=designs/tas_eco2.json \
+	  CHECK_SPARES_IN_USE=$(ECO2_IN_USE)
 
 # The shift of release 2.1's top netlist is run once, as the reference for the ECO's chains.
 eco2_release_scan = $(ECO2_CHECKS)/release/scan_shift/top.log
