@@ -1188,9 +1188,10 @@ functional nets, and their eight outputs gain a load. The ``D`` pin of
 their wires and are routed again: the nine nets of release 2.1 in the table
 above, the tie net ``spare_middle_5_tied`` and the eight new nets.
 
-The ECO routes its nets on M2 to M4 only. Their vias reach M1 at the pins, so
-M1 and V1 to V3 may change as well. V4 to V9, M5 to M9 and the pad layer are
-left as drawn, and the sign-off configuration freezes them with the base
+The ECO routes its nets on M2 to M4 only, so the masks that may change are M2
+to M4 and the vias V1 to V3. The V1 vias land on the cells' M1 pins, and their
+M1 enclosures lie inside the pins, so M1 stays as drawn. V4 to V9, M5 to M9
+and the pad layer are left as drawn, and the sign-off configuration freezes them with the base
 layers, the ports, pins and their order, the outline and the clock tree. The
 clock trunks of the top (M4 to M7) and every other net are held as special
 wiring while the ECO's nets are routed, so no neighbour moves.
