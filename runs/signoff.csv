@@ -15,6 +15,22 @@ tas,setup_slack_ns,0.021037
 tas,synth_cells,7223
 tas,timed_endpoints,12708
 tas,wire_length_um,253590
+tas_eco2,bench_ahb_wait_states_max,10
+tas_eco2,bench_hypothesis_tones_per_cycle,24
+tas_eco2,bench_request_latency_cycles,539
+tas_eco2,cell_area_um2,1772.18
+tas_eco2,core_area_um2,88480.2
+tas_eco2,die_area_um2,88480.2
+tas_eco2,excepted_endpoints,3470
+tas_eco2,exceptions,12
+tas_eco2,hold_slack_ns,0.00855
+tas_eco2,max_delays_ns,10.8333
+tas_eco2,period_ns,0.8333
+tas_eco2,power_mw,169.93
+tas_eco2,setup_slack_ns,0.021225
+tas_eco2,synth_cells,7347
+tas_eco2,timed_endpoints,12708
+tas_eco2,wire_length_um,253714
 tas_tile,bench_ahb_wait_states_max,10
 tas_tile,bench_hypothesis_tones_per_cycle,24
 tas_tile,bench_request_latency_cycles,539
