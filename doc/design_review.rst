@@ -422,3 +422,89 @@ the bad-input trials stay outside CI; the free tracks around each group are read
 routed DEF, not from global route (``make spare-table``); and the top's stitching would send
 an ``hclk`` spare to a ``core_clk`` chain unless its clock pin were on ``hclk`` itself, which
 does not arise since no spare flop is stitched.
+
+ECO 2
+-----
+
+ECO 2 (``dec_snr`` limited to 254 as a metal-only fix on release 2.1, release 2.2) was read
+before it was filed by one reviewer, given the requirements, the change and the block of
+release 2.1, who showed five faults. Each is written into the change, and the
+specification's section ECO 2 answers each. DR-42 was found in the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The mapping table's entries are 0 from index 167 on, so the effective
+       SNR is 255 only when the smallest sum is 0, and at most 166 otherwise.
+       With offset 0 a sum of 253, 254 or 256 cannot be written, so tests of
+       those sums would stay uncovered or be faked.
+     - medium
+     - The limit is reached from an effective SNR of 255 with offsets 0, -1,
+       -2, +1 and +127, and from 166 with offsets 87 to 90; the offset test
+       fails if its highest case below 255 is not 166.
+     - ``+test=offset`` of the patched testbench; the patched model's
+       self-check (``make model-test-eco2``)
+   * - DR-38
+     - The mutant check draws a small sample over the whole top and allows a
+       few survivors, so a patched RTL that still lets 255 through can pass it.
+     - medium
+     - Two ``[[fault]]`` entries put the limit of release 2.1 (255) and a limit
+       of 253 back into the patched copy, and each must fail ``bench``. Every
+       decision of every test fails on ``dec_snr`` of 255.
+     - the faults check of ``tas_eco2`` (runs q2, CI)
+   * - DR-39
+     - ``out_snr`` holds while ``in_valid`` is low, so its ``D`` equals its
+       ``Q``. Logic that clears bit 0 of ``D`` when bits 7 to 1 are set clears
+       a held 255, which the patched RTL keeps, so the equivalence checks,
+       which start both designs from matching states, fail it.
+     - medium
+     - The new logic includes ``in_valid``: bit 0 is cleared only when
+       ``in_valid`` and bits 7 to 1 are set.
+     - the sign-off equiv and rtl checks and ``make eco2-equiv`` on the ECO
+       netlist; ``make eco2-equiv-base`` reports release 2.1 as not equal
+       (run q2)
+   * - DR-40
+     - The router of an incremental ECO also moves neighbouring wires and the
+       clock trunks, whatever their wire type. The top's clock runs on M4 to
+       M7 and its hold at FF is +8.6 ps with no buffer to add, and the frozen
+       layers, the mask list and ``nets_rerouted`` would all grow.
+     - high
+     - The plan's nets are routed on M2 to M4 in a session read from the DEF,
+       with every other net held as special wiring, and their wiring is
+       spliced into the edited DEF; the splice stops unless every other net
+       is as in release 2.1.
+     - the frozen check with its layers, ``nets_rerouted`` 18 of 18, hold at
+       FF, and the GDS comparison by layer (run q2)
+   * - DR-41
+     - ``make signoff`` rebuilds release 2.1 before the ECO. A rebuild that
+       differs would pass the record check's 2% and the hand-off LEF, and the
+       frozen check and the layer comparison would compare with it, so
+       release 2.2 would be signed off over a base that is not the one made.
+     - high
+     - Before the ECO, the build compares ``tas/final.def``, ``tas/final.gds``
+       and ``tas_tile/final.gds`` with the SHA-256 of run p2 and stops on a
+       mismatch; the layer comparison reads that GDS.
+     - the base check of the clean build (run q2)
+   * - DR-42
+     - Release 2.1 writes a free spare tie cell with no pins, so one taken into
+       use is counted by the sign-off command as an added cell, and a
+       metal-only fix with a spare constant fails ``cells_added`` at most 0.
+     - medium
+     - ECO 2 takes no constant: the ``oai21`` takes ``in_valid`` in place of a
+       high input, and the ``ao22``'s unused inputs stay on the tie net. The
+       integration notes say so for later fixes.
+     - the goals check of ``tas_eco2`` (runs q1 and q2)
+
+The review's minor points are written into the change itself: dont_touch is cleared on the
+spares in use and their tie net only (the edit stage); the reach is counted for every gate
+level that the fix adds, three on every path into bit 0 (specification, section ECO 2); the
+rows of ``tas_eco2`` in ``runs/signoff.csv`` come from a ``--record`` run committed before
+the clean build; the database and DEF of each stage are written before any extraction; and
+the ECO's coverage and mutant checks take the place of the frozen top's in CI.

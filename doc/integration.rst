@@ -8,7 +8,15 @@ and the MAC scheduler on its west edge, drives decisions to the transmit path on
 its east edge, and is configured over the fabric's AHB-Lite interconnect on its
 north edge. The ports and their behaviour are specified in the Lungwort-TAS
 interface document. Every figure below is from the routed layout of release 2.1,
-built from a clean checkout in run p2, unless a table names another run.
+built from a clean checkout in run p2, unless a table names another run; release
+2.2 changes only what the section on ECO 2 gives.
+
+Release 2.2 is release 2.1 with one metal-only fix, ECO 2: ``dec_snr`` is limited to 0 and
+254, so code 255, which the MAC's rate selection reads as no estimate, never appears on a
+decision (the Lungwort-TAS interface, section Decision port). Every other port, the cycle at
+which it moves, the outline, pins, scan chains and hand-off LEF are those of release 2.1.
+The fix changes six masks of the top (M2 to M4 and V1 to V3) and no base layer, and the
+tiles are unchanged.
 
 Release 2.1 is a drop-in for release 2.0: the same RTL, function, clocks, outline, pins and
 pin order, the same cycle at which every port moves, and the same scan chains, with spare
@@ -500,6 +508,45 @@ gate input and the flops' ``D``, ``SE`` and ``SI`` are on the group's net
 spare flops are off the scan chains and clocked from the tree by the free-running clock of
 their domain, ``hclk`` for the two bridge groups and ``core_clk`` for every other.
 
+ECO 2 in release 2.2
+--------------------
+
+Release 2.2 takes eight spares of group ``middle_5``, at the east mouth of the middle
+channel, into use for the limit of ``dec_snr`` at 254 (Lungwort-TAS specification, section
+ECO 2). Their names stay as placed, and ``flow/tas_eco2/spares_in_use.txt`` lists them for
+the floorplan check and ``make spare-table``, which count them apart and hold every other
+spare to the rules of release 2.1.
+
+.. list-table:: Spares in use in release 2.2
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Instance
+     - Function
+   * - ``spare_middle_5_nand2_0``, ``spare_middle_5_nand2_1``, ``spare_middle_5_nor2_0``
+     - ``in_valid`` and the next state of bits 1 to 3, all high
+   * - ``spare_middle_5_nor2_1``, ``spare_middle_5_oai21``, ``spare_middle_5_ao22``
+     - the next state of bits 4 to 7, all high
+   * - ``spare_middle_5_inv``, ``spare_middle_5_aoi21``
+     - bit 0 cleared when both are high, into the ``D`` pin of ``u_snr_offset.out_snr[0]``
+
+Every other spare is free: all groups of the tiles, the input strip, the bridge fence, the
+SRAM channels, the sequencer strip and the east strip, groups ``middle_0`` to ``middle_4``,
+and in ``middle_5`` the ``xor2``, ``buf``, both flops and the free ``tiehi`` and ``tielo``.
+The ``ao22``'s ``B1`` and ``B2`` and every input of the free cells of ``middle_5`` stay on
+its tie net.
+
+The fix changes six masks of the top: M2, M3 and M4 and the vias V1, V2 and V3 (run q2,
+``make eco2-layers``, a comparison of every GDS layer with the GDS of release 2.1 whose
+SHA-256 matched run p2). Every base layer, M1, V0, V4 to V8 and M5 to M9, the pins and the
+tile's layout are those of release 2.1, and the hand-off LEF is release 2.1's byte for
+byte.
+
+A free ``tiehi`` or ``tielo`` of a group is written with no pins in release 2.1, so the
+sign-off command counts one taken into use as an added cell. A later metal-only fix that
+needs a constant should take it from a gate input left on the tie net, or from a functional
+net that is high whenever the constant matters, as ECO 2 does.
+
 What a metal-only fix may change
 --------------------------------
 
@@ -507,11 +554,12 @@ What a metal-only fix may change
   top V1 and M2 to M7 with V2 to V6. A fix in the tile changes all eight copies, since the
   top places one tile layout eight times.
 - Nothing else: every cell and its place, the taps, the fill and decap cells, M1 (the cells'
-  own metal and rails), the power grid (M5 to M9 straps, the tile's M6 supply pins, V6 to V8)
+  own metal and rails; a V1 via's M1 enclosure lies inside the pin it lands on), the power grid (M5 to M9 straps, the tile's M6 supply pins, V6 to V8)
   and the pins of both levels stay as drawn. The hand-off LEF therefore stays that of
   release 2.0.
-- A fix takes a spare gate's inputs off the tie net, wires its output, and may take a free
-  ``tiehi`` or ``tielo`` for a constant. A spare flop keeps its clock pin; its ``D`` takes
+- A fix takes a spare gate's inputs off the tie net and wires its output. A free ``tiehi``
+  or ``tielo`` taken for a constant counts as an added cell in the sign-off command (see ECO
+  2 in release 2.2 above). A spare flop keeps its clock pin; its ``D`` takes
   the new logic, which must include the synchronous reset of its domain (the tile's
   registered reset, the core reset synchronizer's last stage, or the fabric reset's in the
   bridge fence) and the inversion of its only output, ``QN``. ``SE`` and ``SI`` stay tied,
