@@ -221,3 +221,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,344 and 1,772
      - `p2 <p2_clean_build.rst>`_
+   * - q1
+     - tas (ECO 2)
+     - f037e97 to da9f147
+     - ECO 2 on the kept build of release 2.1: two plans, record run
+     - +21.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,772
+     - `q1 <q1_eco2_plan.rst>`_

@@ -19,23 +19,8 @@ includes ``in_valid``. The connections (``flow/tas_eco2/plan.txt``), the list of
 and the goals (``cells_*`` at most 0) were written before the first ECO run. The first plan
 had 19 nets and took the group's free ``TIEHIx1`` for the ``oai21``'s ``B`` input.
 
-Attempt 1: a spare tie cell counts as added
-===========================================
-
-The first plan routed and the sign-off command's layout checks passed on it, but its goals
-check failed::
-
-    PASS  frozen       18 of 18 items passed, 189 s
-    FAIL  goals        6 of 9 items passed, 0 s
-            fail cells_added: 1 (at most 0)
-
-Release 2.1 writes a free tie cell with no pins (``TIEHIx1_ASAP7_75t_L
-spare_middle_5_tiehi ();``), and the command counts a cell written so as a physical cell, so
-the same cell with its output wired counts as added. The ``oai21`` now takes ``in_valid``
-(``_05064_``) in place of the constant: its output, ``D[6] & D[7] | ~in_valid``, is high
-without ``in_valid``, which the other half of the and term clears. The plan has 18 nets and no
-tie cell, and ``nets_rerouted`` is bounded at 18. The integration notes say this for later
-fixes (DR-42).
+Attempt 1, with the group's free tie cell, failed the goals check and has its own record,
+`q1 attempt 1 <q1_attempt1.rst>`_. The plan that follows has 18 nets and no tie cell.
 
 Attempt 2
 =========
