@@ -2,8 +2,10 @@
 q1, attempt 1: a spare tie cell counts as added
 =================================================
 
-The first plan routed and the sign-off command's layout checks passed on it, but its goals
-check failed::
+The first plan ran on the kept build of run p2 from stage scripts that were not yet
+committed; the plan was changed before commit f037e97. It routed 19 nets with no violation,
+and a run of the sign-off command restricted to the layout checks (frozen, goals, routing,
+placement, slack, electrical, parasitics, clocks) passed all but its goals check::
 
     PASS  frozen       18 of 18 items passed, 189 s
     FAIL  goals        6 of 9 items passed, 0 s
