@@ -5,7 +5,8 @@ Lungwort-TAS releases
 Each release is built from its own commit. Release 2.0 takes the SNR offset of
 release 1.1 into the RTL and moves the core clock to 1,200 MHz, with the same
 outline, pins and port timing in cycles as release 1.1. Release 2.1 is release
-2.0 with spare cells in both levels.
+2.0 with spare cells in both levels, and release 2.2 is release 2.1 with a
+metal-only fix built from those spares (ECO 2).
 
 =======  =========  ===  ======================================
 Release  Commit     Run  Core clock
@@ -14,6 +15,7 @@ Release  Commit     Run  Core clock
 1.1      35f5e8f    e1   1,120 MHz, ECO 1 on the layout of 1.0
 2.0      64dd92f    s3   1,200 MHz, ECO 1 in the RTL
 2.1      093e5c4    p2   1,200 MHz, spare cells in both levels
+2.2      da9f147    q2   1,200 MHz, ECO 2 on the layout of 2.1
 =======  =========  ===  ======================================
 
 Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
@@ -22,7 +24,77 @@ is that of release 1.0, so beside the locked testbench of release 2.0 the
 sign-off command's lock check fails on two files, while in a clone that stands
 alone that check does not apply. Runs t8 and e1 hold the figures and the file
 hashes to compare a rebuild with. Release 2.0 is rebuilt the same way from its
-commit, and run s3 holds its figures and hashes.
+commit, and run s3 holds its figures and hashes. Release 2.1 is rebuilt the same
+way from its commit, with run p2; release 2.2's ``make signoff`` rebuilds it
+first and compares it with run p2 before it applies ECO 2.
+
+Release 2.2
+===========
+
+Release 2.2 limits ``dec_snr`` to 0 and 254, so that code 255, which the MAC's rate selection
+reads as no estimate, never appears on a decision. With index 63 ``dec_snr`` stays 0. Every
+other port, register and cycle, the latency of 539 cycles in the sustained workload and the
+throughput are those of release 2.1. The fix is ECO 2, a metal-only change of the routed top
+of release 2.1: eight spare gates of group ``middle_5`` clear bit 0 of the decision SNR
+register's next state when ``in_valid`` and bits 7 to 1 are set (Lungwort-TAS specification,
+section ECO 2). No cell was added, removed, moved or resized, 18 nets were routed again on
+M2 to M4 with every other net held, and the tiles are those of release 2.1.
+
+The RTL, model and testbench of release 2.1 stay in ``rtl/``, ``model/``, ``tb/`` and
+``tests/``; ``eco/`` holds the changes as patches, which the build applies to a copy in
+``build/tas_eco2/source``. The sign-off configuration ``signoff/tas_eco2.toml`` includes the
+locked limits of the top, freezes the ports, pins and their order, the outline, the clock
+tree, the base layers and every layer from V4 up against the routed top of release 2.1, and
+holds the ECO's figures to its goals.
+
+One ``make signoff`` from a clean checkout at commit da9f147 (run q2) built release 2.1,
+matched it with run p2 by SHA-256, applied ECO 2, and gave SIGNOFF PASS for ``tas_tile``,
+``tas`` and ``tas_eco2``; the project's checks passed on the ECO layout, and its hand-off views
+were written and read back.
+
+Masks
+-----
+
+The fix changes six masks of the top: M2, M3, M4, V1, V2 and V3. Every base layer, V0, M1, V4
+to V8, M5 to M9 and the tile's layout are those of release 2.1 (``make eco2-layers``, an exact
+comparison of every GDS layer with release 2.1's GDS).
+
+Rebuild
+-------
+
+From a checkout of commit da9f147, with ``build/`` empty, ``make signoff``. It stops before
+the ECO if the rebuilt release 2.1 differs from run p2. Run q2 gives the figures and the
+SHA-256 of the views to compare a rebuild with.
+
+Views
+-----
+
+The ECO's views are written into ``build/handoff_eco2/`` as those of release 2.1 are, and
+read back. ``tas.lef`` is release 2.1's byte for byte, as are the tile's netlist and
+parasitics; run q2 lists which views differ.
+
+Limitations
+-----------
+
+Those of release 2.1 below stand, and:
+
+- The RTL of release 2.2 exists only as release 2.1's with ``eco/rtl.patch``; a later release
+  that changes the RTL should fold it in, as release 2.0 folded ECO 1.
+- The mutant check of ``tas_eco2`` leaves survivor 9, ``u_snr_offset.out_hyp[5]`` held at 1
+  while ``in_valid`` is low, which changes ``dec_hyp`` only between decisions, where the
+  interface gives it no value; no test was added (run q1). No mutant of the draw lands on
+  the new limit; two fault entries plant the old limit and a limit of 253, and each fails the
+  bench.
+- A free tie cell of a spare group counts as an added cell in the sign-off command, so a
+  later fix that needs a constant has to take it from a tied gate input or a functional net.
+- CI runs the coverage and mutant checks of the ECO's patched copy in place of those of the
+  released top, whose RTL and testbench are frozen; the released top's last results are
+  those of run p2.
+
+Open items
+----------
+
+None. There is no ``signoff/pending``.
 
 Release 2.1
 ===========

@@ -9,85 +9,96 @@ The block is one ASAP7 hard macro, `tas`, at 1,200 MHz: eight copies of the hard
 partition `tas_tile` with four lanes each, eight 256x128 SRAMs, and the logic that feeds the
 tiles and reduces their results.
 
-![Routed top level, release 2.1, run p2](runs/pictures/p2_top_routed.png)
+![Routed top level, release 2.2, run q2, with the spares in use of ECO 2 and its rerouted nets](runs/pictures/q2_top_eco2.png)
 
-**Release 2.1, signed off at 1,200 MHz.** One `make signoff` from a clean checkout at commit
-093e5c4 (run p2) built both levels to GDS and gave SIGNOFF PASS for the tile `tas_tile` and
-the top `tas`, the project's own checks passed, and the hand-off views were written and read
-back; `signoff run --release` then passed on both levels, on the same layouts. Release 2.1 is
-release 2.0 with spare cells designed into both levels, and nothing else changed: the RTL,
-function, testbench, clocks and modes, outline, pins and pin order, the cycle at which every
-port moves and the scan chains are those of release 2.0, and the hand-off LEF is release
-2.0's byte for byte. It is a drop-in for release 2.0. No item is open. The release note in
-`doc/` (Lungwort-TAS releases) lists the views, and the integration notes give the spares,
-what a metal-only fix may change, and the new insertion delays, timing views and power.
+**Release 2.2, signed off at 1,200 MHz.** One `make signoff` from a clean checkout at commit
+da9f147 (run q2) built release 2.1 to GDS, matched its top and tile with run p2 by SHA-256,
+applied ECO 2 to the routed top, and gave SIGNOFF PASS for the tile `tas_tile`, the top of
+release 2.1 `tas` and the top of release 2.2 `tas_eco2`; the project's own checks passed on
+the ECO layout, and its hand-off views were written and read back. `signoff run --release`
+then passed on `tas_eco2`. Release 2.2 limits `dec_snr` to 0 and 254, so that code 255, which
+the MAC's rate selection reads as no estimate, never appears on a decision. Every other port,
+register and cycle, the outline, pins, scan chains and hand-off LEF are those of release 2.1.
+No item is open. The release note in `doc/` (Lungwort-TAS releases) lists the views and the
+masks, and the integration notes give the changed rule, the spares in use and the changed
+masks.
 
-**Why spare cells.** Once the chip's base layers are made, a fix of function can change only
-metal and via layers, so it can only rewire cells that are already placed. The spares serve
-no function: each of the 147 groups (14 in every tile, 35 in the top's own logic) holds two
-NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a buffer, one or two
-scan flops, and a free tie-high and tie-low, with every input tied low and every output
-open. The specification's section Spare cells derives the mix, the flop scheme (off the
-scan chains, clocked by the free-running clock of their domain), the reach of each class
-of path and the places; `make spare-table` lists every spare and the free routing tracks
-around each group. Cell counts below give the functional cells and the spares apart.
+**Why a metal-only ECO.** The chip's base layers of release 2.1 are taken as made, so the fix
+rewires spare cells that release 2.1 placed and changes only metal and via layers. Eight
+spare gates of the group `middle_5`, 9 to 13 um from the decision SNR register, clear bit 0 of
+the register's next state when `in_valid` and bits 7 to 1 are set. No cell was added,
+removed, moved or resized, 18 nets were routed again on M2 to M4 with every other net held as
+drawn, and six masks change: M2, M3, M4, V1, V2 and V3. The specification's section ECO 2
+derives the logic from the routed netlist of release 2.1, the spares, the reach and the
+goals. The RTL, model and testbench of release 2.1 stay as released; `eco/` holds the
+changes as patches, which the build applies to a copy.
+
+**Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
+logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
+buffer, one or two scan flops, and a free tie-high and tie-low, every input tied low and
+every output open. The specification's section Spare cells derives the mix, the flop scheme,
+the reach of each class of path and the places; `make spare-table` lists every spare and
+the free routing tracks around each group, and the spares in use apart.
 
 **Earlier releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f,
-run e1) are signed off at 1,120 MHz, release 2.0 (commit 64dd92f, run s3) at 1,200 MHz.
-Release 1.1 added `SNR_OFFSET` at 0xC0 as a functional ECO on the routed top of release
-1.0, and release 2.0 took it into the RTL at an 833.3 ps core clock. Each is rebuilt from a
-checkout of its commit, in a clone that stands alone, with `make signoff`; runs t8, e1 and
-s3 hold the figures and file hashes to compare with. The release note says why such a clone
-is needed for releases 1.0 and 1.1.
+run e1) are signed off at 1,120 MHz, release 2.0 (commit 64dd92f, run s3) and release 2.1
+(commit 093e5c4, run p2) at 1,200 MHz. Release 1.1 added `SNR_OFFSET` at 0xC0 as a
+functional ECO on the routed top of release 1.0, release 2.0 took it into the RTL at an
+833.3 ps core clock, and release 2.1 added the spare cells. Each is rebuilt from a checkout of
+its commit, in a clone that stands alone, with `make signoff`; runs t8, e1, s3 and p2 hold the
+figures and file hashes to compare with. The release note says why such a clone is needed for
+releases 1.0 and 1.1.
 
 The outline that puts the tiles at 58% utilization with channels of 10.8 um is 431.19 by
 205.2 um, and both outlines are held to the specification's die-area goals by the sign-off
-command. The testbench of release 1.1 is frozen for releases 2.0 and 2.1.
+command. The testbench of release 1.1 is frozen in `tb/` for releases 2.0 to 2.2; release 2.2 tests with a patched copy.
 
 ## Targets and results
 
-Every figure of release 2.1 is from run p2, the clean build at commit 093e5c4; the last
-column gives release 2.0 (run s3).
+Every figure of release 2.2 is from run q2, the clean build at commit da9f147, and the tile of
+release 2.2 is that of release 2.1; the last column gives release 2.1 (run p2).
 
-| Target | Specification | Release 2.1 | Release 2.0 |
+| Target | Specification | Release 2.2 | Release 2.1 |
 |---|---|---|---|
-| core clock, setup | 833.3 ps (1,200 MHz) at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +21.0 ps (sign-off); flat, tile +17.4 ps, top +14.2 ps | tile +23.9 ps, top +40.6 ps; flat +15.8, +35.0 ps |
-| hold | at FF, 8 ps uncertainty | tile +12.6 ps, top +8.6 ps (sign-off); flat, tile +12.9 ps, top +6.8 ps | tile +12.5 ps, top +9.4 ps; flat +12.7, +9.7 ps |
+| decision SNR | 0 to 254, 0 with index 63 | 0 to 254; the testbench fails any decision with 255, and two planted faults with the limits 255 and 253 each fail the bench | 0 to 255 |
+| core clock, setup | 833.3 ps (1,200 MHz) at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | tile +23.8 ps, top +21.2 ps (sign-off); flat, tile +17.4 ps, top +14.3 ps | tile +23.8 ps, top +21.0 ps; flat +17.4, +14.2 ps |
+| hold | at FF, 8 ps uncertainty | tile +12.6 ps, top +8.6 ps (sign-off); flat, tile +12.9 ps, top +6.8 ps | the same |
+| changed register, bit 0 | setup and hold met | setup +113.4 ps, hold +66.7 ps (flow's extraction) | +242.0 ps, +45.5 ps |
 | fabric clock | 2.5 ns, asynchronous to core_clk | met at both corners | met |
-| scan shift mode | 100 MHz | met; 4 tile chains and 9 top chains shift, with the lengths and polarities of release 2.0 | met |
-| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +53.62 to +73.97 ps (32 lanes) | +28.87 to +70.67 ps |
+| scan shift mode | 100 MHz | met; 4 tile chains and 9 top chains shift, with the lengths and polarities of release 2.1 | met |
+| accumulator loop, every lane of all eight tiles, flat timing, no exception | one cycle | +53.62 to +73.97 ps (32 lanes) | the same |
 | request to decision | at most 544 cycles | 539 cycles, 449.2 ns (sustained workload) | the same |
 | throughput | 24 hypothesis-tones per cycle | 24.0 (sustained workload) | the same |
-| tile utilization | 58%, within 3 points | 60.7% (sign-off), 60.1% (floorplan check) | 60.4%, 59.8% |
-| SLVT share | at most 28% of cells at every level, spares included | tile 24.4% (6,271 of 25,749), top 12.6% (1,655 of 13,142) | tile 22.0%, top 7.5% |
-| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile VDD 0.26%, VSS 0.25%; top VDD 0.99%, VSS 1.00% | tile 0.24%, 0.25%; top 1.08%, 1.04% |
-| placed cells | about 225,000 | 217,041 functional (8 x 25,553 + 12,617) and 2,093 spare (8 x 196 + 525) | 216,226 |
-| spare cells | groups in every tile lane, the best-hypothesis compare and every top region | 147 groups, 2,093 cells, 240.0 um2 (14 a tile, 35 at the top) | none |
-| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,899.7 um2); hand-off LEF byte for byte release 2.0's | the same |
+| metal-only fix | no cell added, removed, moved or resized; base layers and V4 up frozen | 0, 0, 0, 0; 18 nets routed again (goal at most 18); six masks changed: M2, M3, M4, V1, V2, V3 | none |
+| tile utilization | 58%, within 3 points | 60.7% (sign-off), 60.1% (floorplan check) | the same |
+| SLVT share | at most 28% of cells at every level, spares included | tile 24.4% (6,271 of 25,749), top 12.6% (1,655 of 13,142) | the same |
+| static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile VDD 0.26%, VSS 0.25%; top VDD 0.99%, VSS 1.00% | the same |
+| placed cells | about 225,000 | 217,041 functional and 2,093 spare, of which 8 in use | 217,041 and 2,093 |
+| spare cells | groups in every tile lane, the best-hypothesis compare and every top region | 147 groups, 2,093 cells; 8 in use in group `middle_5` | 147 groups, none in use |
+| outline | about 2:1, west to east; die area at most 88,481 um2, tile 5,900 um2 | 431.19 x 205.2 um (88,480 um2), tile 60.696 x 97.2 um (5,899.7 um2); hand-off LEF byte for byte release 2.1's | the same |
 | channels between tiles | at most 12 um | 10.8 um | the same |
 | layers | tiles M1 to M6, top to M7, M8 and M9 for power | as specified | the same |
-| workload power at TT | | 169.9 mW, of which the spares 0.26 mW (clock pins of the spare flops) and 0.5 uW leakage | 169.1 mW |
-| wire length | | tile 102,057 um, top 253,590 um | 102,136 um, 258,893 um |
+| workload power at TT | | 169.93 mW | 169.93 mW |
+| wire length | | tile 102,057 um, top 253,714 um | 102,057 um, 253,590 um |
 
-The top's setup margin fell from +40.6 to +21.0 ps. Its worst path is now the row merge
-from `u_tile7/east_best_sum[3]`, and the four top layouts of run p1 ended between +11 and
-+17 ps in the flow's report, with the ingest registers the worst in two of them until the
-input strip's groups were moved out of them. The tile kept its margin (+23.8 ps), and its
-accumulator loop gained 25 ps in lane 0 from the repair's different path. The workload power
-rose by 0.8 mW, most of it the 182 spare flops' clock pins; the spare gates switch nothing.
-The tiles draw 89.0 mW (88.4 mW in release 2.0); the SRAMs are counted from their typical
-view. The drop analysis assumes the specification's 6 mW for each SRAM at any clock.
+The fix moved the top's sign-off setup margin from +21.04 to +21.23 ps and left its hold, power
+(169.930 mW, 15 nW more) and drop as they were; its worst path is still the row merge from
+`u_tile7/east_best_sum[3]`. Bit 0 of the decision SNR register lost 128.5 ps of setup slack to
+the three spare gate levels and their 12 um detour, within the 135 ps that the reach rule of
+the specification foretold, and bits 1 to 7 lost about 19 ps to the new loads. Release 2.1's
+top margin had fallen from +40.6 to +21.0 ps with the spares (run p1).
 
 The sign-off command's coverage check reports 100% of lines and 100% of branches for the
-tile, and 100% of lines and 99.6% of branches for the top. The two branches that the top's
+tile, and 100% of lines and 99.6% of branches for the top of release 2.1 and for the patched
+copy of release 2.2. The two branches that the top's
 runs do not reach are the `test_mode` arms of the ready signals of the bridge's two halves
 (`tas_ahb_bridge_core` and `tas_ahb_bridge_fabric`), because the testbench runs with
 `test_mode` low; the scan shift check runs the routed netlists with `test_mode` high, but it
 does not count towards coverage.
-No coverage exclusion is configured. The run records are in `runs/`: run p1 records the
-spare scheme's trial, the checks' bad-input trials and the layouts with spares, and run p2
-the clean build of release 2.1 with its release runs, checks and DRC draws; runs s1 to s3
-are those of release 2.0.
+No coverage exclusion is configured. The run records are in `runs/`: run q1 records the
+plan and the runs of ECO 2 on the kept build of release 2.1, with its failed first plan, and
+run q2 the clean build of release 2.2 with its release run, checks, layer comparison and DRC
+draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of release 2.0.
 
 ## Limitations
 
@@ -134,6 +145,20 @@ are those of release 2.0.
   layouts with `make spare-trials`.
 - A write of `SNR_OFFSET` sent down the update chain as a word for hypothesis 48 would change
   no port, so no test can catch it (DR-19).
+- Release 2.2's RTL, model and testbench exist only as release 2.1's with the patches in
+  `eco/`; a later release that changes the RTL should fold them in, as release 2.0 folded
+  ECO 1.
+- The mutant check of `tas_eco2` passes with survivors 7, 9, 24 and 95. Survivor 9 holds
+  `u_snr_offset.out_hyp[5]` at 1 while `in_valid` is low, which changes `dec_hyp` only
+  between decisions, where the interface gives it no value, so no test was added (run q1).
+  The others are survivors of release 2.1 (run m1). No mutant of the draw lands on the new
+  limit; the two fault entries and eight hand mutants in the simulator stand in for that.
+- A free tie cell of a spare group is written with no pins, so the sign-off command counts
+  one taken into use as an added cell; ECO 2 takes no constant, and a later metal-only fix
+  that needs one must take it from a tied gate input or a functional net (DR-42).
+- CI runs the coverage, mutant and fault checks of the ECO's patched copy in place of the
+  coverage and mutant checks of the released top, whose RTL and testbench are frozen and
+  whose last results stand in run p2; `make signoff` runs them all.
 
 ## Layout of the repository
 
@@ -143,8 +168,9 @@ are those of release 2.0.
 | `model/` | the bit-exact reference model and the generators of the tables and test cases |
 | `tb/` | the self-checking top-level testbench and the SRAM model for simulation |
 | `tests/cases/` | test inputs written by the project's generators |
+| `eco/` | ECO 2's changes to the RTL, model and testbench of release 2.1, as patches, and its fault patches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout flow: common settings and one file per stage for each level |
+| `flow/` | the layout flow: common settings and one file per stage for each level, and ECO 2's plan and stages (`flow/tas_eco2/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any (none now) |
 | `designs/` | the description of each level for the sign-off command |
@@ -161,8 +187,11 @@ stops with the name of any command or module that is missing.
 
 ## Use
 
-`make ci` is the test command. It runs the model's self-check, checks the generated files,
-runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
+`make ci` is the test command. It runs the model's self-checks (release 2.1's and the
+patched copy's), checks the generated files, runs the sign-off command's lock, design, bench,
+coverage and mutant checks on the tile, its lock, design and bench checks on the top of
+release 2.1, and its lock, design, bench, coverage, mutant and fault checks on the patched
+copy of release 2.2 (`tas_eco2`),
 takes the tile through global placement and proves its netlist equal to the RTL, places the top and
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
@@ -180,7 +209,18 @@ a proof that the routed tile's netlist equals the RTL, and the crossing tests at
 seeds (`make bench-seeds`). It ends by writing the views for chip integration
 (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC of each mode)
 into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
-the LEF's size, pins, shapes and order to those of release 1.1. In run p2 it took
+the LEF's size, pins, shapes and order to those of release 1.1. It then applies ECO 2
+(`make eco2-final`, which first compares the rebuilt release 2.1 with run p2 by SHA-256 and
+stops on a mismatch), runs the sign-off command on `tas_eco2`, and on the ECO layout the
+project's checks (`make eco2-checks`: flat timing, scan shift with release 2.1's chains, the
+four-state run, the targets and the floorplan check with the spares in use), the proofs of
+the ECO netlist and of release 2.1's against the patched RTL (`make eco2-equiv`, `make
+eco2-equiv-base`), the comparison of every GDS layer with release 2.1's (`make eco2-layers`),
+the changed register's slack before and after (`make eco2-endpoints`), the picture (`make
+eco2-picture`), and the hand-off views in `build/handoff_eco2/`, read back and held to
+release 2.1's LEF (`make eco2-handoff-check`). `make eco2-query` lists the logic of release
+2.1 ahead of the changed register, and `make eco2-tie-trial` and `make eco2-layers-trial`
+show the floorplan check and the layer comparison failing on a broken copy, outside CI. In run p2 it took
 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run s3). `make cell-units` and `make pin-table` print
 the placed cells by unit and the routed top's pins.
 
