@@ -106,7 +106,10 @@ eco2-equiv-base`` release 2.1's netlist not equivalent, as required. Outside CI,
 eco2-tie-trial`` moved ``spare_middle_5_xor2/A`` off its tie net in a copy of the ECO's DEF
 and the floorplan check failed on it (``faults: spare_middle_5_xor2/A on _00001_``), and
 ``make eco2-layers-trial`` added a box on M1 and one on M3 to a copy of the GDS, and the layer
-comparison failed on M1 alone.
+comparison failed on M1 alone. ``make eco2-plan-trial`` gave the edit a plan that names
+another driver for bit 0's next state, and the edit stopped::
+
+    ECO 2 edit: _06430_ is driven by {_11606_/Y NOR2x1_ASAP7_75t_L}, not by _11605_/Y NOR2x1_ASAP7_75t_L
 
 The testbench of release 2.2 fails on the RTL of release 2.1 in the simulator: in the tests
 vectors, collisions, core_reset, extremes and offset, the check against code 255 fires.

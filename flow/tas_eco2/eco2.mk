@@ -59,7 +59,8 @@ $(ECO2_BUILD)/base.txt: $(TAS_BUILD)/final.gds $(TAS_BUILD)/final.odb $(TAS_TILE
 
 # layout stages on the routed top of release 2.1, with its settings, kept from the stages of
 # release 2.1 that make may build first
-eco2_stages = $(addprefix $(ECO2_BUILD)/,1_edit.odb 2_scratch.odb 3_route.odb final.odb)
+ECO2_TRIAL = $(ECO2_BUILD)/plan_trial
+eco2_stages = $(addprefix $(ECO2_BUILD)/,1_edit.odb 2_scratch.odb 3_route.odb final.odb) $(ECO2_TRIAL)/1_edit.odb
 $(eco2_stages): private export FLOW_COMMON = flow/common
 $(eco2_stages): private export TAS_FLOW := $(TAS_FLOW)
 $(eco2_stages): private export FLOW_SDC = $(TAS_SDC)
@@ -158,3 +159,20 @@ eco2-query: $(TAS_BUILD)/final.odb
 .PHONY: eco2-query-session
 eco2-query-session:
 	$(call run_timing,$(ECO2_FLOW)/query.tcl,$(ECO2_BUILD)/query.log)
+
+# The edit must stop when the netlist around the register is not the one that the plan reads:
+# here the plan names another driver for bit 0's next state (not in CI).
+$(ECO2_TRIAL)/1_edit.odb: private export ECO_PLAN = $(ECO2_TRIAL)/plan.txt
+$(ECO2_TRIAL)/1_edit.odb: $(TAS_BUILD)/final.odb
+	$(call run_layout,$(ECO2_FLOW)/edit.tcl)
+
+.PHONY: eco2-plan-trial
+eco2-plan-trial: $(TAS_BUILD)/final.odb
+	rm -rf $(ECO2_TRIAL) && mkdir -p $(ECO2_TRIAL)
+	sed 's/^read _06430_ _11606_ Y /read _06430_ _11605_ Y /' $(ECO2_FLOW)/plan.txt > $(ECO2_TRIAL)/plan.txt
+	@if $(MAKE) -s --no-print-directory $(ECO2_TRIAL)/1_edit.odb > $(ECO2_TRIAL)/make.log 2>&1; then \
+	  echo "eco2_plan_trial: FAIL, the edit ran on a plan that names another driver"; exit 1; fi
+	@grep -h "^ECO 2 edit: _06430_ is driven by" $(ECO2_TRIAL)/1_edit.log | head -1
+	@grep -q "^ECO 2 edit: _06430_ is driven by {_11606_/Y NOR2x1_ASAP7_75t_L}, not by _11605_/Y" $(ECO2_TRIAL)/1_edit.log \
+	  && echo "eco2_plan_trial: PASS, the edit stops on the plan's wrong driver" \
+	  || { echo "eco2_plan_trial: FAIL, the edit did not stop on the driver"; exit 1; }

@@ -219,8 +219,9 @@ eco2-equiv-base`), the comparison of every GDS layer with release 2.1's (`make e
 the changed register's slack before and after (`make eco2-endpoints`), the picture (`make
 eco2-picture`), and the hand-off views in `build/handoff_eco2/`, read back and held to
 release 2.1's LEF (`make eco2-handoff-check`). `make eco2-query` lists the logic of release
-2.1 ahead of the changed register, and `make eco2-tie-trial` and `make eco2-layers-trial`
-show the floorplan check and the layer comparison failing on a broken copy, outside CI. In run p2 it took
+2.1 ahead of the changed register, and `make eco2-tie-trial`, `make eco2-layers-trial` and
+`make eco2-plan-trial` show the floorplan check, the layer comparison and the ECO's edit
+failing on a broken copy, outside CI. In run p2 it took
 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run s3). `make cell-units` and `make pin-table` print
 the placed cells by unit and the routed top's pins.
 
