@@ -22,6 +22,36 @@ foreach group [$block getGroups] {
     }
 }
 
+# A DEF lists the supply pins first, so reading one puts them ahead of the signal pins, and
+# the abstract would list them in another order than release 2.1's. They are made again last.
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set io [$bterm getIoType]
+    set sig [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {
+            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io
+    $bterm setSigType $sig
+    if {$special} { $bterm setSpecial }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+
 # dont_touch as the edit left it
 set list [open $::env(ECO_DONT_TOUCH)]
 while {[gets $list line] >= 0} {
