@@ -458,7 +458,7 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - Two ``[[fault]]`` entries put the limit of release 2.1 (255) and a limit
        of 253 back into the patched copy, and each must fail ``bench``. Every
        decision of every test fails on ``dec_snr`` of 255.
-     - the faults check of ``tas_eco2`` (runs q2, CI)
+     - the faults check of ``tas_eco2`` (run q3, CI)
    * - DR-39
      - ``out_snr`` holds while ``in_valid`` is low, so its ``D`` equals its
        ``Q``. Logic that clears bit 0 of ``D`` when bits 7 to 1 are set clears
@@ -469,7 +469,7 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
        ``in_valid`` and bits 7 to 1 are set.
      - the sign-off equiv and rtl checks and ``make eco2-equiv`` on the ECO
        netlist; ``make eco2-equiv-base`` reports release 2.1 as not equal
-       (run q2)
+       (run q3)
    * - DR-40
      - The router of an incremental ECO also moves neighbouring wires and the
        clock trunks, whatever their wire type. The top's clock runs on M4 to
@@ -481,7 +481,7 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
        spliced into the edited DEF; the splice stops unless every other net
        is as in release 2.1.
      - the frozen check with its layers, ``nets_rerouted`` 18 of 18, hold at
-       FF, and the GDS comparison by layer (run q2)
+       FF, and the GDS comparison by layer (run q3)
    * - DR-41
      - ``make signoff`` rebuilds release 2.1 before the ECO. A rebuild that
        differs would pass the record check's 2% and the hand-off LEF, and the
@@ -491,7 +491,7 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - Before the ECO, the build compares ``tas/final.def``, ``tas/final.gds``
        and ``tas_tile/final.gds`` with the SHA-256 of run p2 and stops on a
        mismatch; the layer comparison reads that GDS.
-     - the base check of the clean build (run q2)
+     - the base check of the clean build (run q3)
    * - DR-42
      - Release 2.1 writes a free spare tie cell with no pins, so one taken into
        use is counted by the sign-off command as an added cell, and a
@@ -500,7 +500,7 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - ECO 2 takes no constant: the ``oai21`` takes ``in_valid`` in place of a
        high input, and the ``ao22``'s unused inputs stay on the tie net. The
        integration notes say so for later fixes.
-     - the goals check of ``tas_eco2`` (runs q1 and q2)
+     - the goals check of ``tas_eco2`` (runs q1 and q3)
 
 The review's minor points are written into the change itself: dont_touch is cleared on the
 spares in use and their tie net only (the edit stage); the reach is counted for every gate

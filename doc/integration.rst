@@ -536,7 +536,7 @@ and in ``middle_5`` the ``xor2``, ``buf``, both flops and the free ``tiehi`` and
 The ``ao22``'s ``B1`` and ``B2`` and every input of the free cells of ``middle_5`` stay on
 its tie net.
 
-The fix changes six masks of the top: M2, M3 and M4 and the vias V1, V2 and V3 (run q2,
+The fix changes six masks of the top: M2, M3 and M4 and the vias V1, V2 and V3 (run q3,
 ``make eco2-layers``, a comparison of every GDS layer with the GDS of release 2.1 whose
 SHA-256 matched run p2). Every base layer, M1, V0, V4 to V8 and M5 to M9, the pins and the
 tile's layout are those of release 2.1, and the hand-off LEF is release 2.1's byte for

@@ -15,7 +15,7 @@ Release  Commit     Run  Core clock
 1.1      35f5e8f    e1   1,120 MHz, ECO 1 on the layout of 1.0
 2.0      64dd92f    s3   1,200 MHz, ECO 1 in the RTL
 2.1      093e5c4    p2   1,200 MHz, spare cells in both levels
-2.2      da9f147    q2   1,200 MHz, ECO 2 on the layout of 2.1
+2.2      7239b2a    q3   1,200 MHz, ECO 2 on the layout of 2.1
 =======  =========  ===  ======================================
 
 Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
@@ -47,7 +47,7 @@ locked limits of the top, freezes the ports, pins and their order, the outline, 
 tree, the base layers and every layer from V4 up against the routed top of release 2.1, and
 holds the ECO's figures to its goals.
 
-One ``make signoff`` from a clean checkout at commit da9f147 (run q2) built release 2.1,
+One ``make signoff`` from a clean checkout at commit 7239b2a (run q3) built release 2.1,
 matched it with run p2 by SHA-256, applied ECO 2, and gave SIGNOFF PASS for ``tas_tile``,
 ``tas`` and ``tas_eco2``; the project's checks passed on the ECO layout, and its hand-off views
 were written and read back.
@@ -62,8 +62,8 @@ comparison of every GDS layer with release 2.1's GDS).
 Rebuild
 -------
 
-From a checkout of commit da9f147, with ``build/`` empty, ``make signoff``. It stops before
-the ECO if the rebuilt release 2.1 differs from run p2. Run q2 gives the figures and the
+From a checkout of commit 7239b2a, with ``build/`` empty, ``make signoff``. It stops before
+the ECO if the rebuilt release 2.1 differs from run p2. Run q3 gives the figures and the
 SHA-256 of the views to compare a rebuild with.
 
 Views
@@ -71,7 +71,7 @@ Views
 
 The ECO's views are written into ``build/handoff_eco2/`` as those of release 2.1 are, and
 read back. ``tas.lef`` is release 2.1's byte for byte, as are the tile's netlist and
-parasitics; run q2 lists which views differ.
+parasitics; run q3 lists which views differ.
 
 Limitations
 -----------

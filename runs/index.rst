@@ -232,3 +232,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 1,772
      - `q1 <q1_eco2_plan.rst>`_
+   * - q2
+     - tas_tile, tas, tas (ECO 2)
+     - da9f147
+     - clean build of release 2.2, stopped at the hand-off LEF's pin order
+     - +23.8, +21.0 and +21.2
+     - 0
+     - +12.6, +8.6 and +8.6
+     - 0
+     - 0
+     - 3,344, 1,772 and 1,772
+     - `q2 <q2_clean_build.rst>`_

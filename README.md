@@ -9,10 +9,10 @@ The block is one ASAP7 hard macro, `tas`, at 1,200 MHz: eight copies of the hard
 partition `tas_tile` with four lanes each, eight 256x128 SRAMs, and the logic that feeds the
 tiles and reduces their results.
 
-![Routed top level, release 2.2, run q2, with the spares in use of ECO 2 and its rerouted nets](runs/pictures/q2_top_eco2.png)
+![Routed top level, release 2.2, run q3, with the spares in use of ECO 2 and its rerouted nets](runs/pictures/q3_top_eco2.png)
 
 **Release 2.2, signed off at 1,200 MHz.** One `make signoff` from a clean checkout at commit
-da9f147 (run q2) built release 2.1 to GDS, matched its top and tile with run p2 by SHA-256,
+7239b2a (run q3) built release 2.1 to GDS, matched its top and tile with run p2 by SHA-256,
 applied ECO 2 to the routed top, and gave SIGNOFF PASS for the tile `tas_tile`, the top of
 release 2.1 `tas` and the top of release 2.2 `tas_eco2`; the project's own checks passed on
 the ECO layout, and its hand-off views were written and read back. `signoff run --release`
@@ -55,7 +55,7 @@ command. The testbench of release 1.1 is frozen in `tb/` for releases 2.0 to 2.2
 
 ## Targets and results
 
-Every figure of release 2.2 is from run q2, the clean build at commit da9f147, and the tile of
+Every figure of release 2.2 is from run q3, the clean build at commit 7239b2a, and the tile of
 release 2.2 is that of release 2.1; the last column gives release 2.1 (run p2).
 
 | Target | Specification | Release 2.2 | Release 2.1 |
@@ -96,8 +96,9 @@ runs do not reach are the `test_mode` arms of the ready signals of the bridge's 
 `test_mode` low; the scan shift check runs the routed netlists with `test_mode` high, but it
 does not count towards coverage.
 No coverage exclusion is configured. The run records are in `runs/`: run q1 records the
-plan and the runs of ECO 2 on the kept build of release 2.1, with its failed first plan, and
-run q2 the clean build of release 2.2 with its release run, checks, layer comparison and DRC
+plan and the runs of ECO 2 on the kept build of release 2.1, with its failed first plan, run
+q2 the first clean build, which stopped at the hand-off LEF's order of pins, and run q3 the
+clean build of release 2.2 with its release run, checks, layer comparison and DRC
 draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of release 2.0.
 
 ## Limitations
