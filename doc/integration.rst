@@ -542,6 +542,17 @@ SHA-256 matched run p2). Every base layer, M1, V0, V4 to V8 and M5 to M9, the pi
 tile's layout are those of release 2.1, and the hand-off LEF is release 2.1's byte for
 byte.
 
+The views of release 2.2 are written into ``build/handoff_eco2/`` and read back as those of
+release 2.1 are (run q3). ``tas.lef``, ``tas_tile.v`` and ``tas_tile.spef`` are release 2.1's
+byte for byte. The netlist, GDS and the top's parasitics hold the fix. The timing models
+moved by at most 1.22 ps at SS, 0.79 ps at TT and 0.51 ps at FF, the most on the
+clock-to-output of ``dec_snr[0]``, and by a few hundredths of a picosecond on the other
+decision outputs and the clock's minimum period; every arc still agrees with flat timing of
+the routed netlists within the tolerances above. In the constraints of each mode the port
+delays are unchanged, and they name ``u_definitions.entry[42].value[0]`` as the reference
+flop in place of ``u_snr_offset.out_snr[7]``, one of the flops whose clock arrival is the
+mean.
+
 A free ``tiehi`` or ``tielo`` of a group is written with no pins in release 2.1, so the
 sign-off command counts one taken into use as an added cell. A later metal-only fix that
 needs a constant should take it from a gate input left on the tie net, or from a functional

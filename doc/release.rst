@@ -71,7 +71,9 @@ Views
 
 The ECO's views are written into ``build/handoff_eco2/`` as those of release 2.1 are, and
 read back. ``tas.lef`` is release 2.1's byte for byte, as are the tile's netlist and
-parasitics; run q3 lists which views differ.
+parasitics. The GDS, the top's netlist and parasitics, the timing models (by at most 1.22 ps)
+and the constraints (another reference flop for the same port delays) differ; the
+integration notes give the changes.
 
 Limitations
 -----------
