@@ -243,3 +243,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,344, 1,772 and 1,772
      - `q2 <q2_clean_build.rst>`_
+   * - q3
+     - tas_tile, tas, tas (ECO 2)
+     - 7239b2a
+     - clean build, sign-off, release 2.2
+     - +23.8, +21.0 and +21.2
+     - 0
+     - +12.6, +8.6 and +8.6
+     - 0
+     - 0
+     - 3,344, 1,772 and 1,772
+     - `q3 <q3_clean_build.rst>`_
