@@ -50,7 +50,9 @@ holds the ECO's figures to its goals.
 One ``make signoff`` from a clean checkout at commit 7239b2a (run q3) built release 2.1,
 matched it with run p2 by SHA-256, applied ECO 2, and gave SIGNOFF PASS for ``tas_tile``,
 ``tas`` and ``tas_eco2``; the project's checks passed on the ECO layout, and its hand-off views
-were written and read back.
+were written and read back. ``signoff run --release`` passed on ``tas_eco2`` on the same
+layout, and three further DRC draws passed. Run q2, the first clean build, stopped at its last
+step on the order of the supply pins in the ECO's hand-off LEF, which commit 7239b2a fixed.
 
 Masks
 -----

@@ -16,7 +16,8 @@ tiles and reduces their results.
 applied ECO 2 to the routed top, and gave SIGNOFF PASS for the tile `tas_tile`, the top of
 release 2.1 `tas` and the top of release 2.2 `tas_eco2`; the project's own checks passed on
 the ECO layout, and its hand-off views were written and read back. `signoff run --release`
-then passed on `tas_eco2`. Release 2.2 limits `dec_snr` to 0 and 254, so that code 255, which
+then passed on `tas_eco2`, on the same layout in the kept build of run q1, as did three
+further DRC draws. Release 2.2 limits `dec_snr` to 0 and 254, so that code 255, which
 the MAC's rate selection reads as no estimate, never appears on a decision. Every other port,
 register and cycle, the outline, pins, scan chains and hand-off LEF are those of release 2.1.
 No item is open. The release note in `doc/` (Lungwort-TAS releases) lists the views and the
@@ -197,10 +198,11 @@ takes the tile through global placement and proves its netlist equal to the RTL,
 checks it against the floorplan targets, and runs the early sign-off of both levels. The top
 is placed with the routed tile's views, so a run from a clean checkout takes the tile through
 routing first. `.ci/run` installs what it needs and calls it. From a clean checkout with an
-empty home it took 22 minutes on 15 cores at commit 093e5c4, the build commit of release 2.1,
-where the floorplan check also holds the spare groups of both levels, and 21 minutes at
-commit 0ace816 (release 2.0), with the bench at 833.3 ps and the offset run at 831.8 ps, most
-of it the mutant checks. Later commits change only documents and run records.
+empty home it took 40 minutes on 15 cores at commit da9f147, beside a clean build of release
+2.2 and the release run, which slowed it (run q3); at commit 093e5c4, the build commit of
+release 2.1, it took 22 minutes alone. Most of it is the mutant checks. Later commits change
+the ECO's routed database, which CI does not build, a trial outside CI, documents and run
+records.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
@@ -222,7 +224,8 @@ eco2-picture`), and the hand-off views in `build/handoff_eco2/`, read back and h
 release 2.1's LEF (`make eco2-handoff-check`). `make eco2-query` lists the logic of release
 2.1 ahead of the changed register, and `make eco2-tie-trial`, `make eco2-layers-trial` and
 `make eco2-plan-trial` show the floorplan check, the layer comparison and the ECO's edit
-failing on a broken copy, outside CI. In run p2 it took
+failing on a broken copy, outside CI. In run q3 `make signoff` took 93 minutes on 15 cores,
+eight of them layout; for release 2.1 alone, in run p2, it took
 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run s3). `make cell-units` and `make pin-table` print
 the placed cells by unit and the routed top's pins.
 
