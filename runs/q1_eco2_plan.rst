@@ -32,10 +32,11 @@ wiring and routed the 18 on M2 to M4 in 7 s with no violation. The splice checke
 the final stage then wrote back byte for byte::
 
     ECO 2 route: 14792 nets held as special wiring, 18 to route
-    [INFO DRT-0199]   Number of violations = 0.
     splice: 18 nets routed, 15284 nets of release 2.1 checked
     splice: wire of the ECO's nets 13.0 um in release 2.1, 137.6 um after
-    [INFO DRT-9905] check_wiring: 0 faults.
+
+The router reported no violation at the end of its detailed route, and its wiring check on the
+spliced database found no open, dead end or ring.
 
 .. table:: The changed register's bits, flow's extraction (``make eco2-endpoints``), ps
 
