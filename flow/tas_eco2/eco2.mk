@@ -97,7 +97,8 @@ $(ECO2_BUILD)/2_route.def: $(ECO2_BUILD)/2_scratch.odb $(call content,$(ECO2_FLO
 	  --routed $(ECO2_BUILD)/2_scratch.def --nets $(ECO2_BUILD)/1_edit_nets.txt --out $@
 
 $(ECO2_BUILD)/3_route.odb: private export ECO_DONT_TOUCH = $(ECO2_BUILD)/1_edit_dont_touch.txt
-$(ECO2_BUILD)/3_route.odb: $(ECO2_BUILD)/2_route.def $(call content,$(ECO2_FLOW)/routed.tcl $(ECO2_FLOW)/load.tcl $(eco2_stage_deps))
+$(ECO2_BUILD)/3_route.odb: private export ECO_HOOKS := $(ECO_HOOKS)
+$(ECO2_BUILD)/3_route.odb: $(ECO2_BUILD)/2_route.def $(call content,$(ECO2_FLOW)/routed.tcl $(ECO2_FLOW)/load.tcl $(ECO_HOOKS) $(eco2_stage_deps))
 	$(call run_layout,$(ECO2_FLOW)/routed.tcl)
 
 # netlist, DEF and extraction as for release 2.1; the DEF must be the spliced one

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
+source $::env(ECO_HOOKS)
 
 # opens, dead ends and rings by metal alone
-set faults [check_wiring -verbose]
+set faults [wiring_faults]
 if {$faults} {
     error "ECO 2: $faults wiring faults in the spliced DEF"
 }
