@@ -209,3 +209,6 @@ Not run or not checked
 - No mutant of the draw lands on the new limit; the fault entries and the hand mutants in the
   simulator of run q1 stand in for it.
 - The flat timing of the checks reads the flow's extraction, as in release 2.1.
+- A later commit moves the router's wiring check of the ECO's routed stage into a hook in
+  ``tools/``. On the kept build of run q1 the ECO then gave the same DEF, GDS, netlist and
+  parasitics byte for byte; no clean build ran at that commit.
