@@ -201,8 +201,8 @@ routing first. `.ci/run` installs what it needs and calls it. From a clean check
 empty home it took 40 minutes on 15 cores at commit da9f147, beside a clean build of release
 2.2 and the release run, which slowed it (run q3); at commit 093e5c4, the build commit of
 release 2.1, it took 22 minutes alone. Most of it is the mutant checks. Later commits change
-the ECO's routed database, which CI does not build, a trial outside CI, documents and run
-records.
+the ECO's routed database and move its wiring check into a hook, neither of which CI builds,
+add a trial outside CI, and change documents and run records.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
