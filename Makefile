@@ -6,9 +6,7 @@ PYTHON ?= python3
 
 include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
-include flow/tas_eco2/eco2.mk
 include scripts/checks.mk
-include scripts/eco2_checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
 
@@ -37,7 +35,7 @@ function-top: $(TAS_BUILD)/7_grid.odb
 	signoff run signoff/tas.toml --only $(TOP_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-TOP_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
+TOP_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 
 early-tile: $(TILE_BUILD)/7_global.odb
 	signoff run signoff/tas_tile.toml --early $(TILE_BUILD)/7_global.def --out $(SIGNOFF_OUT)/tile_early
@@ -66,13 +64,7 @@ signoff: prerequisites
 	$(MAKE) tile-final tile-views tas-final
 	$(MAKE) -k signoff-top checks tas-handoff
 	$(MAKE) handoff-check
-	$(MAKE) eco2-final
-	$(MAKE) -k signoff-eco2 eco2-checks eco2-equiv eco2-equiv-base eco2-layers eco2-endpoints eco2-picture eco2-handoff
-	$(MAKE) eco2-handoff-check
 
 # continuous integration
-# The released top's RTL and testbench are frozen, and its coverage and mutants stand in its
-# last sign-off run; those of the ECO's patched copy run here in their place.
 .PHONY: ci
-ci: TOP_FUNCTION_CHECKS = lock,design,bench
-ci: model-test model-test-eco2 check-generated function-tile tile-ci early-tile tas-ci early-top function-top function-eco2
+ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top

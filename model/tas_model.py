@@ -17,7 +17,8 @@ RESERVED_HYPOTHESIS = 63
 SUM_BITS = 28
 HYPOTHESIS_BITS = 6
 OFFSET_BITS = 8
-SNR_LIMIT = 255
+# code 255 is left free, because the MAC reads it as no estimate
+SNR_LIMIT = 254
 
 FINE_COS = (1024, 946, 724, 392)
 FINE_SIN = (0, 392, 724, 946)
@@ -194,7 +195,7 @@ def apply_offset(hypothesis, snr, offset):
 
 # decision
 
-def decide(sums, definitions, lanes=LANES, offset=0):
+def search(sums, definitions, lanes=LANES):
     rows = []
     for row in range(TILES // TILES_PER_ROW):
         chain_best = None
@@ -216,7 +217,12 @@ def decide(sums, definitions, lanes=LANES, offset=0):
     if winner is None:
         return RESERVED_HYPOTHESIS, 0
     hypothesis = winner & ((1 << HYPOTHESIS_BITS) - 1)
-    return hypothesis, apply_offset(hypothesis, effective_snr(winner >> HYPOTHESIS_BITS), offset)
+    return hypothesis, effective_snr(winner >> HYPOTHESIS_BITS)
+
+
+def decide(sums, definitions, lanes=LANES, offset=0):
+    hypothesis, snr = search(sums, definitions, lanes)
+    return hypothesis, apply_offset(hypothesis, snr, offset)
 
 
 def evaluate(words, definitions, offset=0):
@@ -308,7 +314,11 @@ class Block:
         request = self.waiting
         self.waiting = None
         request.definitions = list(self.definitions)
-        request.sums, request.hypothesis, request.snr = evaluate(request.words, request.definitions)
+
+        # The SNR is kept as the search left it, so that the limit acts once, at the decision.
+        # An SNR of 255 limited here would lose one step under a negative offset.
+        request.sums = [lane_sum(request.words, definition) for definition in request.definitions]
+        request.hypothesis, request.snr = search(request.sums, request.definitions)
         self.reading = request
 
     def finish(self):

@@ -15,6 +15,15 @@ gds = "build/tas/final.gds"
 figure = "period_ns"
 max = 0.8333
 
+# the limit of release 2.1 and a limit one step low in the offset stage
+[[fault]]
+patch = "tests/faults/limit_255.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/limit_253.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tas_func.sdc"]

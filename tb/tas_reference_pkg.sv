@@ -5,6 +5,8 @@ package tas_reference_pkg;
   localparam int TONES = 256;
   localparam int HYPOTHESES = 48;
   localparam int RESERVED_HYP = 63;
+  // code 255 is left free, because the MAC reads it as no estimate
+  localparam int SNR_LIMIT = 254;
 
   typedef logic [103:0] tone_word_t;
   typedef logic [15:0] definition_t;
@@ -26,13 +28,13 @@ package tas_reference_pkg;
   int fine_sin[4] = '{0, 392, 724, 946};
   int subset_offset[5] = '{0, 0, -12, -19, -24};
 
-  function automatic void load_tables();
+  function automatic void load_tables(string directory);
     logic [19:0] map_file[256];
     logic [11:0] log_file[64];
     for (int i = 0; i < 256; i++) map_file[i] = 'x;
     for (int i = 0; i < 64; i++) log_file[i] = 'x;
-    $readmemh("tests/cases/map_table.memh", map_file);
-    $readmemh("tests/cases/log_table.memh", log_file);
+    $readmemh({directory, "/map_table.memh"}, map_file);
+    $readmemh({directory, "/log_table.memh"}, log_file);
     for (int i = 0; i < 256; i++) map_entry[i] = int'(map_file[i]);
     for (int i = 0; i < 64; i++) log_entry[i] = int'(log_file[i]);
     for (int k = 0; k < 256; k++) reference_words[k] = '0;
@@ -162,7 +164,7 @@ package tas_reference_pkg;
     if (base.hyp != 6'(RESERVED_HYP)) begin
       total = int'(base.snr) + int'($signed(offset));
       if (total < 0) result.snr = 8'd0;
-      else if (total > 255) result.snr = 8'd255;
+      else if (total > SNR_LIMIT) result.snr = 8'(SNR_LIMIT);
       else result.snr = 8'(total);
     end
     return result;

@@ -1,118 +1,0 @@
-# the grid stage writes the bump feed points as [power] sources
-# ECO 2 on the routed top of release 2.1, whose grid stage wrote the bump feed points
-include = ["signoff/tas.limits.toml", "build/tas/7_grid.bumps"]
-design = "designs/tas_eco2.json"
-
-[vars]
-tile_views = "build/tas_tile/views"
-
-[files]
-synth = "build/tas_eco2/1_synth.v"
-def = "build/tas_eco2/final.def"
-gds = "build/tas_eco2/final.gds"
-
-# A metal-only fix from the spare cells: no cell is added, removed, resized or moved, and
-# the plan routes on M2 to M4 only (specification, section ECO 2).
-[frozen]
-start = "build/tas/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "ECO 2 rewires spare gates placed in release 2.1 and routes its nets on M2 to M4 with every other net held"
-
-# the limit of release 2.1 and a limit one step low, each in the built copy of the patched RTL
-[[fault]]
-patch = "eco/faults/limit_255.patch"
-fails = "bench"
-
-[[fault]]
-patch = "eco/faults/limit_253.patch"
-fails = "bench"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 18
-
-# the 1,200 MHz speed grade of release 2.0; the locked limits bound the period only at 892.8 ps
-[[goal]]
-figure = "period_ns"
-max = 0.8333
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tas_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tas_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "tas_tile"
-lef = "$tile_views/tas_tile.lef"
-gds = "build/tas_tile/final.gds"
-lib = { slow = "$tile_views/tas_tile_slow.lib", typical = "$tile_views/tas_tile_typical.lib", fast = "$tile_views/tas_tile_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# reset pins, each into the two-flop synchronizer of its own domain
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "hresetn"]
-modes = ["func"]
-reason = "the specification makes both reset pins asynchronous; each is synchronized on both edges in its own domain"
-
-# bridge handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.u_fabric.request", "u_bridge.u_core.acknowledge"]
-reason = "request and acknowledge of the bridge handshake, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fabric_reset.logic_stage", "u_core_reset.logic_stage"]
-reason = "each domain's reset also clears the handshake of the other side, through a two-flop synchronizer there"
-
-# held address, write flag and data, read by the core only after the synchronized request
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_fabric.hold_addr", "u_bridge.u_fabric.hold_write", "u_bridge.u_fabric.hold_data"]
-reason = "loaded only while request and acknowledge are low, so stable from the request edge until the acknowledge returns"
-
-# read data, held by the core while acknowledge is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.u_core.read_data"]
-reason = "held from the acknowledge edge until the request falls, and read by the fabric side after the synchronized acknowledge"
-
-# AHB-Lite bus of 32 bits over 16-bit definitions
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
-reason = "the definition registers are 16 bits wide, so the upper half of the read data is driven low"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_htrans[0]"]
-reason = "writes take the lower 16 bits of the data, and only htrans[1] tells a NONSEQ or SEQ transfer from IDLE or BUSY"
