@@ -429,7 +429,10 @@ ECO 2
 ECO 2 (``dec_snr`` limited to 254 as a metal-only fix on release 2.1, release 2.2) was read
 before it was filed by one reviewer, given the requirements, the change and the block of
 release 2.1, who showed five faults. Each is written into the change, and the
-specification's section ECO 2 answers each. DR-42 was found in the first ECO run.
+Lungwort-TAS releases, section How ECO 2 was applied, answers each. DR-42 was found in the
+first ECO run. The ECO was later folded into the RTL, so where a row was covered by a target
+of the ECO-only build, the last column gives the run of release 2.2 and what covers the
+row on the mainline.
 
 .. list-table::
    :header-rows: 1
@@ -449,16 +452,19 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - The limit is reached from an effective SNR of 255 with offsets 0, -1,
        -2, +1 and +127, and from 166 with offsets 87 to 90; the offset test
        fails if its highest case below 255 is not 166.
-     - ``+test=offset`` of the patched testbench; the patched model's
-       self-check (``make model-test-eco2``)
+     - ``+test=offset`` of the patched testbench (run q3) and the patched
+       model's self-check (``make model-test-eco2``, CI) in release 2.2; on
+       the mainline ``+test=offset`` of the frozen testbench and the model's
+       self-check (``make model-test``)
    * - DR-38
      - The mutant check draws a small sample over the whole top and allows a
        few survivors, so a patched RTL that still lets 255 through can pass it.
      - medium
      - Two ``[[fault]]`` entries put the limit of release 2.1 (255) and a limit
-       of 253 back into the patched copy, and each must fail ``bench``. Every
+       of 253 back into the offset stage, and each must fail ``bench``. Every
        decision of every test fails on ``dec_snr`` of 255.
-     - the faults check of ``tas_eco2`` (run q3, CI)
+     - the faults check of ``tas_eco2`` in release 2.2 (run q3); on the
+       mainline the faults check of ``tas`` with ``tests/faults`` (CI)
    * - DR-39
      - ``out_snr`` holds while ``in_valid`` is low, so its ``D`` equals its
        ``Q``. Logic that clears bit 0 of ``D`` when bits 7 to 1 are set clears
@@ -468,8 +474,10 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - The new logic includes ``in_valid``: bit 0 is cleared only when
        ``in_valid`` and bits 7 to 1 are set.
      - the sign-off equiv and rtl checks and ``make eco2-equiv`` on the ECO
-       netlist; ``make eco2-equiv-base`` reports release 2.1 as not equal
-       (run q3)
+       netlist, and ``make eco2-equiv-base`` reporting release 2.1 as not
+       equal, in release 2.2 (run q3). The mainline builds no ECO netlist.
+       Its netlist is synthesized with the limit and held to the RTL by the
+       sign-off equiv and rtl checks of ``tas``.
    * - DR-40
      - The router of an incremental ECO also moves neighbouring wires and the
        clock trunks, whatever their wire type. The top's clock runs on M4 to
@@ -480,8 +488,10 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
        with every other net held as special wiring, and their wiring is
        spliced into the edited DEF; the splice stops unless every other net
        is as in release 2.1.
-     - the frozen check with its layers, ``nets_rerouted`` 18 of 18, hold at
-       FF, and the GDS comparison by layer (run q3)
+     - the frozen check of ``tas_eco2`` with its layers, ``nets_rerouted`` 18
+       of 18, hold at FF, and the GDS comparison by layer
+       (``make eco2-layers``) in release 2.2 (run q3). The mainline builds no
+       ECO layout.
    * - DR-41
      - ``make signoff`` rebuilds release 2.1 before the ECO. A rebuild that
        differs would pass the record check's 2% and the hand-off LEF, and the
@@ -491,7 +501,8 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - Before the ECO, the build compares ``tas/final.def``, ``tas/final.gds``
        and ``tas_tile/final.gds`` with the SHA-256 of run p2 and stops on a
        mismatch; the layer comparison reads that GDS.
-     - the base check of the clean build (run q3)
+     - the base check of the clean build of release 2.2 (run q3), which a
+       rebuild from a checkout of 7239b2a runs again
    * - DR-42
      - Release 2.1 writes a free spare tie cell with no pins, so one taken into
        use is counted by the sign-off command as an added cell, and a
@@ -500,11 +511,12 @@ specification's section ECO 2 answers each. DR-42 was found in the first ECO run
      - ECO 2 takes no constant: the ``oai21`` takes ``in_valid`` in place of a
        high input, and the ``ao22``'s unused inputs stay on the tie net. The
        integration notes say so for later fixes.
-     - the goals check of ``tas_eco2`` (runs q1 and q3)
+     - the goals check of ``tas_eco2`` in release 2.2 (runs q1 and q3)
 
 The review's minor points are written into the change itself: dont_touch is cleared on the
 spares in use and their tie net only (the edit stage); the reach is counted for every gate
-level that the fix adds, three on every path into bit 0 (specification, section ECO 2); the
-rows of ``tas_eco2`` in ``runs/signoff.csv`` come from a ``--record`` run committed before
-the clean build; the database and DEF of each stage are written before any extraction; and
-the ECO's coverage and mutant checks take the place of the frozen top's in CI.
+level that the fix adds, three on every path into bit 0 (Lungwort-TAS releases, section How
+ECO 2 was applied); the rows of ``tas_eco2`` in ``runs/signoff.csv`` for release 2.2 come
+from a ``--record`` run committed before the clean build; the database and DEF of each stage
+are written before any extraction; and the ECO's coverage and mutant checks took the place
+of the frozen top's in CI until the fold.

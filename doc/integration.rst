@@ -16,7 +16,8 @@ Release 2.2 is release 2.1 with one metal-only fix, ECO 2: ``dec_snr`` is limite
 decision (the Lungwort-TAS interface, section Decision port). Every other port, the cycle at
 which it moves, the outline, pins, scan chains and hand-off LEF are those of release 2.1.
 The fix changes six masks of the top (M2 to M4 and V1 to V3) and no base layer, and the
-tiles are unchanged.
+tiles are unchanged. Release 2.2 is the one to integrate. Release 2.3, which recovers power
+as a drop-in for it, is in progress and not yet signed off.
 
 Release 2.1 is a drop-in for release 2.0: the same RTL, function, clocks, outline, pins and
 pin order, the same cycle at which every port moves, and the same scan chains, with spare
@@ -35,7 +36,8 @@ Views
 =====
 
 ``make tas-handoff`` writes the views into ``build/handoff/`` from the signed-off
-databases, and ``make handoff-check`` reads each of them back.
+databases, and ``make handoff-check`` reads each of them back. The views of release
+2.2 are written in a checkout of commit 7239b2a (see ECO 2 in release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -512,10 +514,11 @@ ECO 2 in release 2.2
 --------------------
 
 Release 2.2 takes eight spares of group ``middle_5``, at the east mouth of the middle
-channel, into use for the limit of ``dec_snr`` at 254 (Lungwort-TAS specification, section
-ECO 2). Their names stay as placed, and ``flow/tas_eco2/spares_in_use.txt`` lists them for
-the floorplan check and ``make spare-table``, which count them apart and hold every other
-spare to the rules of release 2.1.
+channel, into use for the limit of ``dec_snr`` at 254 (Lungwort-TAS releases, section How
+ECO 2 was applied). Their names stay as placed. The list of them is in the checkout of
+release 2.2 (``flow/tas_eco2/spares_in_use.txt`` at commit 7239b2a), where the floorplan
+check and the spare table read it, count them apart and hold every other spare to the rules
+of release 2.1.
 
 .. list-table:: Spares in use in release 2.2
    :header-rows: 1
@@ -536,22 +539,22 @@ and in ``middle_5`` the ``xor2``, ``buf``, both flops and the free ``tiehi`` and
 The ``ao22``'s ``B1`` and ``B2`` and every input of the free cells of ``middle_5`` stay on
 its tie net.
 
-The fix changes six masks of the top: M2, M3 and M4 and the vias V1, V2 and V3 (run q3,
-``make eco2-layers``, a comparison of every GDS layer with the GDS of release 2.1 whose
-SHA-256 matched run p2). Every base layer, M1, V0, V4 to V8 and M5 to M9, the pins and the
-tile's layout are those of release 2.1, and the hand-off LEF is release 2.1's byte for
-byte.
+The fix changes six masks of the top: M2, M3 and M4 and the vias V1, V2 and V3. Run q3
+compared every GDS layer with the GDS of release 2.1, whose SHA-256 matched run p2, by
+``make eco2-layers`` in a checkout of 7239b2a. Every base layer, M1, V0, V4 to V8 and M5 to
+M9, the pins and the tile's layout are those of release 2.1, and the hand-off LEF is release
+2.1's byte for byte.
 
-The views of release 2.2 are written into ``build/handoff_eco2/`` and read back as those of
-release 2.1 are (run q3). ``tas.lef``, ``tas_tile.v`` and ``tas_tile.spef`` are release 2.1's
-byte for byte. The netlist, GDS and the top's parasitics hold the fix. The timing models
-moved by at most 1.22 ps at SS, 0.79 ps at TT and 0.51 ps at FF, the most on the
-clock-to-output of ``dec_snr[0]``, and by a few hundredths of a picosecond on the other
-decision outputs and the clock's minimum period; every arc still agrees with flat timing of
-the routed netlists within the tolerances above. In the constraints of each mode the port
-delays are unchanged, and they name ``u_definitions.entry[42].value[0]`` as the reference
-flop in place of ``u_snr_offset.out_snr[7]``, one of the flops whose clock arrival is the
-mean.
+In a checkout of 7239b2a the views of release 2.2 are written into ``build/handoff_eco2/``
+and read back as those of release 2.1 are (run q3). ``tas.lef``, ``tas_tile.v`` and
+``tas_tile.spef`` are release 2.1's byte for byte. The netlist, GDS and the top's parasitics
+hold the fix. The timing models moved by at most 1.22 ps at SS, 0.79 ps at TT and 0.51 ps at
+FF, the most on the clock-to-output of ``dec_snr[0]``, and by a few hundredths of a
+picosecond on the other decision outputs and the clock's minimum period; every arc still
+agrees with flat timing of the routed netlists within the tolerances above. In the
+constraints of each mode the port delays are unchanged, and they name
+``u_definitions.entry[42].value[0]`` as the reference flop in place of
+``u_snr_offset.out_snr[7]``, one of the flops whose clock arrival is the mean.
 
 A free ``tiehi`` or ``tielo`` of a group is written with no pins in release 2.1, so the
 sign-off command counts one taken into use as an added cell. A later metal-only fix that

@@ -18,82 +18,252 @@ Release  Commit     Run  Core clock
 2.2      7239b2a    q3   1,200 MHz, ECO 2 on the layout of 2.1
 =======  =========  ===  ======================================
 
-Releases 1.0 and 1.1 are rebuilt from a checkout of their commit in a clone
-that stands alone, with ``build/`` empty, by ``make signoff``. Their testbench
-is that of release 1.0, so beside the locked testbench of release 2.0 the
-sign-off command's lock check fails on two files, while in a clone that stands
-alone that check does not apply. Runs t8 and e1 hold the figures and the file
-hashes to compare a rebuild with. Release 2.0 is rebuilt the same way from its
-commit, and run s3 holds its figures and hashes. Release 2.1 is rebuilt the same
-way from its commit, with run p2; release 2.2's ``make signoff`` rebuilds it
-first and compares it with run p2 before it applies ECO 2.
+Release 2.3 is in progress on the mainline and is not yet signed off. It is to
+recover power at 1,200 MHz as a drop-in for release 2.2, with clock gates on the
+SRAM clocks, a gate at the clock root of each tile, gates on top registers that
+are seldom loaded, recovery of cell sizes and thresholds, and work on the top's
+clock tree. Its RTL, model and testbench start from those of release 2.2, with
+ECO 2 folded in.
+
+A release is rebuilt from a checkout of its commit in a clone that stands alone,
+with an empty build folder that no other clone uses, by ``make signoff``. The
+run in the table holds the figures and the file hashes to compare a rebuild
+with. The testbench of releases 1.0 and 1.1 is that of release 1.0, so beside
+the locked testbench of a later release the sign-off command's lock check fails,
+while in a clone that stands alone that check does not apply. For release 2.2,
+``make signoff`` first rebuilds release 2.1 and checks it against the SHA-256 of
+run p2, then applies ECO 2 (see Release 2.2, Rebuild).
 
 Release 2.2
 ===========
 
 Release 2.2 limits ``dec_snr`` to 0 and 254, so that code 255, which the MAC's rate selection
-reads as no estimate, never appears on a decision. With index 63 ``dec_snr`` stays 0. Every
-other port, register and cycle, the latency of 539 cycles in the sustained workload and the
-throughput are those of release 2.1. The fix is ECO 2, a metal-only change of the routed top
-of release 2.1: eight spare gates of group ``middle_5`` clear bit 0 of the decision SNR
-register's next state when ``in_valid`` and bits 7 to 1 are set (Lungwort-TAS specification,
-section ECO 2). No cell was added, removed, moved or resized, 18 nets were routed again on
-M2 to M4 with every other net held, and the tiles are those of release 2.1.
-
-The RTL, model and testbench of release 2.1 stay in ``rtl/``, ``model/``, ``tb/`` and
-``tests/``; ``eco/`` holds the changes as patches, which the build applies to a copy in
-``build/tas_eco2/source``. The sign-off configuration ``signoff/tas_eco2.toml`` includes the
-locked limits of the top, freezes the ports, pins and their order, the outline, the clock
-tree, the base layers and every layer from V4 up against the routed top of release 2.1, and
-holds the ECO's figures to its goals.
+reads as no estimate, never appears on a decision. With index 63 ``dec_snr`` stays 0 and the
+offset is not applied. Every other port, register and cycle, the latency of 539 cycles in
+the sustained workload and the throughput are those of release 2.1. The fix is ECO 2, a
+metal-only change of the routed top of release 2.1: eight spare gates of group
+``middle_5`` clear bit 0 of the decision SNR register's next state when ``in_valid`` and
+bits 7 to 1 are set. No cell was added, removed, moved or resized, 18 nets were routed
+again on M2 to M4 with every other net held, and the tiles are those of release 2.1.
 
 One ``make signoff`` from a clean checkout at commit 7239b2a (run q3) built release 2.1,
 matched it with run p2 by SHA-256, applied ECO 2, and gave SIGNOFF PASS for ``tas_tile``,
-``tas`` and ``tas_eco2``; the project's checks passed on the ECO layout, and its hand-off views
-were written and read back. ``signoff run --release`` passed on ``tas_eco2`` on the same
-layout, and three further DRC draws passed. Run q2, the first clean build, stopped at its last
-step on the order of the supply pins in the ECO's hand-off LEF, which commit 7239b2a fixed.
+``tas`` and ``tas_eco2``, the top of release 2.2 in that checkout. The project's checks
+passed on the ECO layout, and its hand-off views were written and read back.
+``signoff run --release`` passed on ``tas_eco2`` on the same layout, and three further DRC
+draws passed. Run q2, the first clean build, stopped at its last step on the order of the
+supply pins in the ECO's hand-off LEF, which commit 7239b2a fixed.
+
+How ECO 2 was applied
+---------------------
+
+The base layers of release 2.1 were taken as made, so the fix could only rewire spare cells
+that release 2.1 had placed. The RTL change is one line of ``tas_snr_offset``, in which a
+sum of 255 or more gives 254. Up to commit 4b61ae4 the RTL, model and testbench of release
+2.1 stayed as released, and ``eco/`` held the changes as patches, which the build applied
+to a copy in ``build/tas_eco2/source``. The configuration ``signoff/tas_eco2.toml`` took
+the locked limits of the top, froze the ports, pins and their order, the outline, the clock
+tree, the base layers and every layer from V4 up against the routed top of release 2.1, and
+held the ECO's figures to its goals. Commit 4d8601f folded the patches into the RTL, model
+and testbench, so the RTL of release 2.2 no longer exists only as patches, and CI again
+runs the coverage and mutant checks of the top itself instead of those of the patched copy.
+
+Logic of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The bits of the decision SNR register (``u_snr_offset.out_snr``) are scan flops with an
+inverted output (``SDFHx1``), and synthesis merged the limit, the hold on ``in_valid`` and
+the synchronous reset into one and-or gate per bit. No net of the routed netlist carries
+the limited value ahead of the hold. The ``D`` net of each bit is
+
+.. code-block:: none
+
+   D[i] = reset ? 0 : in_valid ? limited[i] : Q[i]
+
+so a fix on the ``D`` nets alone would clear bit 0 of a held 255, which the RTL of release
+2.2 keeps while ``in_valid`` is low. The new logic therefore includes ``in_valid``:
+
+.. code-block:: none
+
+   D0' = D[0] & ~(in_valid & D[1] & D[2] & ... & D[7])
+
+With ``in_valid`` low the term is 0 and every bit holds, 255 included. In reset ``D[0]`` is
+0. With ``in_valid`` high ``D`` is the limited value of release 2.1, which is 255 only when
+every bit is set, and then bit 0 is cleared. The fix reads these nets of the routed netlist
+of release 2.1:
+
+.. list-table:: Nets of release 2.1 that the fix reads
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Net
+     - Driver
+     - Value
+   * - ``_06430_``
+     - ``_11606_`` (``NOR2x1_ASAP7_75t_L``)
+     - ``D[0]``, which loses the register to the new logic
+   * - ``_05064_``
+     - ``_10247_`` (``INVx1_ASAP7_75t_R``)
+     - ``in_valid`` of the offset stage
+   * - ``_06432_``, ``_06435_``, ``_06437_``
+     - ``_11608_``, ``_11611_``, ``_11613_`` (``INVx1_ASAP7_75t_SL``)
+     - ``D[1]``, ``D[2]``, ``D[3]``
+   * - ``_06439_``, ``_06441_``, ``_06444_``, ``_06446_``
+     - ``_11615_``, ``_11617_``, ``_11620_``, ``_11622_`` (``AO221x1_ASAP7_75t_SL``)
+     - inverted ``D[4]`` to ``D[7]``, each ahead of its bit's output inverter
+
+Spare gates
+~~~~~~~~~~~
+
+The register bits sit at x = 394 to 397 um, y = 103 to 106 um, at the east mouth of the
+middle channel. Group ``middle_5`` lies 9 to 13 um west of them and group ``east_2`` 16 to
+18 um east, so ``middle_5`` builds the whole fix. Release 2.1 writes a free tie cell with no
+pins, so the sign-off command would count one taken into use as an added cell. The fix
+therefore takes no constant. The ``ao22``'s ``B1`` and ``B2`` stay on the group's tie net,
+and the ``oai21`` takes ``in_valid`` in place of a constant high. Its output is then high
+without ``in_valid``, which the ``nor2_0`` half of the and term clears.
+
+.. list-table:: Spares in use (group ``middle_5``)
+   :header-rows: 1
+   :widths: 24 34 26 16
+
+   * - Instance
+     - Inputs
+     - Output net
+     - Distance (um)
+   * - ``spare_middle_5_nand2_0``
+     - ``_05064_``, ``_06432_``
+     - ``eco2_valid_bit1_n``
+     - 12.9
+   * - ``spare_middle_5_nand2_1``
+     - ``_06435_``, ``_06437_``
+     - ``eco2_bit2_bit3_n``
+     - 12.7
+   * - ``spare_middle_5_nor2_0``
+     - the two above
+     - ``eco2_low_ones``
+     - in group
+   * - ``spare_middle_5_nor2_1``
+     - ``_06439_``, ``_06441_``
+     - ``eco2_bit4_bit5``
+     - 13.3
+   * - ``spare_middle_5_oai21``
+     - ``_06444_``, ``_06446_``, ``B`` = ``_05064_``
+     - ``eco2_bit6_bit7_valid``
+     - 12.2
+   * - ``spare_middle_5_ao22``
+     - the two above, ``B1`` and ``B2`` tied low
+     - ``eco2_high_ones``
+     - in group
+   * - ``spare_middle_5_inv``
+     - ``_06430_``
+     - ``eco2_bit0_n``
+     - 9.5
+   * - ``spare_middle_5_aoi21``
+     - ``eco2_low_ones``, ``eco2_high_ones``, ``B`` = ``eco2_bit0_n``
+     - ``eco2_bit0``, to the ``D`` pin of ``out_snr[0]``
+     - 8.9
+
+Distances are from the spare to the driver that it reads, or to the register that it
+drives, along rows and columns. The checkout of release 2.2 lists the spares in use in
+``flow/tas_eco2/spares_in_use.txt``, which its ECO stage, floorplan check and spare table
+read, and the connections in ``flow/tas_eco2/plan.txt``.
+
+Timing
+~~~~~~
+
+Every bit of the new logic passes three gate levels, and bit 0 itself two. By the reach rule
+of the Lungwort-TAS specification, section Spare cells, three levels cost 60 ps and a spare
+about 11 um off the path another 75 ps, so the fix was expected to cost about 135 ps. It
+starts from ``D[1]`` to ``D[7]``, whose setup slack on the routed top of run p2 is 218.0 ps
+at the slow corner in the flow's extraction, so bit 0 was expected near 83 ps. The routed fix
+gives 113.4 ps, and bits 1 to 7 lose about 19 ps to the new loads, to 198.3 ps. Hold at the
+fast corner only gains, because every new path is longer, and bit 0 moves from 45.5 to
+66.7 ps. The new nets are short and driven by x1 gates, so the plan needed no buffer against
+slew or capacitance.
+
+Pins, nets and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Seventeen input pins of the eight spares move from ``spare_middle_5_tied`` to functional
+nets, and the ``D`` pin of ``out_snr[0]`` moves from ``_06430_`` to ``eco2_bit0``. Eighteen
+nets lose their wires and are routed again: the nine nets of release 2.1 in the table above,
+the tie net ``spare_middle_5_tied`` and the eight new nets.
+
+The nets are routed on M2 to M4 only, so the masks that may change are M2 to M4 and the vias
+V1 to V3. The V1 vias land on the cells' M1 pins, and their M1 enclosures lie inside the
+pins, so M1 stays as drawn. The clock trunks of the top (M4 to M7) and every other net are
+held as special wiring while the plan's nets are routed, so no neighbour moves.
+
+.. list-table:: ECO goals, fixed before the first ECO run
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - at most 0
+     - a metal-only fix
+   * - ``nets_rerouted``
+     - at most 18
+     - the plan's 18 nets, with no allowance, because every other net is held
+
+The first plan took the group's free ``TIEHIx1`` for the ``oai21``'s ``B`` and had 19 nets.
+The sign-off command counted the tie cell as added, and the plan was changed as above before
+any release run (run q1).
+
+Build
+~~~~~
+
+Before the ECO, the build compares the rebuilt ``tas/final.def``, ``tas/final.gds`` and
+``tas_tile/final.gds`` with the SHA-256 of run p2 and stops on a mismatch, so the fix is
+drawn over the masks of release 2.1. The edit stage reads the routed database of release
+2.1, checks the driver and every load of each net above and that every spare in use still
+has its inputs on its tie net and its output open, clears dont_touch on those spares and
+their tie net only, and rewires the pins of the plan. A second session reads the edited DEF,
+holds every net outside the plan as special wiring and routes the plan's nets. Their wiring
+is spliced into the edited DEF, and the splice stops unless every other net, the components,
+pins and special nets equal those of release 2.1. No placement step runs.
 
 Masks
 -----
 
 The fix changes six masks of the top: M2, M3, M4, V1, V2 and V3. Every base layer, V0, M1, V4
-to V8, M5 to M9 and the tile's layout are those of release 2.1 (``make eco2-layers``, an exact
-comparison of every GDS layer with release 2.1's GDS).
+to V8, M5 to M9 and the tile's layout are those of release 2.1. Run q3 shows this by an exact
+comparison of every GDS layer with release 2.1's GDS (``make eco2-layers`` in the checkout
+of 7239b2a).
 
 Rebuild
 -------
 
-From a checkout of commit 7239b2a, with ``build/`` empty, ``make signoff``. It stops before
-the ECO if the rebuilt release 2.1 differs from run p2. Run q3 gives the figures and the
-SHA-256 of the views to compare a rebuild with.
+From a clone that stands alone, checked out at commit 7239b2a, with an empty ``build/`` that
+no other clone uses, ``make signoff``. It rebuilds release 2.1, compares its top and tile
+with the SHA-256 of run p2 and stops on a mismatch, applies ECO 2, and runs the sign-off
+command, the project's checks and the hand-off on the ECO layout. Run q3 gives the figures
+and the SHA-256 of the views to compare a rebuild with.
 
 Views
 -----
 
-The ECO's views are written into ``build/handoff_eco2/`` as those of release 2.1 are, and
-read back. ``tas.lef`` is release 2.1's byte for byte, as are the tile's netlist and
-parasitics. The GDS, the top's netlist and parasitics, the timing models (by at most 1.22 ps)
-and the constraints (another reference flop for the same port delays) differ; the
-integration notes give the changes.
+In the checkout of 7239b2a the ECO's views are written into ``build/handoff_eco2/`` as those
+of release 2.1 are, and read back. ``tas.lef`` is release 2.1's byte for byte, as are the
+tile's netlist and parasitics. The GDS, the top's netlist and parasitics, the timing models
+(by at most 1.22 ps) and the constraints (another reference flop for the same port delays)
+differ, and the integration notes give the changes.
 
 Limitations
 -----------
 
 Those of release 2.1 below stand, and:
 
-- The RTL of release 2.2 exists only as release 2.1's with ``eco/rtl.patch``; a later release
-  that changes the RTL should fold it in, as release 2.0 folded ECO 1.
-- The mutant check of ``tas_eco2`` leaves survivor 9, ``u_snr_offset.out_hyp[5]`` held at 1
-  while ``in_valid`` is low, which changes ``dec_hyp`` only between decisions, where the
-  interface gives it no value; no test was added (run q1). No mutant of the draw lands on
-  the new limit; two fault entries plant the old limit and a limit of 253, and each fails the
-  bench.
+- The mutant check of the top of release 2.2 leaves survivor 9, ``u_snr_offset.out_hyp[5]``
+  held at 1 while ``in_valid`` is low, which changes ``dec_hyp`` only between decisions,
+  where the interface gives it no value, so no test was added (run q1). No mutant of the
+  draw lands on the new limit. Two fault entries plant the old limit and a limit of 253,
+  and each fails the bench.
 - A free tie cell of a spare group counts as an added cell in the sign-off command, so a
   later fix that needs a constant has to take it from a tied gate input or a functional net.
-- CI runs the coverage and mutant checks of the ECO's patched copy in place of those of the
-  released top, whose RTL and testbench are frozen; the released top's last results are
-  those of run p2.
 
 Open items
 ----------

@@ -22,9 +22,10 @@ ordering rules and the resets are specified in the Lungwort-TAS interface
 document. This specification describes release 2.2. Release 2.0 has the
 function and the port timing in cycles of release 1.1 (the SNR offset stage,
 added to release 1.0 as a functional ECO) at 1,200 MHz instead of 1,120 MHz,
-release 2.1 adds spare cells, and release 2.2 limits the decision SNR to 254
-by a metal-only ECO on release 2.1 (section ECO 2). The specification says
-where an earlier release differs.
+release 2.1 adds spare cells, and release 2.2 changes the limit of the decision
+SNR by a metal-only ECO on release 2.1, which the RTL has since taken in
+(Lungwort-TAS releases, section Release 2.2). The specification says where an
+earlier release differs.
 
 
 Data flow
@@ -443,17 +444,19 @@ later stages carry that one bit in its place.
 
 A register stage of its own, ``tas_snr_offset`` (instance ``u_snr_offset``),
 follows the search. It adds ``SNR_OFFSET``, an 8-bit two's-complement offset in
-quarter dB, to the effective SNR, limits the sum (-128 to 382) to 0 and 254
-(to 0 and 255 in releases 1.1 to 2.1), and loads the decision register with the result and the index, tag and valid
-bit of the search result. The stage keeps its own copy of ``SNR_OFFSET``, which
-every write of the register loads at the same edge as the copy beside the
-definitions, and the core reset clears both. The bus reads back the copy beside
-the definitions, and the add reads its own, so only the write crosses the block
-and the two copies are equal at every edge. The reference model applies the
-offset bit for bit.
+quarter dB, to the effective SNR, limits the sum (-128 to 382) to 0 and 254,
+and loads the decision register with the result and the index, tag and valid
+bit of the search result. Code 255 is left free because the MAC's rate
+selection reads it as no estimate. The stage keeps its own copy of
+``SNR_OFFSET``, which every write of the register loads at the same edge as the
+copy beside the definitions, and the core reset clears both. The bus reads back
+the copy beside the definitions, and the add reads its own, so only the write
+crosses the block and the two copies are equal at every edge. The reference
+model applies the offset bit for bit.
 The offset that a decision uses is given in the Lungwort-TAS interface, section
-Offset and decisions. In release 1.0 the search result register is the decision
-register and the decision carries the effective SNR.
+Offset and decisions. Releases 1.1 to 2.1 limit the sum at 255. In release 1.0
+the search result register is the decision register and the decision carries
+the effective SNR.
 
 When no hypothesis is enabled, the decision carries the reserved index 63 and
 an SNR of 0, and the offset is not applied. Index 63 cannot be a real
@@ -519,8 +522,8 @@ of the ready window behind a running request waits six cycles more, because its
 first read comes seven edges after its handshake instead of one, which gives
 539 cycles in the sustained workload. Up to two drained estimate writes add one
 cycle each, so the worst case without a reset is 533 + 6 + 2 = 541 cycles, three
-below the specification's bound of 544. The sustained-workload run of the patched
-testbench measured 539 (run e1, attempt 1).
+below the specification's bound of 544. The sustained-workload run of the
+testbench of release 1.1 measured 539 (run e1, attempt 1).
 
 The offset stage adds one cycle to every latency. The add cannot go into the
 cycle that loads the search result register, whose flat slack is +43.8 ps (run
@@ -1040,197 +1043,6 @@ each class's endpoints that can take a gate from the nearest group is given by `
 slack-classes`` on a layout with spares; run p1 gives it for release 2.1.
 
 
-ECO 2
-=====
-
-Release 2.2 limits ``dec_snr`` to 0 and 254, so that code 255 never appears on
-a decision with a hypothesis found. The MAC's rate selection reads 255 as its
-own "no estimate" code and drops such a decision. With index 63 ``dec_snr``
-stays 0 and the offset is not applied, and every other port, register, latency
-and throughput figure is that of release 2.1. In releases 1.0 to 2.1 the limit
-is 255.
-
-The base layers of release 2.1 are taken as made, so the fix is a metal-only
-ECO on the routed top of release 2.1, built from its spare cells. The RTL
-change is one line of ``tas_snr_offset``: a sum of 255 or more gives 254. It
-and the model and testbench changes are kept as patches against the files of
-release 2.1 (``eco/``), which the build applies to a copy.
-
-Logic of release 2.1
---------------------
-
-The bits of the decision SNR register (``u_snr_offset.out_snr``) are scan flops
-with an inverted output (``SDFHx1``), and synthesis merged the limit, the hold
-on ``in_valid`` and the synchronous reset into one and-or gate per bit. No net
-of the routed netlist carries the limited value ahead of the hold. The
-``D`` net of each bit is
-
-.. code-block:: none
-
-   D[i] = reset ? 0 : in_valid ? limited[i] : Q[i]
-
-so a fix on the ``D`` nets alone would clear bit 0 of a held 255, which the
-patched RTL keeps while ``in_valid`` is low. The new logic therefore includes
-``in_valid``:
-
-.. code-block:: none
-
-   D0' = D[0] & ~(in_valid & D[1] & D[2] & ... & D[7])
-
-With ``in_valid`` low the term is 0 and every bit holds, 255 included. In reset
-``D[0]`` is 0. With ``in_valid`` high ``D`` is the limited value of release
-2.1, which is 255 only when bits 7 to 1 and bit 0 are set, and then bit 0 is
-cleared. A limited value of 254 keeps bit 0 clear. The nets that the fix reads
-are those of the routed netlist of release 2.1 (``make eco2-query`` lists the
-cone of each bit):
-
-.. list-table:: Nets of release 2.1 that the fix reads
-   :header-rows: 1
-   :widths: 14 36 50
-
-   * - Net
-     - Driver
-     - Value
-   * - ``_06430_``
-     - ``_11606_`` (``NOR2x1_ASAP7_75t_L``)
-     - ``D[0]``, which loses the register to the new logic
-   * - ``_05064_``
-     - ``_10247_`` (``INVx1_ASAP7_75t_R``)
-     - ``in_valid`` of the offset stage
-   * - ``_06432_``, ``_06435_``, ``_06437_``
-     - ``_11608_``, ``_11611_``, ``_11613_`` (``INVx1_ASAP7_75t_SL``)
-     - ``D[1]``, ``D[2]``, ``D[3]``
-   * - ``_06439_``, ``_06441_``, ``_06444_``, ``_06446_``
-     - ``_11615_``, ``_11617_``, ``_11620_``, ``_11622_`` (``AO221x1_ASAP7_75t_SL``)
-     - inverted ``D[4]`` to ``D[7]``, each ahead of its bit's output inverter
-
-Spare gates
------------
-
-The register bits sit at x = 394 to 397 um, y = 103 to 106 um, at the east
-mouth of the middle channel. Group ``middle_5`` lies 9 to 13 um west of them
-and group ``east_2`` 16 to 18 um east, so ``middle_5`` builds the whole fix. A
-spare tie cell would be counted as an added cell, because release 2.1 writes
-it with no pins, so the fix takes no constant: the ``ao22``'s ``B1`` and ``B2``
-stay on the group's tie net, and the ``oai21`` takes ``in_valid`` in place of a
-constant high. Its output is then high without ``in_valid``, which the ``nor2_0``
-half of the and term clears.
-
-.. list-table:: Spares in use (group ``middle_5``)
-   :header-rows: 1
-   :widths: 24 34 26 16
-
-   * - Instance
-     - Inputs
-     - Output net
-     - Distance (um)
-   * - ``spare_middle_5_nand2_0``
-     - ``_05064_``, ``_06432_``
-     - ``eco2_valid_bit1_n``
-     - 12.9
-   * - ``spare_middle_5_nand2_1``
-     - ``_06435_``, ``_06437_``
-     - ``eco2_bit2_bit3_n``
-     - 12.7
-   * - ``spare_middle_5_nor2_0``
-     - the two above
-     - ``eco2_low_ones``
-     - in group
-   * - ``spare_middle_5_nor2_1``
-     - ``_06439_``, ``_06441_``
-     - ``eco2_bit4_bit5``
-     - 13.3
-   * - ``spare_middle_5_oai21``
-     - ``_06444_``, ``_06446_``, ``B`` = ``_05064_``
-     - ``eco2_bit6_bit7_valid``
-     - 12.2
-   * - ``spare_middle_5_ao22``
-     - the two above, ``B1`` and ``B2`` tied low
-     - ``eco2_high_ones``
-     - in group
-   * - ``spare_middle_5_inv``
-     - ``_06430_``
-     - ``eco2_bit0_n``
-     - 9.5
-   * - ``spare_middle_5_aoi21``
-     - ``eco2_low_ones``, ``eco2_high_ones``, ``B`` = ``eco2_bit0_n``
-     - ``eco2_bit0``, to the ``D`` pin of ``out_snr[0]``
-     - 8.9
-
-Distances are from the spare to the driver that it reads, or to the register
-that it drives, along rows and columns. The list of spares in use is
-``flow/tas_eco2/spares_in_use.txt``, which the ECO stage, the floorplan check
-and ``make spare-table`` read, and the connections are ``flow/tas_eco2/plan.txt``.
-
-Timing
-------
-
-Every bit of the new logic passes three gate levels (``nand2``, ``nor2`` and
-``aoi21``, or ``nor2``/``oai21``, ``ao22`` and ``aoi21``), and bit 0 itself two.
-By the reach rule of the section Spare cells, three levels cost 60 ps and a
-spare about 11 um off the path another 75 ps, so the fix costs about 135 ps.
-It starts from ``D[1]`` to ``D[7]``, whose setup slack on the routed top of
-run p2 is 218.0 ps at the slow corner (``make eco2-endpoints``, the flow's
-extraction), so bit 0 was expected near 83 ps, above the 25 ps that the rule
-keeps. The routed fix gives 113.4 ps. Bits 1 to 7 lose about 19 ps to the new
-loads, to 198.3 ps. Hold at the fast corner only gains, because every new path
-is longer, and bit 0 moves from 45.5 to 66.7 ps. The new nets are short and
-driven by x1 gates, and the plan needs no buffer against slew or capacitance.
-A metal-only fix cannot add a hold or repair buffer; a miss would have been
-mended with spare buffers or inverter pairs, or by the route.
-
-Pins, nets and layers
----------------------
-
-Seventeen input pins of the eight spares move from ``spare_middle_5_tied`` to
-functional nets, and their eight outputs gain a load. The ``D`` pin of
-``out_snr[0]`` moves from ``_06430_`` to ``eco2_bit0``. Eighteen nets lose
-their wires and are routed again: the nine nets of release 2.1 in the table
-above, the tie net ``spare_middle_5_tied`` and the eight new nets.
-
-The ECO routes its nets on M2 to M4 only, so the masks that may change are M2
-to M4 and the vias V1 to V3. The V1 vias land on the cells' M1 pins, and their
-M1 enclosures lie inside the pins, so M1 stays as drawn. V4 to V9, M5 to M9
-and the pad layer are left as drawn, and the sign-off configuration freezes them with the base
-layers, the ports, pins and their order, the outline and the clock tree. The
-clock trunks of the top (M4 to M7) and every other net are held as special
-wiring while the ECO's nets are routed, so no neighbour moves.
-
-.. list-table:: ECO goals, fixed before the first ECO run
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Figure
-     - Goal
-     - Reason
-   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
-     - at most 0
-     - a metal-only fix
-   * - ``nets_rerouted``
-     - at most 18
-     - the plan's 18 nets, with no allowance, because every other net is held
-
-The first plan took the group's free ``TIEHIx1`` for the ``oai21``'s ``B`` and
-had 19 nets. The sign-off command counted the tie cell as added, and the plan
-was changed as above before any release run (run q1).
-
-Build
------
-
-Before the ECO, the build compares the rebuilt ``tas/final.def``,
-``tas/final.gds`` and ``tas_tile/final.gds`` with the SHA-256 sums of run p2
-(``flow/tas_eco2/base.sha256``) and stops on a mismatch, so the fix is drawn
-over the masks of release 2.1. The edit stage reads the routed database of
-release 2.1, checks the driver and every load of each net in the table above,
-checks that every spare in use has its inputs on its tie net and its output
-open, clears dont_touch on those spares and their tie net only, and rewires
-the pins of the plan. A second session reads the edited DEF, holds every net
-outside the plan as special wiring, and routes the plan's nets. Their wiring
-is spliced into the edited DEF, and the splice stops unless every other net,
-the components, pins and special nets equal those of release 2.1. No placement
-step runs, and the final DEF is the spliced one byte for byte.
-
-
 Power grid
 ==========
 
@@ -1522,3 +1334,8 @@ At 831.8 ps they are 442.52 ns, 18 ps from 177 cycles. The run therefore gives
 every run, and the 1.5 ps shorter core period is only a harder case for the
 design. The testbench is frozen for release 2.0, so this is the nearest period
 at which the test can run.
+
+The testbench fails any decision that carries a ``dec_snr`` of 255. The top's
+sign-off configuration plants two faults from ``tests/faults`` in the offset
+stage, the limit of release 2.1 (255) and a limit of 253, and the sign-off
+command's faults check requires each of them to fail the bench.

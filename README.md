@@ -14,9 +14,9 @@ tiles and reduces their results.
 **Release 2.2, signed off at 1,200 MHz.** One `make signoff` from a clean checkout at commit
 7239b2a (run q3) built release 2.1 to GDS, matched its top and tile with run p2 by SHA-256,
 applied ECO 2 to the routed top, and gave SIGNOFF PASS for the tile `tas_tile`, the top of
-release 2.1 `tas` and the top of release 2.2 `tas_eco2`; the project's own checks passed on
-the ECO layout, and its hand-off views were written and read back. `signoff run --release`
-then passed on `tas_eco2`, on the same layout in the kept build of run q1, as did three
+release 2.1 and the top of release 2.2. The project's own checks passed on the ECO layout,
+and its hand-off views were written and read back. `signoff run --release` then passed on
+the top of release 2.2, on the same layout in the kept build of run q1, as did three
 further DRC draws. Release 2.2 limits `dec_snr` to 0 and 254, so that code 255, which
 the MAC's rate selection reads as no estimate, never appears on a decision. Every other port,
 register and cycle, the outline, pins, scan chains and hand-off LEF are those of release 2.1.
@@ -24,35 +24,45 @@ No item is open. The release note in `doc/` (Lungwort-TAS releases) lists the vi
 masks, and the integration notes give the changed rule, the spares in use and the changed
 masks.
 
-**Why a metal-only ECO.** The chip's base layers of release 2.1 are taken as made, so the fix
-rewires spare cells that release 2.1 placed and changes only metal and via layers. Eight
+**Why a metal-only ECO.** The chip's base layers of release 2.1 were taken as made, so the fix
+rewired spare cells that release 2.1 placed and changed only metal and via layers. Eight
 spare gates of the group `middle_5`, 9 to 13 um from the decision SNR register, clear bit 0 of
 the register's next state when `in_valid` and bits 7 to 1 are set. No cell was added,
 removed, moved or resized, 18 nets were routed again on M2 to M4 with every other net held as
-drawn, and six masks change: M2, M3, M4, V1, V2 and V3. The specification's section ECO 2
-derives the logic from the routed netlist of release 2.1, the spares, the reach and the
-goals. The RTL, model and testbench of release 2.1 stay as released; `eco/` holds the
-changes as patches, which the build applies to a copy.
+drawn, and six masks change: M2, M3, M4, V1, V2 and V3. The release note's section How ECO 2
+was applied derives the logic from the routed netlist of release 2.1, the spares, the reach
+and the goals.
+
+**Release 2.3, in progress.** The mainline heads for release 2.3, which is to recover power at
+1,200 MHz as a drop-in for release 2.2. Its work covers clock gates on the SRAM clocks, a gate
+at each tile's clock root, gates on top registers that are seldom loaded, recovery of cell
+sizes and thresholds, and the top's clock tree. It is neither built nor signed off, so the
+figures below are those of releases 2.2 and 2.1. ECO 2 is folded into the RTL
+(`tas_snr_offset`), the model and the testbench, and `tb/` and `tests/cases/` hold the locked
+testbench of release 2.2.
 
 **Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
 logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
 buffer, one or two scan flops, and a free tie-high and tie-low, every input tied low and
 every output open. The specification's section Spare cells derives the mix, the flop scheme,
-the reach of each class of path and the places; `make spare-table` lists every spare and
-the free routing tracks around each group, and the spares in use apart.
+the reach of each class of path and the places, and `make spare-table` lists every spare and
+the free routing tracks around each group.
 
-**Earlier releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f,
-run e1) are signed off at 1,120 MHz, release 2.0 (commit 64dd92f, run s3) and release 2.1
-(commit 093e5c4, run p2) at 1,200 MHz. Release 1.1 added `SNR_OFFSET` at 0xC0 as a
-functional ECO on the routed top of release 1.0, release 2.0 took it into the RTL at an
-833.3 ps core clock, and release 2.1 added the spare cells. Each is rebuilt from a checkout of
-its commit, in a clone that stands alone, with `make signoff`; runs t8, e1, s3 and p2 hold the
-figures and file hashes to compare with. The release note says why such a clone is needed for
-releases 1.0 and 1.1.
+**Releases.** Release 1.0 (commit cd93fbd, run t8) and release 1.1 (commit 35f5e8f, run e1)
+are signed off at 1,120 MHz, and release 2.0 (commit 64dd92f, run s3), release 2.1 (commit
+093e5c4, run p2) and release 2.2 (commit 7239b2a, run q3) at 1,200 MHz. Release 1.1 added
+`SNR_OFFSET` at 0xC0 as a functional ECO on the routed top of release 1.0, release 2.0 took it
+into the RTL at an 833.3 ps core clock, release 2.1 added the spare cells, and release 2.2 is
+ECO 2 on release 2.1. Each is rebuilt by `make signoff` in a clone that stands alone, checked
+out at its commit, with an empty build folder that no other clone uses. For release 2.2 that
+run rebuilds release 2.1, checks it against the SHA-256 of run p2 and then applies ECO 2. Runs
+t8, e1, s3, p2 and q3 hold the figures and file hashes to compare with, and the release note
+says why such a clone is needed for releases 1.0 and 1.1.
 
 The outline that puts the tiles at 58% utilization with channels of 10.8 um is 431.19 by
 205.2 um, and both outlines are held to the specification's die-area goals by the sign-off
-command. The testbench of release 1.1 is frozen in `tb/` for releases 2.0 to 2.2; release 2.2 tests with a patched copy.
+command. The testbench in `tb/` is the locked testbench of release 2.2, that of release 1.1
+with the limit of 254. Releases 2.0 and 2.1 ran that of release 1.1.
 
 ## Targets and results
 
@@ -90,9 +100,8 @@ the specification foretold, and bits 1 to 7 lost about 19 ps to the new loads. R
 top margin had fallen from +40.6 to +21.0 ps with the spares (run p1).
 
 The sign-off command's coverage check reports 100% of lines and 100% of branches for the
-tile, and 100% of lines and 99.6% of branches for the top of release 2.1 and for the patched
-copy of release 2.2. The two branches that the top's
-runs do not reach are the `test_mode` arms of the ready signals of the bridge's two halves
+tile, and 100% of lines and 99.6% of branches for the top of releases 2.1 and 2.2. The two
+branches that the top's runs do not reach are the `test_mode` arms of the ready signals of the bridge's two halves
 (`tas_ahb_bridge_core` and `tas_ahb_bridge_fabric`), because the testbench runs with
 `test_mode` low; the scan shift check runs the routed netlists with `test_mode` high, but it
 does not count towards coverage.
@@ -119,7 +128,7 @@ draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of releas
   110) and two or three in the top's (8 and 95, and 24, which run p2's draw set aside by the
   command's rule). Run m1 shows each to change no port under any input that the
   specification allows; survivor 24 was traced by reading the RTL, with no proof. The
-  testbench is frozen for releases 2.0 and 2.1, so no test was added.
+  testbench is locked, so no test was added.
 - The sign-off bench runs each test at one seed, which sets the phase between the clocks.
   `make bench-seeds` runs the crossing tests at 16 further seeds in the simulator, outside
   the sign-off command.
@@ -147,20 +156,15 @@ draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of releas
   layouts with `make spare-trials`.
 - A write of `SNR_OFFSET` sent down the update chain as a word for hypothesis 48 would change
   no port, so no test can catch it (DR-19).
-- Release 2.2's RTL, model and testbench exist only as release 2.1's with the patches in
-  `eco/`; a later release that changes the RTL should fold them in, as release 2.0 folded
-  ECO 1.
-- The mutant check of `tas_eco2` passes with survivors 7, 9, 24 and 95. Survivor 9 holds
-  `u_snr_offset.out_hyp[5]` at 1 while `in_valid` is low, which changes `dec_hyp` only
-  between decisions, where the interface gives it no value, so no test was added (run q1).
-  The others are survivors of release 2.1 (run m1). No mutant of the draw lands on the new
-  limit; the two fault entries and eight hand mutants in the simulator stand in for that.
+- The top's mutant check passed on the RTL of release 2.2 with survivors 7, 9, 24 and 95
+  (run q1). Survivor 9, in the offset stage, holds `u_snr_offset.out_hyp[5]` at 1 while
+  `in_valid` is low, which changes `dec_hyp` only between decisions, where the interface
+  gives it no value, so no test was added. The others are survivors of release 2.1 (run m1).
+  No mutant of the draw lands on the limit. The top's two fault entries (`tests/faults`) and
+  eight hand mutants in the simulator (run q1) stand in for that.
 - A free tie cell of a spare group is written with no pins, so the sign-off command counts
   one taken into use as an added cell; ECO 2 takes no constant, and a later metal-only fix
   that needs one must take it from a tied gate input or a functional net (DR-42).
-- CI runs the coverage, mutant and fault checks of the ECO's patched copy in place of the
-  coverage and mutant checks of the released top, whose RTL and testbench are frozen and
-  whose last results stand in run p2; `make signoff` runs them all.
 
 ## Layout of the repository
 
@@ -170,9 +174,9 @@ draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of releas
 | `model/` | the bit-exact reference model and the generators of the tables and test cases |
 | `tb/` | the self-checking top-level testbench and the SRAM model for simulation |
 | `tests/cases/` | test inputs written by the project's generators |
-| `eco/` | ECO 2's changes to the RTL, model and testbench of release 2.1, as patches, and its fault patches |
+| `tests/faults/` | planted faults for the sign-off command's faults check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout flow: common settings and one file per stage for each level, and ECO 2's plan and stages (`flow/tas_eco2/`) |
+| `flow/` | the layout flow: common settings and one file per stage for each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open items when there are any (none now) |
 | `designs/` | the description of each level for the sign-off command |
@@ -189,45 +193,30 @@ stops with the name of any command or module that is missing.
 
 ## Use
 
-`make ci` is the test command. It runs the model's self-checks (release 2.1's and the
-patched copy's), checks the generated files, runs the sign-off command's lock, design, bench,
-coverage and mutant checks on the tile, its lock, design and bench checks on the top of
-release 2.1, and its lock, design, bench, coverage, mutant and fault checks on the patched
-copy of release 2.2 (`tas_eco2`),
-takes the tile through global placement and proves its netlist equal to the RTL, places the top and
-checks it against the floorplan targets, and runs the early sign-off of both levels. The top
-is placed with the routed tile's views, so a run from a clean checkout takes the tile through
-routing first. `.ci/run` installs what it needs and calls it. From a clean checkout with an
-empty home it took 40 minutes on 15 cores at commit da9f147, beside a clean build of release
-2.2 and the release run, which slowed it (run q3); at commit 093e5c4, the build commit of
-release 2.1, it took 22 minutes alone. Most of it is the mutant checks. Later commits change
-the ECO's routed database and move its wiring check into a hook, neither of which CI builds,
-add a trial outside CI, and change documents and run records.
+`make ci` is the test command. It runs the model's self-check and checks the generated
+files. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the
+tile, and on the top the same checks and the faults check, which plants each fault of
+`tests/faults` and expects the bench to fail. It takes the tile through global placement and
+proves its netlist equal to the RTL, places the top and checks it against the floorplan
+targets, and runs the early sign-off of both levels. The top is placed with the routed tile's
+views, so a run from a clean checkout takes the tile through routing first. `.ci/run`
+installs what it needs and calls it. From a clean checkout with an empty home it took 22
+minutes on 15 cores at commit 093e5c4, the build commit of release 2.1, whose CI ran the
+same checks but the faults check. The faults check took 342 s on the RTL of release 2.2 in
+run q1. Most of the time is the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
-the tile and the top, then the project's own checks (`make checks`): flat timing across the
+the tile and the top, the faults check included, then the project's own checks (`make checks`): flat timing across the
 hierarchy with the accumulator table, the scan shift through every chain, a four-state run in
 which no control output is unknown after reset, the targets that the command does not judge,
 a proof that the routed tile's netlist equals the RTL, and the crossing tests at further
 seeds (`make bench-seeds`). It ends by writing the views for chip integration
 (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC of each mode)
 into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
-the LEF's size, pins, shapes and order to those of release 1.1. It then applies ECO 2
-(`make eco2-final`, which first compares the rebuilt release 2.1 with run p2 by SHA-256 and
-stops on a mismatch), runs the sign-off command on `tas_eco2`, and on the ECO layout the
-project's checks (`make eco2-checks`: flat timing, scan shift with release 2.1's chains, the
-four-state run, the targets and the floorplan check with the spares in use), the proofs of
-the ECO netlist and of release 2.1's against the patched RTL (`make eco2-equiv`, `make
-eco2-equiv-base`), the comparison of every GDS layer with release 2.1's (`make eco2-layers`),
-the changed register's slack before and after (`make eco2-endpoints`), the picture (`make
-eco2-picture`), and the hand-off views in `build/handoff_eco2/`, read back and held to
-release 2.1's LEF (`make eco2-handoff-check`). `make eco2-query` lists the logic of release
-2.1 ahead of the changed register, and `make eco2-tie-trial`, `make eco2-layers-trial` and
-`make eco2-plan-trial` show the floorplan check, the layer comparison and the ECO's edit
-failing on a broken copy, outside CI. In run q3 `make signoff` took 93 minutes on 15 cores,
-eight of them layout; for release 2.1 alone, in run p2, it took
-62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run s3). `make cell-units` and `make pin-table` print
-the placed cells by unit and the routed top's pins.
+the LEF's size, pins, shapes and order to those of release 1.1. For release 2.1, in run p2,
+it took 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run
+s3). `make cell-units` and `make pin-table` print the placed cells by unit and the routed
+top's pins.
 
 For the spare cells, on the routed layouts: `make spare-table` lists every spare with its
 cell, group, region and place, and the free routing tracks around each group, for the
