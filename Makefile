@@ -9,6 +9,7 @@ include flow/tas/tas.mk
 include scripts/checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 # model and generated files
 .PHONY: model-test check-generated
