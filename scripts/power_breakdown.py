@@ -749,22 +749,26 @@ def open_share(level, signals):
 
 def register_output(level, register):
     """Activity key of the output of a register bit, and its polarity."""
-    for name, instance in level.instances.items():
-        if register_name(name) == register and level.is_flop(name):
-            return (name + ".Q", 1) if "Q" in instance.pins else (name + ".QN", -1)
-    fail("%s: no register %s" % (level.name, register))
+    if not hasattr(level, "registers"):
+        level.registers = {register_name(name): name for name in level.instances if level.is_flop(name)}
+    name = level.registers.get(register)
+    if name is None:
+        fail("%s: no register %s" % (level.name, register))
+    return (name + ".Q", 1) if "Q" in level.instances[name].pins else (name + ".QN", -1)
 
 
-CANDIDATE_HEADER = ["group", "flops", "clock pins", "own tree", "shared leaves", "clock power", "loaded by (% of cycles)",
-                    "open % from", "to", "saving"]
+CANDIDATE_HEADER = ["group", "flops", "clock pins", "own tree", "shared leaves", "clock power", "output toggles a cycle",
+                    "loaded by (% of cycles)", "open % from", "to", "saving"]
 
 
 def candidate_row(level, label, members, signals, extra_w=0.0):
     pins, only, shared = clock_share(level, members)
     power = pins + only + shared + extra_w
     low, high, parts = open_share(level, signals)
-    flops = sum(1 for name in members if level.is_flop(name))
-    return [label, flops, mw(pins), mw(only + extra_w), mw(shared), mw(power), ", ".join(parts), "%.1f" % (100 * low),
+    flops = [name for name in members if level.is_flop(name)]
+    toggles = [level.rate(register_output(level, register_name(name))[0]) * level.period * 1e-9 for name in flops]
+    return [label, len(flops), mw(pins), mw(only + extra_w), mw(shared), mw(power),
+            "%.4f" % (sum(toggles) / len(toggles)) if toggles else "-", ", ".join(parts), "%.1f" % (100 * low),
             "%.1f" % (100 * high), mw(power * (1 - high))], power, high
 
 
@@ -812,7 +816,7 @@ def top_candidates(srams):
         ("definitions", r"^u_definitions\.entry\[", [("written_valid", "@u_definitions.written_valid", 0, 0)]),
         ("offset register", r"^(u_snr_offset\.offset|u_definitions\.snr_offset)\[", [("cfg_valid", "@u_bridge.u_core.cfg_valid", 0, 0)]),
         ("tag queue after its first stage", r"^u_tag_queue\.(tag_stage[12]|entry[01])\[",
-         [("push_stage", "@u_tag_queue.push_stage[%d]" % stage, 0, 0) for stage in range(3)]
+         [("push_stage[%d]" % stage, "@u_tag_queue.push_stage[%d]" % stage, 0, 0) for stage in range(3)]
          + [("pop", "@u_row_merge.merged_valid", 0, 0)]),
         ("sequencer", r"^u_sequencer\.", [("pair_valid", "@u_sequencer.pair_valid", 0, 3), ("waiting", "@u_sequencer.waiting", 0, 1)]),
         ("row merge", r"^u_row_merge\.", [("north valid", "u_tile3.east_best_valid", 1, 1), ("south valid", "u_tile7.east_best_valid", 1, 1)]),
@@ -975,8 +979,10 @@ def main():
     out.append(table("Tile clock gate candidates, tile 0's workload (mW)", CANDIDATE_HEADER + ["saving under root gate"], rows,
                      "Clock power is the clock pins of the group's flops, the tree buffers that feed only them, and "
                      "a share of the leaf buffers that feed them among others, by count of sinks. The root gate also "
-                     "takes the lane gates. The saving is the clock power times the share of cycles shut, with the "
-                     "upper open share, and leaves out the new gate's own power."))
+                     "takes the lane gates. Output toggles are the mean of the group's flops. The open share lies "
+                     "between the largest share of one loading signal and the sum of them all, each held for the "
+                     "cycles that its data needs to pass the group. The saving is the clock power times the share "
+                     "of cycles shut at the upper open share, and leaves out the new gate's own power."))
     rows = candidate_rows(top, top_candidates(len(srams)))
     out.append(table("Top clock gate candidates (mW)", CANDIDATE_HEADER, rows))
 
