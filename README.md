@@ -216,7 +216,11 @@ into `build/handoff/` and reading each of them back (`make handoff-check`), whic
 the LEF's size, pins, shapes and order to those of release 1.1. For release 2.1, in run p2,
 it took 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run
 s3). `make cell-units` and `make pin-table` print the placed cells by unit and the routed
-top's pins.
+top's pins. `make power-breakdown` splits the power check of both levels by unit,
+clock pins, clock gates and candidate gates, from the sign-off folders `POWER_TOP` and
+`POWER_TILE` (release 2.2's top is the folder `tas_eco2` of its build), into
+`build/power/breakdown.rst`. It stops on a missing file, a line it cannot read, an instance
+that no unit claims, or sums that miss the power check's figures by more than 0.1%.
 
 For the spare cells, on the routed layouts: `make spare-table` lists every spare with its
 cell, group, region and place, and the free routing tracks around each group, for the
