@@ -1311,6 +1311,172 @@ AHB-Lite), because the neighbouring blocks give their figures in time. Each core
 port path therefore has 59.5 ps less inside the block than at 892.8 ps.
 
 
+Power
+=====
+
+Power is judged on the sustained workload of the testbench at TT, 0.7 V, 25 C,
+with the parasitics of each routed level. The sign-off command counts each tile
+as eight times the power of tile 0 in its own run (tile 0 sees every tone of
+both passes), adds 6 mW for each SRAM as the specification's allowance for an
+active macro, and adds the Liberty power of the SRAM stand-in. The stand-in
+charges its clock pin 1.345 pJ on each edge whether or not the macro is
+enabled, which a compiled memory that stops its own clock would mostly not
+draw. The figure that the targets use is therefore the logic power: the
+tiles and the top's own cells, without the SRAM allowance and without the
+SRAMs' own Liberty power. A clock gate placed in front of an SRAM counts as
+logic.
+
+Idle power is the power of the whole block after traffic has filled the slots
+and answered its requests, in a window of at least 2 us in which no pin other
+than the two clocks moves and no request is in evaluation. It is measured on a
+gate-level simulation of the routed top with the eight routed tiles
+(``make idle-power``). No SRAM is enabled in that window, so no allowance
+applies, and the SRAMs' own Liberty power is reported apart.
+
+Release 2.2
+-----------
+
+The figures below are the power check of run q3 (build commit 7239b2a) and the
+per-instance table of that check, summed by unit (``make power-breakdown``).
+
+.. table:: Power check of release 2.2 (mW)
+
+   =============  ======  =======
+   Figure         Tile    Top
+   =============  ======  =======
+   internal        6.078   29.700
+   switching       4.979    2.174
+   leakage         0.068    1.053
+   clock           1.098    1.970
+   sequential      3.541    2.980
+   combinational   6.486    1.104
+   macro           0.000  163.876
+   total          11.125  169.930
+   =============  ======  =======
+
+The top's macro power is the tiles (8 x 11.125 = 89.003 mW), the allowance
+(48.000 mW) and the SRAMs' Liberty power (26.873 mW, of which 25.824 mW is the
+clock pin and 1.03 mW leakage). The logic power of release 2.2 is therefore
+95.057 mW: 89.003 mW in the tiles and 6.054 mW in the top's own cells.
+
+.. table:: Power of release 2.2 by unit (mW)
+
+   ============================  =====  ======  ==========  =============
+   Unit                          Flops   Total  Clock pins  Share        
+   ============================  =====  ======  ==========  =============
+   lane datapaths, 4 lanes        1476   8.115       1.419  72.9% of tile
+   accumulators                    112   0.462       0.149  4.2% of tile 
+   definition copies               256   0.366       0.347  3.3% of tile 
+   stage valid bits, index          56   0.086       0.077  0.8% of tile 
+   west input register             136   0.740       0.187  6.7% of tile 
+   compare, best, best chain        72   0.200       0.098  1.8% of tile 
+   tile clock tree                   -   1.092           -  9.8% of tile 
+   tile spares                      14   0.020       0.020  0.2% of tile 
+   ingest                          233   0.390       0.309  6.4% of top  
+   read mux                        520   1.231       0.707  20.3% of top 
+   sequencer                        59   0.113       0.081  1.9% of top  
+   definitions                     861   1.206       1.166  19.9% of top 
+   tag queue                        45   0.064       0.062  1.1% of top  
+   row merge                        75   0.102       0.101  1.7% of top  
+   conversion and offset           138   0.193       0.187  3.2% of top  
+   bridge, both halves              85   0.070       0.059  1.2% of top  
+   SRAM ports, channel buffers       -   0.610           -  10.1% of top 
+   top clock tree                    -   1.970           -  32.5% of top 
+   top spares                       70   0.098       0.098  1.6% of top  
+   ============================  =====  ======  ==========  =============
+
+Clock power, the clock pins of the flops and the trees, is 3.43 mW of a tile
+(31%) and 3.90 mW of the top's own cells (64%). The only clock gates of release
+2.2 are the four lane gates of each tile, open in 76.6%, 73.5%, 62.6% and 65.7%
+of the workload's cycles in tile 0. They hold 1,476 of the tile's 2,148 flops,
+and no flop of the top is behind a gate, so 61.3% of the block's 19,277 flops
+are gated. Tones reach tile 0 in one stretch of 12,288 cycles (24 requests of
+512 cycles), 76.6% of the run; the rest of the run is the start of the
+testbench and its end. Definition updates reach a tile in 1.4% of the cycles,
+and each SRAM is enabled in 5.3% to 17.9% of them.
+
+The idle power of release 2.2 is measured by ``make idle-power`` on the routed
+layout of run q3 and given in the run record of the breakdown.
+
+Targets of release 2.3
+----------------------
+
+Release 2.3 recovers power at the speed grade and function of release 2.2, as a
+drop-in for it. The workload, its length and its traffic, and the power check's
+settings stay as in release 2.2.
+
+=========================================  =========================================
+Target                                     Value
+=========================================  =========================================
+logic power, sustained workload            at most 90.30 mW (5% below 95.057 mW)
+logic power, idle                          at most 6 mW, the SRAMs' own power apart
+``power_mw`` of the power check            at most 150 mW
+=========================================  =========================================
+
+Every other target of release 2.2 stands, and so do its margins: setup at
+sign-off +23.8 ps in the tile and +21.2 ps at the top, hold +12.6 and +8.6 ps,
+flat setup +17.4 and +14.3 ps and flat hold +12.9 and +6.8 ps. Cell size and
+threshold recovery takes no cell whose path would end below these margins.
+
+Measures
+--------
+
+Each measure is judged after the clock stage, with placement parasitics and
+propagated clocks, on each level, and the top adds eight times the tile's figure
+and the SRAM allowance as the power check does. The savings below are predicted
+from the breakdown of release 2.2 before the first layout of release 2.3. A
+tile's saving counts eight times, because the top counts tile 0's figure for
+every tile.
+
+.. table:: Predicted savings (mW)
+
+   ==========================================  ========  =========
+   Measure                                     Workload  ``power``
+                                               logic     ``_mw``
+   ==========================================  ========  =========
+   SRAM clock gates, on each SRAM's enable        -0.02      22.96
+   tile root gates, 0.657 mW a tile                5.26       5.26
+   top register gates                              2.08       2.08
+   cell size and threshold recovery                0.80       0.80
+   top clock tree                                  0.10       0.10
+   total                                           8.22      31.20
+   ==========================================  ========  =========
+
+With these savings the logic power of the workload is predicted at 86.8 mW and
+``power_mw`` at 138.7 mW. The SRAM clock
+gates save 22.98 mW of the stand-in's clock pin, 74% of the fall of
+``power_mw``, and add about 0.02 mW of their own. The top register gates are the
+definitions (1.50 mW), the read mux (0.16 mW), the row merge (0.15 mW),
+the conversion (0.14 mW), the tag queue after its first stage (0.07 mW), the
+offset register (0.04 mW) and the sequencer's stages behind the read select
+(0.03 mW). The root gate of a tile saves only the cycles in which no tone is on
+its way, which in the workload are the start and the end of the run. Recovery
+is predicted at 1% of the tile's combinational and clock power, because the
+tiles' margins leave little room and release 2.2 already used SLVT on 24.4% of
+the tile's cells only where timing needed it. The top's clock tree gets smaller
+roots on the trees behind its gates, and its free part is left as it is,
+because it balances the tile clock pins.
+
+When the block is idle, every tile's root gate and every SRAM gate is shut.
+A tile then draws its leakage (0.068 mW) and the clock of its root gate and
+of the three ``tile_index`` flops, about 0.08 mW. The top keeps its free
+registers (the estimate and request input registers, the first stage of the
+tag queue, the sequencer's handshake registers, the bridge, the reset
+synchronizers and the spare flops, about 0.4 mW) and the free part of its
+clock tree with the gates' clock pins (about 1.1 mW). The idle logic power is
+therefore predicted at about 2.2 mW, and the SRAMs add their leakage of
+1.03 mW apart.
+
+The gates and their enables add 43 um2 of cells to the tile at synthesis
+(1.4%), which would take the tile's utilization from 60.7% to about 61.6%
+against its ceiling of 61%. The tile keeps its outline, so that the top's
+outline, channels and pins stay those of release 2.2, and the size recovery
+after the clock stage must take back at least that area. The tile's spare
+flops take the root gate's clock, because every register that they could
+replace is behind that gate and a free branch would keep clocking an idle
+tile. The top's spare flops stay on the free register tree.
+
+
 Verification
 ============
 
