@@ -48,6 +48,13 @@ define run_simulation
 	$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 endef
 
+# A testbench run that also writes the activity of every net under scope $(5), from tick $(6)
+# to the end of the run, as SAIF in $(4). The routed top with its eight tiles took 11 GB with
+# two threads and 19 GB with four, so the build is held to two like the run.
+define run_activity
+$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --build-threads 2 --activity $(4) --activity-scope $(5) --activity-from $(6)
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
