@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/eco2_checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
+include scripts/idle_power.mk
 
 # model and generated files
 .PHONY: model-test check-generated
