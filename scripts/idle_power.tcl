@@ -54,8 +54,9 @@ if {![regexp {\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)} $head -> scale unit] || ![r
 set window_ns [expr {$duration * $scale * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
 read_saif -scope $::env(IDLE_SAIF_SCOPE) $::env(IDLE_SAIF)
 
-# Pins of the clock network take the activity of their clock, which wins over the file's.
-# Both clocks run at their periods through the window, so these pins count as annotated.
+# Pins that a clock reaches through buffers alone take that clock's activity in place of the
+# file's, and pins past a clock gate take the file's. Both clocks run at their periods through
+# the window, so the former count as annotated.
 set cells [get_cells -hierarchical -filter "is_hierarchical == false" *]
 set pins [get_pins -of_objects $cells]
 set origins {saif 0 clock 0}
