@@ -94,6 +94,7 @@ module idle_power_tb;
   real window_length = 2100.0;
   bit window_open = 1'b0;
   bit started = 1'b0;
+  bit traffic_done = 1'b0;
   int requests_sent = 0;
   int decisions = 0;
   int estimates_sent = 0;
@@ -292,10 +293,14 @@ module idle_power_tb;
     while (decisions < SLOTS && $realtime < window_start) @(negedge core_clk);
     $display("%0.1f ns: %0d requests, %0d decisions", $realtime, requests_sent, decisions);
     if (decisions != SLOTS) fail($sformatf("%0d decisions for %0d requests", decisions, requests_sent));
-    if ($realtime >= window_start) fail("the traffic ran into the idle window");
+    else if ($realtime < window_start) traffic_done = 1'b1;
+  end
 
-    // idle window, every input but the clocks held
-    if ($realtime < window_start) #(window_start - $realtime);
+  // The window is fixed in time, as the simulator writes the activity from its start.
+  initial begin : window
+    wait (started);
+    #(window_start);
+    if (!traffic_done) fail("the traffic ran into the idle window");
     window_open = 1'b1;
     #(window_length);
     window_open = 1'b0;
@@ -304,14 +309,6 @@ module idle_power_tb;
     if (enabled_sram_cycles != 0) fail("an SRAM was enabled in the idle window");
     if (errors) $error("IDLE BENCH FAIL, %0d errors", errors);
     else $display("IDLE BENCH PASS");
-    $finish;
-  end
-
-  initial begin : watchdog
-    wait (started);
-    #(window_start + window_length + 1000.0);
-    fail("watchdog: the run did not finish");
-    $error("IDLE BENCH FAIL");
     $finish;
   end
 endmodule
