@@ -1,19 +1,16 @@
 include flow/common/platform.mk
 include tools/tools.mk
 
-# The idle power of the routed macro: traffic through the routed netlists, then a window in
-# which only the clocks move, whose activity goes to a power analysis at the typical corner.
-# The kit has one set of extraction rules, so each level's own extraction serves every corner.
-# For another layout, name its files, for example release 2.2's:
-#   make idle-power IDLE_OUT=build/idle_power_2_2 \
-#     IDLE_TOP_NETLIST=<release>/tas_eco2/final.v IDLE_TILE_NETLIST=<release>/tas_tile/final.v \
-#     IDLE_TOP_SPEF=<release>/handoff_eco2/tas_typical.spef \
-#     IDLE_TILE_SPEF=<release>/tas_tile/views/tas_tile_typical.spef
-IDLE_OUT ?= build/idle_power
+# routed views of both levels, the main build's unless named
+# The kit has one set of extraction rules, so each level's own extraction serves the typical
+# corner.
 IDLE_TOP_NETLIST ?= build/tas/final.v
 IDLE_TILE_NETLIST ?= build/tas_tile/final.v
 IDLE_TOP_SPEF ?= build/tas/final.spef
 IDLE_TILE_SPEF ?= build/tas_tile/final.spef
+IDLE_OUT ?= build/idle_power
+
+# bound of the idle logic power and the share of pins with activity
 IDLE_BOUND_MW ?= 6.0
 IDLE_MIN_SHARE ?= 95
 
