@@ -3,7 +3,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. The mutant survivors and the tests
-that answer them are in `m1 <m1_mutant_survivors.rst>`_. Slacks are at the slow corner
+that answer them are in `m1 <m1_mutant_survivors.rst>`_, and the idle power of release 2.2
+is in `i1 <i1_idle_baseline.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
 corner. Before the clock tree the clocks are ideal. Area is standard-cell area without
 taps. A dash means that the stage did not produce the figure.

@@ -169,7 +169,7 @@ draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of releas
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model and the generators of the tables and test cases |
 | `tb/` | the self-checking top-level testbench and the SRAM model for simulation |
-| `tests/cases/` | test inputs written by the project's generators |
+| `tests/` | test inputs written by the project's generators (`tests/cases/`), and the testbench of the idle power measure |
 | `eco/` | ECO 2's changes to the RTL, model and testbench of release 2.1, as patches, and its fault patches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: common settings and one file per stage for each level, and ECO 2's plan and stages (`flow/tas_eco2/`) |
@@ -240,6 +240,33 @@ of `make ci` or `make signoff`. `build/` may be a link to a kept folder; a
 stage is redone when the content of its inputs changes. A rebuild from synthesis gave the
 signed-off DEF, netlists and views of both levels again, and the same GDS byte for byte (runs
 t7 and t8).
+
+`make idle-power` measures the idle power of the routed macro. A testbench of its own
+(`tests/idle_power_tb.sv`) runs the routed top with the eight routed tiles from an unknown
+start: both resets at their specified lengths, the 48 definitions and `SNR_OFFSET`, every tone
+of the eight slots and a request to each slot, whose decisions it awaits. From 6 us it holds
+every input but the two clocks for 2.1 us (2,520 core and 840 bus cycles), and fails if an
+output moves, a request is outstanding or an SRAM is enabled. The simulator writes the activity
+of that window as SAIF. The router's timer then loads both levels at the typical corner with
+each level's parasitics and the clocks at 833.3 ps and 2.5 ns, reads the activity, and writes
+the power of every cell and the sums by tile, by the top's own cells and by kind of cell into
+`build/idle_power/`. The check fails on a missing report or figure, a line that it cannot read,
+activity for fewer than 95% of the pins, an SRAM enabled in the window, or idle logic power
+above `IDLE_BOUND_MW` (6.0 mW). Idle logic power is that of the tiles and of the top's own
+cells, and the SRAM macros' own Liberty power is reported apart. The netlists and parasitics
+default to the main build's. Release 2.2's layout, on the kept build of run q3 (`Q` below), is
+measured with
+
+```
+make idle-power IDLE_OUT=build/idle_power_2_2 \
+  IDLE_TOP_NETLIST=$Q/tas_eco2/final.v IDLE_TILE_NETLIST=$Q/tas_tile/final.v \
+  IDLE_TOP_SPEF=$Q/handoff_eco2/tas_typical.spef IDLE_TILE_SPEF=$Q/tas_tile/views/tas_tile_typical.spef
+```
+
+and gives 16.9 mW of idle logic power, so the check fails there on its bound (run i1). The
+simulation took 7.6 minutes and 11.6 GB on two threads, and the analysis 34 seconds and 1.3 GB.
+`make idle-power-trial` shows the check failing on a cut and on a corrupted copy of the report.
+Neither target is part of `make ci` or `make signoff`.
 
 `make bench-seeds` runs the testbench's crossing tests (`fabric_reset`, `core_reset`,
 `both_resets`, `definitions` and `collisions`) in the simulator at seeds 2 to 17 with the
