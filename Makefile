@@ -12,6 +12,7 @@ include scripts/eco2_checks.mk
 include scripts/bench_seeds.mk
 include scripts/handoff.mk
 include scripts/idle_power.mk
+include scripts/stage_power.mk
 
 # model and generated files
 .PHONY: model-test check-generated
