@@ -11,6 +11,7 @@ include scripts/bench_seeds.mk
 include scripts/handoff.mk
 include scripts/power.mk
 include scripts/idle_power.mk
+include scripts/stage_power.mk
 
 # model and generated files
 .PHONY: model-test check-generated
