@@ -14,7 +14,8 @@ module tas_lane (
     input  wire [15:0]  upd_def,
     input  wire         entry_first,
     output reg  [27:0]  sum,
-    output wire         sum_enable
+    output wire         sum_enable,
+    output wire         busy
 );
 
 // definition copies
@@ -252,5 +253,8 @@ always @(posedge clk) begin
 end
 
 assign sum_enable = live_stage[8];
+
+// a valid bit anywhere in the stages keeps the tile's clock running
+assign busy = gate_enable || live_stage[7] || live_stage[8];
 
 endmodule

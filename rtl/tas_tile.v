@@ -52,27 +52,79 @@ reg upd_valid;
 reg [5:0] upd_addr;
 reg [15:0] upd_def;
 
-always @(posedge core_clk) begin
+// pass flags down to the accumulators
+reg [7:1] first_stage;
+reg [8:1] last_stage;
+reg [8:1] pass_stage;
+
+reg best_ready;
+wire [LANES-1:0] lane_busy;
+
+// root clock gate
+// Every valid and stage bit that moves without an input is a term of the enable, so that
+// each register behind the gate holds its value whenever the gate is shut.
+wire tile_enable = !rst_n || west_tone_valid || west_upd_valid || west_best_valid
+    || tone_valid || upd_valid || (|first_stage) || (|last_stage) || (|lane_busy)
+    || best_ready || east_best_valid;
+wire tile_clk;
+
+tas_clock_gate u_root_gate (
+    .clk(core_clk),
+    .enable(tile_enable),
+    .test_enable(scan_en),
+    .gated_clk(tile_clk)
+);
+
+// field gates
+// The fields load only with their valid bits, so that the east outputs hold between words.
+wire tone_enable = west_tone_valid || !rst_n;
+wire tone_clk;
+wire update_clk;
+
+tas_clock_gate u_tone_gate (
+    .clk(tile_clk),
+    .enable(tone_enable),
+    .test_enable(scan_en),
+    .gated_clk(tone_clk)
+);
+
+tas_clock_gate u_update_gate (
+    .clk(tile_clk),
+    .enable(west_upd_valid),
+    .test_enable(scan_en),
+    .gated_clk(update_clk)
+);
+
+always @(posedge tile_clk) begin
     if (!rst_n) begin
         tone_valid <= 1'b0;
-        tone_start <= 1'b0;
-        tone_first <= 1'b0;
-        tone_last <= 1'b0;
-        tone_pass <= 1'b0;
         upd_valid <= 1'b0;
     end else begin
         tone_valid <= west_tone_valid;
-        tone_start <= west_tone_start;
-        tone_first <= west_tone_first;
-        tone_last <= west_tone_last;
-        tone_pass <= west_tone_pass;
         upd_valid <= west_upd_valid;
     end
 end
 
-always @(posedge core_clk) begin
+always @(posedge tone_clk) begin
+    if (!rst_n) begin
+        tone_start <= 1'b0;
+        tone_first <= 1'b0;
+        tone_last <= 1'b0;
+        tone_pass <= 1'b0;
+    end else begin
+        tone_start <= west_tone_start;
+        tone_first <= west_tone_first;
+        tone_last <= west_tone_last;
+        tone_pass <= west_tone_pass;
+    end
+end
+
+always @(posedge tone_clk) begin
     tone_phase <= west_tone_phase;
     tone_data <= west_tone_data;
+end
+
+always @(posedge update_clk) begin
     upd_addr <= west_upd_addr;
     upd_def <= west_upd_def;
 end
@@ -88,20 +140,32 @@ assign east_upd_valid = upd_valid;
 assign east_upd_addr = upd_addr;
 assign east_upd_def = upd_def;
 
-// pass flags down to the accumulators
-reg [7:1] first_stage;
-reg [8:1] last_stage;
-reg [8:1] pass_stage;
-
-always @(posedge core_clk) begin
+// stage flags
+always @(posedge tile_clk) begin
     if (!rst_n) begin
         first_stage <= 7'd0;
         last_stage <= 8'd0;
-        pass_stage <= 8'd0;
     end else begin
         first_stage <= {first_stage[6:1], tone_valid && tone_first};
         last_stage <= {last_stage[7:1], tone_valid && tone_last};
-        pass_stage <= {pass_stage[7:1], tone_pass};
+    end
+end
+
+// the pass bit is read only beside the last tone, so past stage 1 it moves with that tone alone
+integer stage;
+
+always @(posedge tile_clk) begin
+    if (!rst_n) begin
+        pass_stage <= 8'd0;
+    end else begin
+        if (tone_valid) begin
+            pass_stage[1] <= tone_pass;
+        end
+        for (stage = 1; stage < 8; stage = stage + 1) begin
+            if (last_stage[stage]) begin
+                pass_stage[stage + 1] <= pass_stage[stage];
+            end
+        end
     end
 end
 
@@ -110,7 +174,8 @@ localparam [5:0] LANE_COUNT = LANES[5:0];
 localparam [5:0] PASS_STRIDE = LANE_COUNT * 6'd8;
 localparam CANDIDATES = LANES + 1;
 
-// tile_id is tied at the top, so its register is static after the first cycle
+// tile_id is tied at the top, so its register is static after the first cycle. It stays on
+// the free clock, because behind the root gate it would lag a changed pin while the gate is shut.
 reg [2:0] tile_index;
 
 always @(posedge core_clk) begin
@@ -132,7 +197,7 @@ generate
         wire sum_enable;
 
         tas_lane u_lane (
-            .clk(core_clk),
+            .clk(tile_clk),
             .rst_n(rst_n),
             .scan_en(scan_en),
             .hyp_pass0(hyp_pass0),
@@ -147,14 +212,17 @@ generate
             .upd_def(upd_def),
             .entry_first(first_stage[7]),
             .sum(sum),
-            .sum_enable(sum_enable)
+            .sum_enable(sum_enable),
+            .busy(lane_busy[l])
         );
 
         // index of the sum that is ready next cycle, kept off the compare path
         reg [5:0] sum_hyp;
 
-        always @(posedge core_clk) begin
-            sum_hyp <= pass_stage[7] ? hyp_pass1 : hyp_pass0;
+        always @(posedge tile_clk) begin
+            if (last_stage[7]) begin
+                sum_hyp <= pass_stage[7] ? hyp_pass1 : hyp_pass0;
+            end
         end
 
         assign candidate_found[l] = sum_enable;
@@ -219,9 +287,8 @@ end
 // later, long after the chain stage has read it.
 wire pass_done = last_stage[8];
 wire request_done = pass_done && pass_stage[8];
-reg best_ready;
 
-always @(posedge core_clk) begin
+always @(posedge tile_clk) begin
     if (!rst_n) begin
         best_ready <= 1'b0;
         best_found <= 1'b0;
@@ -233,7 +300,7 @@ always @(posedge core_clk) begin
     end
 end
 
-always @(posedge core_clk) begin
+always @(posedge tile_clk) begin
     if (pass_done) begin
         best_sum <= winner_sum;
         best_hyp <= winner_hyp;
@@ -249,7 +316,7 @@ wire west_lower = {west_best_sum, west_best_hyp} < {best_sum, best_hyp};
 wire west_wins = west_found && (!best_found || west_lower);
 wire east_load = row_first ? best_ready : west_best_valid;
 
-always @(posedge core_clk) begin
+always @(posedge tile_clk) begin
     if (!rst_n) begin
         east_best_valid <= 1'b0;
         east_best_found <= 1'b0;
@@ -261,7 +328,7 @@ always @(posedge core_clk) begin
     end
 end
 
-always @(posedge core_clk) begin
+always @(posedge tile_clk) begin
     if (east_load) begin
         east_best_sum <= west_wins ? west_best_sum : best_sum;
         east_best_hyp <= west_wins ? west_best_hyp : best_hyp;
