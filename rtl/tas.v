@@ -140,6 +140,7 @@ endgenerate
 
 tas_sram u_sram0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (write_select[0]),
     .address    (sram_address[7:0]),
@@ -149,6 +150,7 @@ tas_sram u_sram0 (
 
 tas_sram u_sram1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (write_select[1]),
     .address    (sram_address[15:8]),
@@ -158,6 +160,7 @@ tas_sram u_sram1 (
 
 tas_sram u_sram2 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[2]),
     .write      (write_select[2]),
     .address    (sram_address[23:16]),
@@ -167,6 +170,7 @@ tas_sram u_sram2 (
 
 tas_sram u_sram3 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[3]),
     .write      (write_select[3]),
     .address    (sram_address[31:24]),
@@ -176,6 +180,7 @@ tas_sram u_sram3 (
 
 tas_sram u_sram4 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[4]),
     .write      (write_select[4]),
     .address    (sram_address[39:32]),
@@ -185,6 +190,7 @@ tas_sram u_sram4 (
 
 tas_sram u_sram5 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[5]),
     .write      (write_select[5]),
     .address    (sram_address[47:40]),
@@ -194,6 +200,7 @@ tas_sram u_sram5 (
 
 tas_sram u_sram6 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[6]),
     .write      (write_select[6]),
     .address    (sram_address[55:48]),
@@ -203,6 +210,7 @@ tas_sram u_sram6 (
 
 tas_sram u_sram7 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[7]),
     .write      (write_select[7]),
     .address    (sram_address[63:56]),
