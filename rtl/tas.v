@@ -91,6 +91,8 @@ tas_ingest u_ingest (
 wire         request_accept;
 wire         pair_select;
 wire [1:0]   group_select;
+wire         pair_valid;
+wire         group_valid;
 wire         start_launching;
 wire         launch_valid;
 wire         launch_start;
@@ -102,6 +104,7 @@ wire [103:0] launch_data;
 
 tas_sequencer u_sequencer (
     .clk                  (core_clk),
+    .scan_en              (scan_en),
     .rst_n                (rst_n),
     .ready_rst_n          (ready_rst_n),
     .req_valid            (req_valid),
@@ -115,6 +118,8 @@ tas_sequencer u_sequencer (
     .read_last            (read_last),
     .pair_select          (pair_select),
     .group_select         (group_select),
+    .pair_valid           (pair_valid),
+    .group_valid          (group_valid),
     .start_launching      (start_launching),
     .launch_valid         (launch_valid),
     .launch_start         (launch_start),
@@ -220,9 +225,12 @@ tas_sram u_sram7 (
 
 tas_read_mux u_read_mux (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .sram_data    (sram_data),
     .pair_select  (pair_select),
     .group_select (group_select),
+    .pair_valid   (pair_valid),
+    .group_valid  (group_valid),
     .launch_data  (launch_data)
 );
 

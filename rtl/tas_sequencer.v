@@ -1,5 +1,6 @@
 module tas_sequencer (
     input  wire       clk,
+    input  wire       scan_en,
     input  wire       rst_n,
     input  wire       ready_rst_n,
     input  wire       req_valid,
@@ -13,6 +14,8 @@ module tas_sequencer (
     output wire       read_last,
     output wire       pair_select,
     output reg  [1:0] group_select,
+    output reg        pair_valid,
+    output reg        group_valid,
     output wire       start_launching,
     output reg        launch_valid,
     output reg        launch_start,
@@ -27,10 +30,8 @@ reg [2:0] waiting_slot;
 reg [2:0] read_slot;
 reg [8:0] read_count;
 
-reg       pair_valid;
 reg [2:0] pair_slot;
 reg [8:0] pair_count;
-reg       group_valid;
 reg [8:0] group_count;
 
 // request source and start
@@ -47,6 +48,20 @@ wire       start = source_valid & engine_free & ~pending_next[source_slot];
 assign request_waiting_next = source_valid & ~start;
 assign read_last = read_active & (read_count == 9'd511);
 assign read_address = read_count[7:0];
+
+// pipeline clock gate
+// The handshake registers above stay on the free clock, because they load in the cycle of
+// the handshake itself. The counter and the stages behind it hold while the gate is shut.
+wire stages_enable = ~rst_n | read_active | pair_valid | group_valid | launch_valid | launch_start
+    | launch_first | launch_last;
+wire stages_clk;
+
+tas_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (stages_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stages_clk)
+);
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -74,21 +89,21 @@ always @(posedge clk) begin
     end
 end
 
-// The slot and count load without the start condition, which holds the late estimate
-// handshake. The slot is only used under the read valid bits, and the count wraps from
-// 511 to 0 at the end of a request.
+// The slot loads without the start condition, which holds the late estimate handshake, and
+// is only used under the read valid bits. The count wraps from 511 to 0 at the end of a
+// request and holds between requests.
 always @(posedge clk) begin
     if (engine_free) begin
         read_slot <= source_slot;
     end
 end
 
-always @(posedge clk) begin
-    if (read_active) begin
-        read_count <= read_count + 9'd1;
-    end
-    else begin
+always @(posedge stages_clk) begin
+    if (!rst_n) begin
         read_count <= 9'd0;
+    end
+    else if (read_active) begin
+        read_count <= read_count + 9'd1;
     end
 end
 
@@ -105,7 +120,7 @@ always @(posedge clk) begin
 end
 
 // control fields beside the read data
-always @(posedge clk) begin
+always @(posedge stages_clk) begin
     if (!rst_n) begin
         pair_valid <= 1'b0;
         group_valid <= 1'b0;
@@ -116,11 +131,18 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    pair_slot <= read_slot;
-    pair_count <= read_count;
-    group_select <= pair_slot[2:1];
-    group_count <= pair_count;
+always @(posedge stages_clk) begin
+    if (read_active) begin
+        pair_slot <= read_slot;
+        pair_count <= read_count;
+    end
+end
+
+always @(posedge stages_clk) begin
+    if (pair_valid) begin
+        group_select <= pair_slot[2:1];
+        group_count <= pair_count;
+    end
 end
 
 assign pair_select = pair_slot[0];
@@ -128,7 +150,7 @@ assign pair_select = pair_slot[0];
 assign start_launching = group_valid & (group_count == 9'd0);
 
 // tone launch
-always @(posedge clk) begin
+always @(posedge stages_clk) begin
     if (!rst_n) begin
         launch_valid <= 1'b0;
         launch_start <= 1'b0;
@@ -143,9 +165,11 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    launch_pass <= group_count[8];
-    launch_phase <= group_count[3:0];
+always @(posedge stages_clk) begin
+    if (group_valid) begin
+        launch_pass <= group_count[8];
+        launch_phase <= group_count[3:0];
+    end
 end
 
 endmodule
