@@ -272,6 +272,7 @@ tas_ahb_bridge u_bridge (
 
 tas_definitions u_definitions (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -627,6 +628,7 @@ tas_row_merge u_row_merge (
 
 tas_tag_queue u_tag_queue (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .rst_n    (rst_n),
     .push     (request_accept),
     .push_tag (req_tag),

@@ -1,5 +1,6 @@
 module tas_definitions (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        cfg_valid,
     input  wire        cfg_write,
@@ -16,13 +17,33 @@ module tas_definitions (
 
 wire [16*64-1:0] definitions;
 
+reg        written_valid;
+reg [5:0]  written_addr;
+reg [15:0] written_def;
+reg        delayed_valid;
+reg [5:0]  delayed_addr;
+reg [15:0] delayed_def;
+
+// register clock gate
+// Every register here loads only on a bus access or while its update word moves, and the
+// core reset clears them. The read data register stays on the free clock.
+wire registers_enable = ~rst_n | cfg_valid | written_valid | delayed_valid | update_valid;
+wire registers_clk;
+
+tas_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (registers_enable),
+    .test_enable (scan_en),
+    .gated_clk   (registers_clk)
+);
+
 // definition registers
 genvar n;
 generate
     for (n = 0; n < 48; n = n + 1) begin : entry
         reg [15:0] value;
 
-        always @(posedge clk) begin
+        always @(posedge registers_clk) begin
             if (!rst_n) begin
                 value <= 16'd0;
             end
@@ -45,7 +66,7 @@ reg [7:0] snr_offset;
 
 assign offset_write = cfg_valid & cfg_write & offset_select;
 
-always @(posedge clk) begin
+always @(posedge registers_clk) begin
     if (!rst_n) begin
         snr_offset <= 8'd0;
     end
@@ -63,13 +84,6 @@ end
 assign offset_rdata = offset_select ? snr_offset : 8'd0;
 
 // update word
-reg        written_valid;
-reg [5:0]  written_addr;
-reg [15:0] written_def;
-reg        delayed_valid;
-reg [5:0]  delayed_addr;
-reg [15:0] delayed_def;
-
 // a write in the cycle of a request's first read would reach the launch
 // register together with that request's start tone. it is held back one
 // cycle, which makes the lanes take it from the next request on whatever
@@ -77,7 +91,7 @@ reg [15:0] delayed_def;
 // writes come many cycles apart
 wire delayed_moves = ~start_launching;
 
-always @(posedge clk) begin
+always @(posedge registers_clk) begin
     if (!rst_n) begin
         written_valid <= 1'b0;
         delayed_valid <= 1'b0;
@@ -92,21 +106,22 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge registers_clk) begin
     if (cfg_valid && cfg_write) begin
         written_addr <= cfg_addr;
         written_def <= cfg_wdata;
     end
 end
 
-always @(posedge clk) begin
-    if (delayed_moves || !delayed_valid) begin
+// the held word loads only with a written word, so that it holds while the gate is shut
+always @(posedge registers_clk) begin
+    if (written_valid && (delayed_moves || !delayed_valid)) begin
         delayed_addr <= written_addr;
         delayed_def <= written_def;
     end
 end
 
-always @(posedge clk) begin
+always @(posedge registers_clk) begin
     if (delayed_valid && delayed_moves) begin
         update_addr <= delayed_addr;
         update_def <= delayed_def;

@@ -1,5 +1,6 @@
 module tas_tag_queue (
     input  wire       clk,
+    input  wire       scan_en,
     input  wire       rst_n,
     input  wire       push,
     input  wire [7:0] push_tag,
@@ -25,8 +26,32 @@ end
 
 always @(posedge clk) begin
     tag_stage0 <= push_tag;
-    tag_stage1 <= tag_stage0;
-    tag_stage2 <= tag_stage1;
+end
+
+// queue clock gate
+// The first stage loads in the cycle of the request handshake, which no register foretells,
+// so it stays on the free clock with the push bits. Every register behind it holds unless a
+// push bit, a pop or the reset moves it.
+wire queue_enable = ~rst_n | (|push_stage) | pop;
+wire queue_clk;
+
+tas_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+);
+
+always @(posedge queue_clk) begin
+    if (push_stage[0]) begin
+        tag_stage1 <= tag_stage0;
+    end
+end
+
+always @(posedge queue_clk) begin
+    if (push_stage[1]) begin
+        tag_stage2 <= tag_stage1;
+    end
 end
 
 // Two entries suffice. The ready rule accepts a request only in the last seven reads of the
@@ -39,7 +64,7 @@ reg  [7:0] entry1;
 
 wire push_to_head = pop ? count == 2'd1 : count == 2'd0;
 
-always @(posedge clk) begin
+always @(posedge queue_clk) begin
     if (!rst_n) begin
         count <= 2'd0;
     end
@@ -48,7 +73,7 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge queue_clk) begin
     if (delayed_push && push_to_head) begin
         entry0 <= tag_stage2;
     end
@@ -57,7 +82,7 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge queue_clk) begin
     if (delayed_push) begin
         entry1 <= tag_stage2;
     end
