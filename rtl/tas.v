@@ -610,6 +610,7 @@ wire [7:0]  head_tag;
 
 tas_row_merge u_row_merge (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .north_valid   (east_best_valid[3]),
     .north_found   (east_best_found[3]),
@@ -643,6 +644,7 @@ wire [7:0]  search_tag;
 
 tas_snr_convert u_snr_convert (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .in_valid  (merged_valid),
     .in_found  (merged_found),
@@ -659,6 +661,7 @@ tas_snr_convert u_snr_convert (
 // the SNR offset, in a register stage of its own that loads the decision
 tas_snr_offset u_snr_offset (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .offset_write (offset_write),
     .offset_data  (cfg_wdata[7:0]),

@@ -1,5 +1,6 @@
 module tas_row_merge (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        north_valid,
     input  wire        north_found,
@@ -63,6 +64,17 @@ end
 // Both rows are registered beside the compare result, and the select follows the register.
 // The compare then ends in one flop instead of the select of 36 bits, and the mux lands in the
 // first conversion stage, which has the room for it.
+// The registers load only with the north row's key. Both rows' keys arrive in the same cycle,
+// and a load enable on the compare flop would cost the top's tightest path a mux.
+wire held_clk;
+
+tas_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (north_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+);
+
 reg        south_selected;
 reg [27:0] north_sum_held;
 reg [5:0]  north_hyp_held;
@@ -71,7 +83,7 @@ reg [27:0] south_sum_held;
 reg [5:0]  south_hyp_held;
 reg [1:0]  south_prefix_held;
 
-always @(posedge clk) begin
+always @(posedge held_clk) begin
     merged_found <= north_found | south_found;
     south_selected <= south_wins;
     north_sum_held <= north_sum;

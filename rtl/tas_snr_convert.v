@@ -1,5 +1,6 @@
 module tas_snr_convert (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        in_valid,
     input  wire        in_found,
@@ -92,6 +93,35 @@ tas_search_step u_step_d (
     .bits              (bits_d)
 );
 
+// stage clock gates
+// A stage loads only when its input is valid, which the valid bit one stage back tells a
+// cycle ahead. The valid bits stay on the free clock.
+wire stage_b_clk;
+wire stage_c_clk;
+wire result_clk;
+wire result_enable = ~rst_n | valid_c | out_valid;
+
+tas_clock_gate u_gate_b (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+);
+
+tas_clock_gate u_gate_c (
+    .clk         (clk),
+    .enable      (valid_b),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+);
+
+tas_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+);
+
 always @(posedge clk) begin
     if (!rst_n) begin
         valid_b <= 1'b0;
@@ -103,7 +133,7 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge stage_b_clk) begin
     found_b <= in_found;
     coarse_b <= coarse;
     hyp_b <= in_hyp;
@@ -111,7 +141,7 @@ always @(posedge clk) begin
     prefix_b <= {in_prefix, bits_b};
 end
 
-always @(posedge clk) begin
+always @(posedge stage_c_clk) begin
     found_c <= found_b;
     coarse_c <= coarse_b;
     hyp_c <= hyp_b;
@@ -120,7 +150,7 @@ always @(posedge clk) begin
 end
 
 // decision register, with the reserved index when nothing was enabled
-always @(posedge clk) begin
+always @(posedge result_clk) begin
     if (!rst_n) begin
         out_valid <= 1'b0;
         out_hyp <= 6'd0;

@@ -1,5 +1,6 @@
 module tas_snr_offset (
     input  wire       clk,
+    input  wire       scan_en,
     input  wire       rst_n,
     input  wire       offset_write,
     input  wire [7:0] offset_data,
@@ -49,7 +50,21 @@ always @(*) begin
     end
 end
 
-always @(posedge clk) begin
+// decision clock gate
+// The offset copy stays on the free clock. Its write is decoded from the fabric's holding
+// register, and a gate opened by the core's bus request alone would take one more net across
+// the block for eight flops.
+wire decision_enable = ~rst_n | in_valid | out_valid;
+wire decision_clk;
+
+tas_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (decision_enable),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+);
+
+always @(posedge decision_clk) begin
     if (!rst_n) begin
         out_valid <= 1'b0;
         out_hyp <= 6'd0;
