@@ -101,9 +101,10 @@ scan-shift-top: $(cell_models) $(TILE_FINAL).v $(TAS_FINAL).v
 	$(call run_simulation,$(CHECKS_BUILD)/scan_shift/top.f,tas_scan_tb,1) +limit=20000 > $(CHECKS_BUILD)/scan_shift/top.log 2>&1 || true
 	python3 scripts/scan_shift.py --top tas --chains 9 --log $(CHECKS_BUILD)/scan_shift/top.log $(TILE_FINAL).v $(TAS_FINAL).v
 
-# control outputs known after reset, from an unknown start, on the RTL and the routed netlists
+# control outputs known after reset, from an unknown start, on the RTL and the routed netlists,
+# and every clock gate's enable known on the RTL
 xcheck:
-	@status=0; for view in rtl netlist; do $(checks_make) xcheck-$$view || status=1; done; \
+	@status=0; for view in rtl gates netlist; do $(checks_make) xcheck-$$view || status=1; done; \
 	if [ $$status = 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; exit 1; fi
 
 # The RTL instantiates kit cells, which take the same models as the netlists.
@@ -116,6 +117,17 @@ xcheck-rtl: $(cell_models)
 	$(call run_simulation,$(CHECKS_BUILD)/xcheck/rtl.f,tas_xcheck_tb,1) > $(CHECKS_BUILD)/xcheck/rtl.log 2>&1 || true
 	@grep -E 'checked|outputs unknown' $(CHECKS_BUILD)/xcheck/rtl.log || true
 	@grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/rtl.log && echo "xcheck rtl: PASS" || { tail -5 $(CHECKS_BUILD)/xcheck/rtl.log; echo "xcheck rtl: FAIL"; exit 1; }
+
+# A slot is written, a definition, the offset and a request pass, so that every gate opens.
+XCHECK_GATES_BENCH ?= tests/gates/tas_gate_xcheck_tb.sv
+xcheck-gates: $(cell_models)
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	{ printf '%s\n' $(SIM_CHECK_OPTIONS) $(cell_models); \
+	  python3 -c 'import json; print("\n".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))'; \
+	  printf '%s\n' tb/fakeram_256x128.v $(XCHECK_GATES_BENCH); } > $(CHECKS_BUILD)/xcheck/gates.f
+	$(call run_simulation,$(CHECKS_BUILD)/xcheck/gates.f,tas_gate_xcheck_tb,1) > $(CHECKS_BUILD)/xcheck/gates.log 2>&1 || true
+	@grep -E 'checked|unknown enable|decision|clock gates' $(CHECKS_BUILD)/xcheck/gates.log || true
+	@grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/gates.log && echo "xcheck gates: PASS" || { tail -5 $(CHECKS_BUILD)/xcheck/gates.log; echo "xcheck gates: FAIL"; exit 1; }
 
 xcheck-netlist: $(cell_models) $(TILE_FINAL).v $(TAS_FINAL).v
 	@mkdir -p $(CHECKS_BUILD)/xcheck
