@@ -207,9 +207,9 @@ add a trial outside CI, and change documents and run records.
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, then the project's own checks (`make checks`): flat timing across the
 hierarchy with the accumulator table, the scan shift through every chain, a four-state run in
-which no control output is unknown after reset, the targets that the command does not judge,
-a proof that the routed tile's netlist equals the RTL, and the crossing tests at further
-seeds (`make bench-seeds`). It ends by writing the views for chip integration
+which no control output and no clock gate's enable is unknown after reset, the targets that
+the command does not judge, a proof that the routed tile's netlist equals the RTL, and the
+crossing tests at further seeds (`make bench-seeds`). It ends by writing the views for chip integration
 (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC of each mode)
 into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
 the LEF's size, pins, shapes and order to those of release 1.1. It then applies ECO 2
