@@ -677,7 +677,7 @@ register, so one hop costs one cycle. The ``west_best_*`` inputs go through one
    * - ``scan_en``
      - in
      - 1
-     - Test enable of the lane clock gates
+     - Test enable of the tile's clock gates
    * - ``scan_in``
      - in
      - 4

@@ -336,7 +336,8 @@ Lane pipeline
 
 Cycles count from the cycle in which a tone is held in the tile's west input
 register. Stages 1 to 7 are clocked by the lane's clock gate. The accumulator,
-the stage valid bits and the definition copies are on the ungated clock.
+the stage valid bits and the definition copies are on the tile's clock, ahead of
+the lane's gate (section Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +397,9 @@ A tone is valid in a lane when it is valid, its definition has a nonzero mask
 and ``h`` is below 48. The lane's clock gate is enabled while a valid tone is in
 the west input register or in any of stages 1 to 6. The enable is sampled in the
 cycle before the edge that loads a stage, so the gate opens for every edge that
-moves a valid tone into stages 1 to 7. The accumulator runs on the ungated clock
-from the stage 7 valid bit, so the gate may close while the last entry of a
-request is added.
+moves a valid tone into stages 1 to 7. The accumulator is not behind the lane's
+gate and loads on the stage 7 valid bit, so the gate may close while the last
+entry of a request is added.
 
 
 Selection
@@ -591,6 +592,164 @@ domains without a lockup latch, and no chain ends on the first stage of a
 synchronizer. ``scan_en`` is the test enable of every clock gate. In the RTL
 the scan outputs are tied low and the scan inputs are unread. The chains are
 stitched in the layout, by location after the first global placement.
+
+
+Clock gates
+===========
+
+Registers that hold their values between requests, bus writes or decisions sit
+behind clock gates, so that they take no clock edge while they idle. Every gate
+is a ``tas_clock_gate`` in the ``core_clk`` domain, and every gate's test
+enable is ``scan_en``, which opens it in ``shift``. The cell's latch is open
+while the clock is low, so an enable that settles within a cycle opens the gate
+for the edge at the end of that cycle. The tile's gates take the tile's ``rst_n`` pin,
+and the top's gates the third stage of ``u_core_reset``. The fabric half of the
+bridge has no gate.
+
+Each gate keeps to the following rules.
+
+* The enable is decoded from registers, never straight from a top input port.
+  A tile's ``west_*`` valid inputs come from registers of the tile to the west
+  or of the top.
+* The enable contains every reset that clears a register behind the gate.
+* A register behind a gate holds its value by a load enable of its own, or its
+  gate opens exactly on its load condition. The second kind serves wide words
+  without a valid bit of their own, where a load enable would cost a mux a bit.
+* No enable is unknown once both resets have acted (``make xcheck-gates``).
+* Every port keeps its cycles. The sustained workload keeps its latency of 539
+  cycles and its throughput of 24 hypothesis-tones per cycle, and a transfer in
+  the first cycle after an idle stretch is taken and answered in the cycles of
+  the interface document.
+
+While a gate of the first kind is shut, no register behind it would change if
+it were clocked, so a gate held open changes no port. A gate of the second kind
+held open loads words that nothing reads, except that a tile's ``east_tone_*``
+and ``east_upd_*`` outputs then follow the west inputs between words.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Instance
+     - Level
+     - Enable
+     - Registers behind it
+   * - ``u_tile0.u_root_gate`` to ``u_tile7.u_root_gate``
+     - tile
+     - ``rst_n`` low, ``west_tone_valid``, ``west_upd_valid``,
+       ``west_best_valid``, ``tone_valid``, ``upd_valid``, any bit of
+       ``first_stage`` or ``last_stage``, each lane's ``busy``,
+       ``best_ready``, ``east_best_valid``
+     - every register of the tile except ``tile_index``, and the gates
+       below
+   * - ``u_tone_gate`` of each tile
+     - tile, under the root gate
+     - ``west_tone_valid``, ``rst_n`` low
+     - ``tone_start``, ``tone_first``, ``tone_last``, ``tone_pass``,
+       ``tone_phase``, ``tone_data``
+   * - ``u_update_gate`` of each tile
+     - tile, under the root gate
+     - ``west_upd_valid``
+     - ``upd_addr``, ``upd_def``
+   * - ``lane[0].u_lane.u_gate`` to ``lane[3].u_lane.u_gate`` of each tile
+     - lane, under the root gate
+     - ``live``, ``live_stage[6:1]``
+     - stages 1 to 7 of the lane
+   * - ``u_sram0.u_gate`` to ``u_sram7.u_gate``
+     - top
+     - the macro's own enable, ``rst_n`` high with the slot's read select or
+       write select
+     - the macro's clock pin
+   * - ``u_sequencer.u_gate``
+     - top
+     - ``rst_n`` low, any read select, ``pair_valid``, ``group_valid``,
+       ``launch_valid``, ``launch_start``, ``launch_first``, ``launch_last``
+     - ``read_count``, ``pair_*``, ``group_*`` and the launch register
+   * - ``u_read_mux.u_pair_gate``
+     - top
+     - ``pair_valid``
+     - ``pair_data``, on its load condition
+   * - ``u_read_mux.u_launch_gate``
+     - top
+     - ``group_valid``
+     - ``launch_data``, on its load condition
+   * - ``u_definitions.u_gate``
+     - top
+     - ``rst_n`` low, ``cfg_valid``, ``written_valid``, ``delayed_valid``,
+       ``update_valid``
+     - the 48 definitions, ``SNR_OFFSET`` and the three stages of the
+       update word
+   * - ``u_tag_queue.u_gate``
+     - top
+     - ``rst_n`` low, any bit of ``push_stage``, the pop
+     - ``tag_stage1``, ``tag_stage2``, ``count``, ``entry0``, ``entry1``
+   * - ``u_row_merge.u_gate``
+     - top
+     - ``north_valid``
+     - the compare result and both held rows, on their load condition
+   * - ``u_snr_convert.u_gate_b``
+     - top
+     - ``in_valid``
+     - the first conversion stage, on its load condition
+   * - ``u_snr_convert.u_gate_c``
+     - top
+     - ``valid_b``
+     - the second conversion stage, on its load condition
+   * - ``u_snr_convert.u_gate_result``
+     - top
+     - ``rst_n`` low, ``valid_c``, ``out_valid``
+     - the search result register
+   * - ``u_snr_offset.u_gate``
+     - top
+     - ``rst_n`` low, ``in_valid``, ``out_valid``
+     - the decision register
+
+The enable of a tile's root gate lists each valid and stage bit that moves
+without an input, so that it is exact for any input sequence and not only for
+whole requests. A lane's ``busy`` is its own gate's enable with the stage 7 and
+stage 8 valid bits. Past stage 1 the pass bits move only with the last tone of
+a pass, and the index of each lane's sum loads only when the last tone is in
+stage 7, because neither is read at any other tone, so they need no term of
+their own. The enable is combinational, so that a shut gate implies each of
+those bits low. A registered busy bit would be exact too, but the link between it and the
+bits would then hold only in reachable states, which a proof that pairs the
+registers of two designs cannot use.
+
+The root gate sits at the tile's clock pin, ahead of the whole tree, while the
+port budgets count from the mean clock arrival at the registers. The
+``west_*`` terms therefore have the 374.65 ps that the budget leaves inside the
+tile less the tree's latency behind the gate (157 to 164 ps at the slow corner
+in the tile's view of release 2.2, before the gate's own delay) and the cell's
+setup of about 60 ps. They pass two gate levels before the cell.
+
+.. list-table:: Registers on the free clock
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - Reason
+   * - the ingest register and its valid bits, ``est_ready``, the
+       sequencer's ``waiting``, ``waiting_slot``, ``read_select``,
+       ``read_slot`` and ``req_ready``, the tag queue's ``tag_stage0`` and
+       ``push_stage[0]``
+     - They load in the cycle of a handshake, which only a port announces.
+   * - the ingest's hold register
+     - Its load is decided by the read selects of the same cycle, on paths
+       that are among the top's tightest, and a gate's enable would have less
+       time than the flops.
+   * - ``cfg_rdata`` of ``u_definitions``
+     - It follows the held bus address at every edge for the bridge's read.
+   * - ``push_stage[2:1]``, ``merged_valid``, ``valid_b``, ``valid_c``
+     - A valid bit that clears itself would hold its own gate open.
+   * - the offset copy of ``u_snr_offset``
+     - Its write is decoded from the fabric's holding register, and a gate
+       opened by ``cfg_valid`` would take another net across the block.
+   * - both halves of the bridge, the reset synchronizers, ``tile_rst_n``
+     - The handshake and the synchronizers run in every cycle, and the
+       fabric reset clears the core half's handshake.
+   * - ``tile_index`` of each tile
+     - It follows the tied ``tile_id`` pins, which a shut root gate would
+       leave behind.
 
 
 Resets
