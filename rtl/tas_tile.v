@@ -152,22 +152,28 @@ always @(posedge tile_clk) begin
 end
 
 // the pass bit is read only beside the last tone, so past stage 1 it moves with that tone alone
-integer stage;
-
 always @(posedge tile_clk) begin
     if (!rst_n) begin
-        pass_stage <= 8'd0;
+        pass_stage[1] <= 1'b0;
     end else begin
         if (tone_valid) begin
             pass_stage[1] <= tone_pass;
         end
-        for (stage = 1; stage < 8; stage = stage + 1) begin
-            if (last_stage[stage]) begin
-                pass_stage[stage + 1] <= pass_stage[stage];
+    end
+end
+
+genvar k;
+generate
+    for (k = 2; k <= 8; k = k + 1) begin : pass_shift
+        always @(posedge tile_clk) begin
+            if (!rst_n) begin
+                pass_stage[k] <= 1'b0;
+            end else if (last_stage[k-1]) begin
+                pass_stage[k] <= pass_stage[k-1];
             end
         end
     end
-end
+endgenerate
 
 // lanes
 localparam [5:0] LANE_COUNT = LANES[5:0];
