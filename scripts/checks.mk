@@ -17,9 +17,9 @@ CHECK_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
-.PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
-  check-targets clock-report slack-classes spare-pictures spare-trials spare-power
-checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
+.PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-gates \
+  xcheck-netlist gate-hold check-targets clock-report slack-classes spare-pictures spare-trials spare-power
+checks: flat-timing scan-shift xcheck gate-hold check-targets tile-equiv-final bench-seeds
 
 # flat timing, one session a corner and mode
 flat_sessions = func:slow shift:slow func:fast shift:fast
@@ -128,6 +128,12 @@ xcheck-gates: $(cell_models)
 	$(call run_simulation,$(CHECKS_BUILD)/xcheck/gates.f,tas_gate_xcheck_tb,1) > $(CHECKS_BUILD)/xcheck/gates.log 2>&1 || true
 	@grep -E 'checked|unknown enable|decision|clock gates' $(CHECKS_BUILD)/xcheck/gates.log || true
 	@grep -qx 'XCHECK PASS' $(CHECKS_BUILD)/xcheck/gates.log && echo "xcheck gates: PASS" || { tail -5 $(CHECKS_BUILD)/xcheck/gates.log; echo "xcheck gates: FAIL"; exit 1; }
+
+# Each gate whose registers hold by load enables of their own, held open, must leave every register
+# and output as it is. The equivalence checker refused the unpaired clock gate register by
+# register and found no relation in 13 minutes without the pairing, so Yosys proves it.
+gate-hold:
+	python3 scripts/gate_hold.py --rtl rtl --out $(CHECKS_BUILD)/gate_hold
 
 xcheck-netlist: $(cell_models) $(TILE_FINAL).v $(TAS_FINAL).v
 	@mkdir -p $(CHECKS_BUILD)/xcheck
