@@ -622,7 +622,9 @@ Each gate keeps to the following rules.
   the interface document.
 
 While a gate of the first kind is shut, no register behind it would change if
-it were clocked, so a gate held open changes no port. A gate of the second kind
+it were clocked, so a gate held open changes no port. ``make gate-hold`` proves
+this register by register for the tile's root gate and for the top's gates of
+that kind. A gate of the second kind
 held open loads words that nothing reads, except that a tile's ``east_tone_*``
 and ``east_upd_*`` outputs then follow the west inputs between words.
 
@@ -717,10 +719,12 @@ registers of two designs cannot use.
 
 The root gate sits at the tile's clock pin, ahead of the whole tree, while the
 port budgets count from the mean clock arrival at the registers. The
-``west_*`` terms therefore have the 374.65 ps that the budget leaves inside the
-tile less the tree's latency behind the gate (157 to 164 ps at the slow corner
-in the tile's view of release 2.2, before the gate's own delay) and the cell's
-setup of about 60 ps. They pass two gate levels before the cell.
+``west_*`` and ``rst_n`` terms therefore have the 374.65 ps that the budget
+leaves inside the tile less the tree's latency behind the gate (157 to 164 ps at
+the slow corner in the tile's view of release 2.2, before the gate's own delay)
+and the cell's setup of about 60 ps, which leaves about 150 ps. ``rst_n`` also
+feeds every reset of the tile, so its branch to the gate has to leave the pin
+ahead of that tree.
 
 .. list-table:: Registers on the free clock
    :header-rows: 1
