@@ -91,6 +91,8 @@ tas_ingest u_ingest (
 wire         request_accept;
 wire         pair_select;
 wire [1:0]   group_select;
+wire         pair_valid;
+wire         group_valid;
 wire         start_launching;
 wire         launch_valid;
 wire         launch_start;
@@ -102,6 +104,7 @@ wire [103:0] launch_data;
 
 tas_sequencer u_sequencer (
     .clk                  (core_clk),
+    .scan_en              (scan_en),
     .rst_n                (rst_n),
     .ready_rst_n          (ready_rst_n),
     .req_valid            (req_valid),
@@ -115,6 +118,8 @@ tas_sequencer u_sequencer (
     .read_last            (read_last),
     .pair_select          (pair_select),
     .group_select         (group_select),
+    .pair_valid           (pair_valid),
+    .group_valid          (group_valid),
     .start_launching      (start_launching),
     .launch_valid         (launch_valid),
     .launch_start         (launch_start),
@@ -140,6 +145,7 @@ endgenerate
 
 tas_sram u_sram0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (write_select[0]),
     .address    (sram_address[7:0]),
@@ -149,6 +155,7 @@ tas_sram u_sram0 (
 
 tas_sram u_sram1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (write_select[1]),
     .address    (sram_address[15:8]),
@@ -158,6 +165,7 @@ tas_sram u_sram1 (
 
 tas_sram u_sram2 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[2]),
     .write      (write_select[2]),
     .address    (sram_address[23:16]),
@@ -167,6 +175,7 @@ tas_sram u_sram2 (
 
 tas_sram u_sram3 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[3]),
     .write      (write_select[3]),
     .address    (sram_address[31:24]),
@@ -176,6 +185,7 @@ tas_sram u_sram3 (
 
 tas_sram u_sram4 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[4]),
     .write      (write_select[4]),
     .address    (sram_address[39:32]),
@@ -185,6 +195,7 @@ tas_sram u_sram4 (
 
 tas_sram u_sram5 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[5]),
     .write      (write_select[5]),
     .address    (sram_address[47:40]),
@@ -194,6 +205,7 @@ tas_sram u_sram5 (
 
 tas_sram u_sram6 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[6]),
     .write      (write_select[6]),
     .address    (sram_address[55:48]),
@@ -203,6 +215,7 @@ tas_sram u_sram6 (
 
 tas_sram u_sram7 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[7]),
     .write      (write_select[7]),
     .address    (sram_address[63:56]),
@@ -212,9 +225,12 @@ tas_sram u_sram7 (
 
 tas_read_mux u_read_mux (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .sram_data    (sram_data),
     .pair_select  (pair_select),
     .group_select (group_select),
+    .pair_valid   (pair_valid),
+    .group_valid  (group_valid),
     .launch_data  (launch_data)
 );
 
@@ -256,6 +272,7 @@ tas_ahb_bridge u_bridge (
 
 tas_definitions u_definitions (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -593,6 +610,7 @@ wire [7:0]  head_tag;
 
 tas_row_merge u_row_merge (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .north_valid   (east_best_valid[3]),
     .north_found   (east_best_found[3]),
@@ -611,6 +629,7 @@ tas_row_merge u_row_merge (
 
 tas_tag_queue u_tag_queue (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .rst_n    (rst_n),
     .push     (request_accept),
     .push_tag (req_tag),
@@ -625,6 +644,7 @@ wire [7:0]  search_tag;
 
 tas_snr_convert u_snr_convert (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .in_valid  (merged_valid),
     .in_found  (merged_found),
@@ -641,6 +661,7 @@ tas_snr_convert u_snr_convert (
 // the SNR offset, in a register stage of its own that loads the decision
 tas_snr_offset u_snr_offset (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .offset_write (offset_write),
     .offset_data  (cfg_wdata[7:0]),
