@@ -24,6 +24,12 @@ fails = "bench"
 patch = "tests/faults/limit_253.patch"
 fails = "bench"
 
+# the clock gating testbench, one run a test
+[[extra_bench]]
+top = "tas_gating_tb"
+files = ["tb/tas_reference_pkg.sv", "tests/tas_gating_tb.sv"]
+plusargs = ["+test=idle_first_cycle", "+test=reset_alone", "+test=definition_while_stopped", "+test=estimate_into_stopped_slot", "+test=sram_read_use"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tas_func.sdc"]
