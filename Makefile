@@ -8,6 +8,7 @@ include flow/tas_tile/tile.mk
 include flow/tas/tas.mk
 include scripts/checks.mk
 include scripts/bench_seeds.mk
+include scripts/gating_bench.mk
 include scripts/handoff.mk
 
 # model and generated files

@@ -19,7 +19,7 @@ CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist \
   check-targets clock-report slack-classes spare-pictures spare-trials spare-power
-checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds
+checks: flat-timing scan-shift xcheck check-targets tile-equiv-final bench-seeds gating-bench
 
 # flat timing, one session a corner and mode
 flat_sessions = func:slow shift:slow func:fast shift:fast

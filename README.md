@@ -249,3 +249,9 @@ seed sets the starting phase of hclk against the core clock. In a short test suc
 the target passes when every run exits cleanly and ends in BENCH PASS. The logs are kept in
 `build/checks/bench_seeds/`. The 80 runs took about 40 seconds on 15 cores, and `BENCH_SEEDS`
 and `BENCH_SEED_TESTS` choose other seeds and tests.
+
+`make gating-bench` runs the clock gating testbench (`tests/tas_gating_tb.sv`) in the simulator,
+one run for each test of its `[[extra_bench]]` entry in `signoff/tas.toml`, and is part of
+`make checks`. The sign-off command runs an extra bench only in its coverage and mutant checks,
+so this target is the one that shows each test passing. The logs are kept in
+`build/checks/gating_bench/`, and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds.
