@@ -27,8 +27,8 @@ fails = "bench"
 # the clock gating testbench, one run a test
 [[extra_bench]]
 top = "tas_gating_tb"
-files = ["tb/tas_reference_pkg.sv", "tests/tas_gating_tb.sv"]
-plusargs = ["+test=idle_first_cycle", "+test=reset_alone", "+test=definition_while_stopped", "+test=estimate_into_stopped_slot", "+test=sram_read_use"]
+files = ["tb/tas_reference_pkg.sv", "tests/tas_gating_tb.sv", "tests/tas_gate_watch.sv"]
+plusargs = ["+test=idle_first_cycle", "+test=reset_alone", "+test=definition_while_stopped", "+test=estimate_into_stopped_slot", "+test=sram_read_use", "+test=gates_hold"]
 
 [[mode]]
 name = "func"

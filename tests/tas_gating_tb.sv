@@ -16,6 +16,7 @@ module tas_gating_tb;
   localparam int BUS_GAP = 8;
   // idle core cycles after which every gate has closed
   localparam int STOP_CYCLES = 640;
+  localparam int GATE_COUNT = 74;
 
   // clocks and resets
   real core_period = 0.8333;
@@ -100,6 +101,13 @@ module tas_gating_tb;
   real watchdog_ns = 200_000.0;
   longint core_cycle = 0;
   longint bus_edge = 0;
+
+  // set by the gate checks that tests/tas_gate_watch.sv binds into tas
+  bit gate_watch_on = 1'b0;
+  bit gate_watch_done = 1'b0;
+  int gates_watched = 0;
+  int gates_opened = 0;
+  int gates_shut = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -1208,6 +1216,56 @@ module tas_gating_tb;
       fail($sformatf("bench: %0d launched tones traced, %0d requests", launches_checked, request_count));
   endtask
 
+  // gates_hold
+  task automatic test_gates_hold();
+    int slots[5];
+    power_up();
+    gate_watch_on = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      fill_slot(s);
+      core_idle(30);
+    end
+    program_definitions();
+    write_register(OFFSET_ADDR, {24'($urandom), 8'(random_range(-20, 20))});
+    read_register(OFFSET_ADDR);
+    read_register(8'(4 * random_range(0, 47)));
+
+    // lone requests with idle cycles between them
+    for (int s = 0; s < 8; s++) begin
+      @(negedge core_clk);
+      put_request(s, 0);
+      wait_decisions();
+      core_idle(random_range(5, 60));
+    end
+
+    // requests back to back, with estimates beside them
+    slots = '{3, 3, 6, 1, 6};
+    fork
+      foreach (slots[i]) put_request(slots[i], -1);
+      for (int i = 0; i < 300; i++) begin
+        int slot;
+        slot = random_range(0, 7);
+        put_estimate(slot, random_range(0, 255), channel_word(slot, i % 256));
+        if (i % 5 == 0) core_idle(random_range(1, 60));
+      end
+    join
+    wait_decisions();
+
+    // each reset in traffic
+    restore(4);
+    core_reset_round(1'b1);
+    restore(5);
+    fabric_reset_round(1'b1);
+    stop_all();
+
+    gate_watch_on = 1'b0;
+    gate_watch_done = 1'b1;
+    @(negedge core_clk);
+    if (gates_watched != GATE_COUNT)
+      fail($sformatf("%0d clock gates watched, expected %0d", gates_watched, GATE_COUNT));
+    note($sformatf("%0d clock gates watched, %0d seen open and %0d seen shut", gates_watched, gates_opened, gates_shut));
+  endtask
+
   // watchdog
   initial begin : watchdog
     while ($realtime < watchdog_ns) #(1000.0);
@@ -1242,6 +1300,7 @@ module tas_gating_tb;
       "definition_while_stopped": test_definition_while_stopped();
       "estimate_into_stopped_slot": test_estimate_into_stopped_slot();
       "sram_read_use": test_sram_read_use();
+      "gates_hold": test_gates_hold();
       default: fail({"unknown test ", test_name});
     endcase
 
