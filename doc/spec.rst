@@ -1522,3 +1522,50 @@ At 831.8 ps they are 442.52 ns, 18 ps from 177 cycles. The run therefore gives
 every run, and the 1.5 ps shorter core period is only a harder case for the
 design. The testbench is frozen for release 2.0, so this is the nearest period
 at which the test can run.
+
+A second testbench, ``tas_gating_tb``, checks the clock gates of section Clock
+gates from the ports and from probes of the registers. It runs six tests, one
+for each ``+test=NAME``, takes the core period from ``+period_ns`` and compares
+every decision with the reference model. Where a test needs every gate shut, it
+first leaves every port idle for 640 core cycles.
+
+.. list-table:: Tests of the clock gating testbench
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What must hold
+   * - ``idle_first_cycle``
+     - An estimate, a request and a write or read of a definition or of
+       ``SNR_OFFSET``, each in the first cycle of its port after the idle
+       stretch, are taken in that cycle. The decision register is loaded at
+       edge ``F + 532``, the ready outputs keep the rules of the interface
+       document, and the wait states equal those of release 2.2 at the same
+       phase of the clocks.
+   * - ``reset_alone``
+     - Each reset alone at its minimum length, once with every gate shut and
+       once during a request and a register access. Every register that the
+       reset clears is cleared, a fabric reset changes no definition, lane
+       copy or offset, and a transfer in the first cycle after the reset is
+       served as the interface document specifies.
+   * - ``definition_while_stopped``
+     - A definition written while every tile is stopped reaches its lane copy
+       and moves the next decision as the reference model does.
+   * - ``estimate_into_stopped_slot``
+     - An estimate written into a slot whose SRAM gate is shut moves the next
+       decision of that slot as the reference model does.
+   * - ``sram_read_use``
+     - Every tone that tiles 0 and 4 take at edge ``X`` is the read mux input
+       of edge ``X-2``, from a read of the request's SRAM at edge ``X-3``, and
+       equals the slot's word. A gated SRAM holds its last read data, which the
+       testbench's SRAM model would have made unknown.
+   * - ``gates_hold``
+     - Each of the 74 gates is open at exactly the edges before which its
+       enable in table Clock gates was high, its clock rises only with
+       ``core_clk``, no register behind it changes while it is shut, and it is
+       seen both open and shut.
+
+The sign-off command runs this testbench only in its coverage and mutant
+checks. A copy of the RTL with one gate's enable cut short by one cycle failed
+at least one test in each of thirteen trials (run g1), and ``gates_hold``
+failed in every one.

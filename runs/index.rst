@@ -3,7 +3,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. The mutant survivors and the tests
-that answer them are in `m1 <m1_mutant_survivors.rst>`_. Slacks are at the slow corner
+that answer them are in `m1 <m1_mutant_survivors.rst>`_. The clock gate enables cut short by a cycle, and
+the tests that fail on each, are in `g1 <g1_gate_trials.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
 corner. Before the clock tree the clocks are ideal. Area is standard-cell area without
 taps. A dash means that the stage did not produce the figure.

@@ -250,8 +250,11 @@ the target passes when every run exits cleanly and ends in BENCH PASS. The logs 
 `build/checks/bench_seeds/`. The 80 runs took about 40 seconds on 15 cores, and `BENCH_SEEDS`
 and `BENCH_SEED_TESTS` choose other seeds and tests.
 
-`make gating-bench` runs the clock gating testbench (`tests/tas_gating_tb.sv`) in the simulator,
+`make gating-bench` runs the clock gating testbench (`tests/tas_gating_tb.sv`, with the gate checks
+that `tests/tas_gate_watch.sv` binds into `tas`) in the simulator,
 one run for each test of its `[[extra_bench]]` entry in `signoff/tas.toml`, and is part of
 `make checks`. The sign-off command runs an extra bench only in its coverage and mutant checks,
 so this target is the one that shows each test passing. The logs are kept in
 `build/checks/gating_bench/`, and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds.
+`make gate-trials` runs the six tests on thirteen copies of the RTL, each with one clock gate's
+enable cut short by one cycle, and passes when every copy fails some test (run g1).
