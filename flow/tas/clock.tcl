@@ -27,22 +27,49 @@ proc pin_center {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# macro clock pins come off the port net
+# tile clock pins come off the port net
 set tile_pins {}
-set sram_pins {}
 foreach iterm [$core_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock]} continue
-    if {[$master getName] eq "tas_tile"} {
+    if {[[[$iterm getInst] getMaster] getName] eq "tas_tile"} {
         lappend tile_pins $iterm
-    } else {
-        lappend sram_pins $iterm
     }
 }
-foreach iterm [concat $tile_pins $sram_pins] {
+foreach iterm $tile_pins {
     $iterm disconnect
 }
-puts "clock: [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins"
+
+# clock gates
+# A gate whose output drives an SRAM clock pin comes off the port net too and is placed at
+# that pin. The nets behind the other gates get trees of their own.
+set sram_gates {}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sram ""
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set sram $iterm
+        }
+    }
+    if {$sram eq ""} {
+        lappend gated_nets [$gated_net getName]
+        continue
+    }
+    if {[[$inst findITerm CLK] getNet] ne $core_net} {
+        fail_flow "the SRAM gate [$inst getName] is not clocked from the port"
+    }
+    [$inst findITerm CLK] disconnect
+    lappend sram_gates [list $inst $sram]
+}
+set srams 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "tas_tile"} { incr srams }
+}
+if {[llength $sram_gates] != $srams} {
+    fail_flow "[llength $sram_gates] of $srams SRAMs have a clock gate of their own"
+}
+puts "clock: [llength $tile_pins] tile pins, [llength $sram_gates] SRAM gates, [llength $gated_nets] other gates"
 
 # Tile trunk. The tile clock pins face the middle channel, a north and a south pin in each
 # tile column. Repeaters carry the clock from the west edge along the channel to the centre
@@ -94,12 +121,23 @@ foreach iterm [$core_net getITerms] {
     }
 }
 
+# The trees behind the gates are built first, so that the register tree then balances
+# their registers against the free ones. Built in the same call, each gated tree was
+# balanced on its own, and its registers came up to 250 ps after the rest. The gated trees
+# are held while the register tree is built, or it speeds them up with large SLVT buffers
+# (1.1 mW more).
+if {[llength $gated_nets]} {
+    clock_tree_synthesis -clk_nets $gated_nets \
+        -root_buf $trunk_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 25
+    set gated_buffers [get_cells clkbuf*]
+    set_dont_touch $gated_buffers
+}
 clock_tree_synthesis -clk_nets [list [$register_root getName] hclk] \
     -root_buf $trunk_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 25
+if {[llength $gated_nets]} {
+    unset_dont_touch $gated_buffers
+}
 
-# Each SRAM clock pin hangs on the register tree by a leaf buffer of its own, a copy of the
-# leaf that drives the flops nearest to it, fed from the same net. No flop stands near some
-# of the SRAM pins, and a long wire from a leaf net would clock those SRAMs late.
 set register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -107,22 +145,79 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         lappend register_pins $iterm
     }
 }
-foreach sram $sram_pins {
+
+# register tree, buffers only
+set tree_buffers {}
+set tree_nets [list $register_root]
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend tree_buffers $inst
+        lappend tree_nets [[$inst findITerm Y] getNet]
+    }
+}
+
+# SRAM gates
+# Each gate drives its SRAM clock pin straight, so it is sized for the pin's slew limit and
+# placed at the pin. Its clock comes from a copy of the nearest leaf that clocks registers,
+# placed beside it and fed from the level of the leaf's branch that brings the SRAM pin
+# nearest to the leaf's own arrival. The gate so takes its clock early by its own delay, and
+# the SRAM is clocked with the flops around it.
+proc rise_arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set sram_gate_master ICGx8DC_ASAP7_75t_R
+estimate_parasitics -placement
+foreach item $sram_gates {
+    lassign $item gate sram
     lassign [pin_center $sram] sram_x sram_y
-    set best ""
-    foreach iterm $register_pins {
-        lassign [pin_center $iterm] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$best eq "" || $distance < $nearest} {
-            set best $iterm
+    set leaf ""
+    foreach inst $tree_buffers {
+        set registers 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} { incr registers }
+        }
+        if {!$registers} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs([ord::dbu_to_microns $x] - $sram_x) + abs([ord::dbu_to_microns $y] - $sram_y)}]
+        if {$leaf eq "" || $distance < $nearest} {
+            set leaf $inst
             set nearest $distance
         }
     }
-    set leaf [[[$best getNet] getFirstOutput] getInst]
-    set name core_clk_[string map {. _} [[$sram getInst] getName]]
-    set net [clock_buffer $name [[$leaf getMaster] getName] $sram_x $sram_y [[$leaf findITerm A] getNet]]
-    $sram connect $net
-    puts [format "clock: %s on a copy of %s, %.1f um from its nearest flop" [[$sram getInst] getName] [$leaf getName] $nearest]
+    set target [rise_arrival [$leaf findITerm Y]]
+
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    $gate setLocation [ord::microns_to_dbu [snap $sram_x $site_width]] [ord::microns_to_dbu [snap $sram_y $row_height]]
+    $gate setPlacementStatus PLACED
+    set name core_clk_[string map {. _} [$gate getName]]
+    set net [[$leaf findITerm A] getNet]
+    [$gate findITerm CLK] connect [clock_buffer $name [[$leaf getMaster] getName] $sram_x $sram_y $net]
+    set copy [[$block findInst $name] findITerm A]
+
+    set levels 0
+    set best ""
+    while 1 {
+        $copy connect $net
+        estimate_parasitics -placement
+        set error [expr {[rise_arrival $sram] - $target}]
+        if {$best eq "" || abs($error) < abs($best_error)} {
+            set best $net
+            set best_error $error
+            set best_levels $levels
+        }
+        if {$error < 0 || $net eq $register_root} break
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        incr levels
+    }
+    $copy connect $best
+    puts [format "clock: %s on a copy of %s %.1f um away, fed from %d levels above it, %.1f ps off its arrival" \
+        [$gate getName] [$leaf getName] $nearest $best_levels $best_error]
 }
 
 set_propagated_clock [all_clocks]
@@ -194,13 +289,18 @@ while {abs($difference) >= $step / 2 && $delays < 24} {
 puts [format "clock: %d delay buffers, tile registers %.1f ps, top registers %.1f ps" \
     $delays $tile_arrival $register_arrival]
 
-# The repairs keep the trunk and the delay buffers as they are.
+# The repairs keep the trunk, the delay buffers and the SRAM gates as they are.
 foreach inst [$block getInsts] {
     if {[string match core_clk_trunk* [$inst getName]] || [string match core_clk_tiles* [$inst getName]]
         || [string match core_clk_registers* [$inst getName]] || [string match core_clk_u_sram* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }
+}
+foreach item $sram_gates {
+    set gate [lindex $item 0]
+    set_dont_touch [get_cells [$gate getName]]
+    set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 global_connect
 detailed_placement
