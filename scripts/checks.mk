@@ -152,6 +152,31 @@ clock-report:
 clock-session:
 	$(call run_timing,scripts/clock_report.tcl,$(CHECKS_BUILD)/clock_report/$(SESSION).log)
 
+# The top's clock structure at the clock stage, one session a corner, from the placed
+# estimate of the wires: SRAM clocks, clock gates, insertion by group of sinks, and the tree's
+# cells with their power at the typical corner. CLOCK_STAGE_BASE names the output of an
+# earlier build to set beside it.
+CLOCK_STAGE_DB ?= build/tas/10_clock.odb
+CLOCK_STAGE_OUT ?= $(CHECKS_BUILD)/clock_stage
+CLOCK_STAGE_BASE ?=
+clock_stage_libs_slow = $(FLOW_LIBS_SLOW) $(CHECK_SRAM_LIB) $(TAS_TILE_LIB_SLOW)
+clock_stage_libs_typical = $(FLOW_LIBS_TYPICAL) $(CHECK_SRAM_LIB) $(TAS_TILE_LIB_TYPICAL)
+clock_stage_libs_fast = $(FLOW_LIBS_FAST) $(CHECK_SRAM_LIB) $(TAS_TILE_LIB_FAST)
+
+.PHONY: clock-stage clock-stage-session
+clock-stage:
+	@rm -rf $(CLOCK_STAGE_OUT) && mkdir -p $(CLOCK_STAGE_OUT)
+	@for corner in slow typical fast; do \
+	  CLOCK_STAGE_CORNER=$$corner $(checks_make) clock-stage-session SESSION=$$corner || exit 1; done
+	@python3 scripts/clock_stage.py $(CLOCK_STAGE_OUT) $(CLOCK_STAGE_BASE) | tee $(CLOCK_STAGE_OUT)/tables.txt
+
+clock-stage-session: export CLOCK_STAGE_DB := $(CLOCK_STAGE_DB)
+clock-stage-session: export CLOCK_STAGE_SDC = constraints/tas_func.sdc
+clock-stage-session: export CLOCK_STAGE_LIBS = $(clock_stage_libs_$(SESSION))
+clock-stage-session: export CLOCK_STAGE_FILE = $(CLOCK_STAGE_OUT)/$(SESSION).txt
+clock-stage-session:
+	$(call run_timing,scripts/clock_stage.tcl,$(CLOCK_STAGE_OUT)/$(SESSION).log)
+
 # targets that sign-off does not judge; a missing figure is a miss
 check-targets: clock-report
 	python3 scripts/check_targets.py --tile-netlist $(TILE_FINAL).v --top-netlist $(TAS_FINAL).v \
