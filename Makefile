@@ -71,4 +71,4 @@ signoff: prerequisites
 
 # continuous integration
 .PHONY: ci
-ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top
+ci: model-test check-generated function-tile tile-ci early-tile tas-ci early-top function-top gating-bench
