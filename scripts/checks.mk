@@ -77,7 +77,14 @@ define physical_cells
 	    !($$1 in known) { print "module " $$1 ";\nendmodule" }' $(CHECKS_BUILD)/cells/models.v - > $(2)
 endef
 
-cell_models = $(CHECKS_BUILD)/cells/models.v tb/tas_clock_gate_cell.v
+# The layout sizes the clock gates up, and every size is modelled as the gate of
+# tb/tas_clock_gate_cell.v, because the kit's Liberty gives no model for any of them.
+clock_gate_sizes = x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC
+$(CHECKS_BUILD)/cells/clock_gates.v: tb/tas_clock_gate_cell.v
+	@mkdir -p $(@D)
+	for size in $(clock_gate_sizes); do sed -n "/^module/,/^endmodule/{s/ICGx1_/ICG$${size}_/;p}" $< || exit 1; done > $@
+
+cell_models = $(CHECKS_BUILD)/cells/models.v tb/tas_clock_gate_cell.v $(CHECKS_BUILD)/cells/clock_gates.v
 
 # scan shift through every chain of the routed netlists
 scan-shift:
