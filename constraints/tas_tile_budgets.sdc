@@ -21,6 +21,13 @@ set hop_max [expr {$core_period / 2 + $channel_delay}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Synthesis reads the budgets on a virtual clock of the same period, when its constraints name
+# one, because it counts a delay on core_clk from the clock pin.
+if {[info exists budget_clock]} {
+    create_clock -name $budget_clock -period $core_period
+    set outside [list -clock $budget_clock]
+}
+
 # systolic chain
 set chain_inputs [get_ports {west_tone_* west_upd_*}]
 set chain_outputs [get_ports {east_tone_* east_upd_*}]

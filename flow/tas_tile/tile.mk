@@ -6,6 +6,7 @@ TILE_SOURCES ?= rtl/tas_tile.v
 TILE_LIBRARY_DIRS ?= rtl
 TILE_PARAMETERS ?=
 TILE_SDC = constraints/tas_tile_func.sdc
+TILE_SYNTH_SDC = constraints/tas_tile_synth.sdc
 TILE_SHIFT_SDC = constraints/tas_tile_shift.sdc
 TILE_FLOW = flow/tas_tile
 
@@ -15,7 +16,7 @@ $(tile_synth): export SYNTH_TOP = tas_tile
 $(tile_synth): export SYNTH_SOURCES = $(TILE_SOURCES)
 $(tile_synth): export SYNTH_LIBRARY_DIRS = $(TILE_LIBRARY_DIRS)
 $(tile_synth): export SYNTH_PARAMETERS = $(TILE_PARAMETERS)
-$(tile_synth): export SYNTH_SDC = $(TILE_SDC)
+$(tile_synth): export SYNTH_SDC = $(TILE_SYNTH_SDC)
 $(tile_synth): export SYNTH_SDC_DIRS = /opt/signoff
 $(tile_synth): export SYNTH_STAGES = $(TILE_BUILD)/synth_stages
 $(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
@@ -23,7 +24,7 @@ $(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
 # tile sets every variable that the top sets as well.
 $(tile_synth): export SYNTH_BLACKBOXES =
 $(tile_synth): export SYNTH_EXTRA_LIBS =
-$(tile_synth): $(call content,$(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk)
+$(tile_synth): $(call content,$(TILE_SOURCES) $(wildcard $(addsuffix /*.v,$(TILE_LIBRARY_DIRS))) $(TILE_SYNTH_SDC) $(TILE_SDC) constraints/tas_tile_budgets.sdc tools/synth.tcl flow/common/platform.mk)
 	rm -rf $(TILE_BUILD)/synth_stages
 	$(run_synthesis)
 	tclsh flow/common/flavours.tcl $@ > $(TILE_BUILD)/reports/synth_flavours.txt
