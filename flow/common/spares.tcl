@@ -149,6 +149,28 @@ proc add_spare_group {name x y box flops clock {legal 0}} {
         [ord::dbu_to_microns [expr {$at - $width}]] [ord::dbu_to_microns $row_y]]
 }
 
+# The box in microns of the cells that groups serve, which their groups keep inside. A box
+# narrower than a group is widened about its middle to the group's width and a site either
+# side, so that a run on the sites fits.
+proc spare_region {insts flops} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        set bbox [$inst getBBox]
+        lappend xs [$bbox xMin] [$bbox xMax]
+        lappend ys [$bbox yMin] [$bbox yMax]
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set width [expr {[spare_width $flops] + 2 * $site}]
+    if {$right - $left < $width} {
+        set left [expr {($left + $right - $width) / 2}]
+        set right [expr {$left + $width}]
+    }
+    lmap value [list $left [tcl::mathfunc::min {*}$ys] $right [tcl::mathfunc::max {*}$ys]] { ord::dbu_to_microns $value }
+}
+
 # Positions for count groups over a set of placed cells: the cells are cut into count parts of
 # equal number along the longer side of their spread, and each group goes to the median of
 # its part.

@@ -75,3 +75,16 @@ proc keep_port_buffers {} {
     }
     set_dont_touch [get_cells $port_buffers]
 }
+
+# The clock gate that a clock port drives, found by its pins: CLK on the port's net, GCLK out.
+proc root_clock_gate {port} {
+    set gates {}
+    foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+        set output [[$iterm getInst] findITerm GCLK]
+        if {[[$iterm getMTerm] getName] eq "CLK" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    if {[llength $gates] != 1} { error "[llength $gates] clock gates on the net of $port, where one is the root" }
+    return [lindex $gates 0]
+}

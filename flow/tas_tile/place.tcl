@@ -10,22 +10,25 @@ stitch_scan_chains scan_in scan_out
 # Spare groups, placed where global placement put the logic that they serve: three over the
 # cells of each lane, two over the best-hypothesis compare. The specification's section on
 # spare cells derives the mix, the count and the reach.
-set core [[ord::get_db_block] getCoreArea]
-set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
-set clock [[ord::get_db_block] findNet core_clk]
+
+# Spare flops take the root gate's clock. Every register that a spare flop could stand in for
+# is behind that gate, and a branch of the free clock would keep toggling in an idle tile.
+set clock [[[root_clock_gate core_clk] findITerm GCLK] getNet]
 proc db_cells {pattern} {
     lmap cell [get_cells $pattern] { sta::sta_to_db_inst $cell }
 }
 for {set lane 0} {$lane < 4} {incr lane} {
+    set cells [db_cells "lane?$lane?.u_lane.*"]
     set index 0
-    foreach position [spare_positions [db_cells "lane?$lane?.u_lane.*"] 3] {
-        add_spare_group lane${lane}_$index {*}$position $core_box 1 $clock
+    foreach position [spare_positions $cells 3] {
+        add_spare_group lane${lane}_$index {*}$position [spare_region $cells 1] 1 $clock
         incr index
     }
 }
+set cells [db_cells best_*]
 set index 0
-foreach position [spare_positions [db_cells best_*] 2] {
-    add_spare_group best_$index {*}$position $core_box 1 $clock
+foreach position [spare_positions $cells 2] {
+    add_spare_group best_$index {*}$position [spare_region $cells 1] 1 $clock
     incr index
 }
 global_connect
