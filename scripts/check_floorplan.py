@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the placed or routed top and tile to the floorplan and scan targets of the specification."""
+"""Holds the placed or routed top and tile, or the tile alone, to the floorplan and scan targets of
+the specification."""
 
 import argparse
 import collections
@@ -228,10 +229,21 @@ def spare_roles(level):
     return dict(SPARE_GATES + flops + SPARE_TIES)
 
 
-def clock_nets(design, port):
-    """The clock's net and those of its tree, through buffers and inverters but not clock gates."""
+def clock_nets(design, source):
+    """The nets of a clock's tree, through buffers and inverters but not clock gates. A source
+    written as 'PORT gated' is the tree behind the one clock gate that the port's tree drives."""
+    port, _, gated = source.partition(" ")
+    nets = tree_nets(design, design.net_of.get(("PIN", port)))
+    if gated:
+        gates = sorted({comp for net in nets for comp, pin in design.nets.get(net, [])
+                        if pin == "CLK" and design.masters.get(comp, "").startswith("ICG")})
+        nets = tree_nets(design, design.net_of.get((gates[0], "GCLK"))) if len(gates) == 1 else set()
+    return nets
+
+
+def tree_nets(design, root):
     nets = set()
-    queue = [design.net_of.get(("PIN", port))]
+    queue = [root]
     while queue:
         net = queue.pop()
         if net is None or net in nets:
@@ -248,6 +260,13 @@ def inside(cell, rects):
                for r in rects)
 
 
+def widened(rect, width):
+    if rect[2] - rect[0] >= width:
+        return rect
+    middle = (rect[0] + rect[2]) / 2
+    return [middle - width / 2, rect[1], middle + width / 2, rect[3]]
+
+
 def overlaps(cell, rects):
     return any(cell[0] < r[2] - 0.001 and r[0] < cell[2] - 0.001 and cell[1] < r[3] - 0.001 and r[1] < cell[3] - 0.001
                for r in rects)
@@ -256,10 +275,10 @@ def overlaps(cell, rects):
 def check_spares(report, level, design, sizes, pins, regions, fences, domains, in_use):
     """Spare groups against the plan of the level: counts, places and connections.
 
-    regions holds the rectangles of each region and domains the clock port of its flops. The
-    cells of a region that is not in fences keep out of every rectangle in fences. A spare in
-    in_use has been taken into use by a fix, so its inputs and outputs are not held to the
-    tie and open-output rules, while its clock pin is.
+    regions holds the rectangles of each region and domains the clock of its flops, as
+    clock_nets takes it. The cells of a region that is not in fences keep out of every rectangle
+    in fences. A spare in in_use has been taken into use by a fix, so its inputs and outputs are
+    not held to the tie and open-output rules, while its clock pin is.
     """
     planned = SPARE_GROUPS[level]
     roles = spare_roles(level)
@@ -306,15 +325,20 @@ def check_spares(report, level, design, sizes, pins, regions, fences, domains, i
                                                  " (%d in use)" % taken[kind] if taken[kind] else "")
                                  for kind in expected)))
 
-    # places
+    # places. A region narrower than a group's run is widened about its middle to the run and
+    # half a micron either side, which legalization may move its cells.
     outside = []
     for (region, number), members in groups.items():
+        runs = [box(design, sizes, name) for name in members.values()
+                if name in design.components and design.components[name][0] in sizes]
+        span = max(cell[2] for cell in runs) - min(cell[0] for cell in runs) + 1.0 if runs else 0
+        rects = [widened(rect, span) for rect in regions.get(region, [])]
         for name in members.values():
             if name not in design.components:
                 outside.append(name + " (not placed)")
                 continue
             cell = box(design, sizes, name) if design.components[name][0] in sizes else None
-            if cell is None or not regions.get(region) or not inside(cell, regions[region]) \
+            if cell is None or not rects or not inside(cell, rects) \
                     or (region not in fences and overlaps(cell, sum(fences.values(), []))):
                 outside.append(name)
     report.item("%s spare places" % level, cells > 0 and not outside,
@@ -371,15 +395,19 @@ def check_tile(report, tile, sizes, pins, settings, in_use):
     area = collections.Counter()
     placed = collections.Counter()
     for name, (master, x, y, orient) in tile.components.items():
-        if master in sizes and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
-            kind = "spare" if name.startswith("spare_") else "functional"
-            area[kind] += sizes[master][0] * sizes[master][1]
-            placed[kind] += 1
+        if master not in sizes or master.startswith(("FILLER", "DECAP")):
+            continue
+        kind = "tap" if master.startswith("TAPCELL") else "spare" if name.startswith("spare_") else "functional"
+        area[kind] += sizes[master][0] * sizes[master][1]
+        placed[kind] += 1
     core_area = sum(count * step * sizes[site][1] for site, x, y, count, step in tile.rows)
-    utilization = 100.0 * sum(area.values()) / core_area
-    report.item("tile utilization", abs(utilization - 58.0) <= 3.0,
-                "%.1f%% of %.0f um2 (target 58 +- 3), %d functional cells of %.0f um2, %d spare cells of %.1f um2"
-                % (utilization, core_area, placed["functional"], area["functional"], placed["spare"], area["spare"]))
+    utilization = 100.0 * (area["functional"] + area["spare"]) / core_area
+    with_taps = 100.0 * sum(area.values()) / core_area
+    report.item("tile utilization", max(abs(utilization - 58.0), abs(with_taps - 58.0)) <= 3.0,
+                "%.1f%% of %.0f um2, %.1f%% with the taps as sign-off counts them (target 58 +- 3), "
+                "%d functional cells of %.0f um2, %d spare cells of %.1f um2"
+                % (utilization, core_area, with_taps, placed["functional"], area["functional"], placed["spare"],
+                   area["spare"]))
 
     pairs_ok = True
     for name in tile.pins:
@@ -408,7 +436,7 @@ def check_tile(report, tile, sizes, pins, settings, in_use):
         if cells:
             regions[region] = [[min(c[0] for c in cells), min(c[1] for c in cells),
                                 max(c[2] for c in cells), max(c[3] for c in cells)]]
-    check_spares(report, "tile", tile, sizes, pins, regions, {}, dict.fromkeys(TILE_REGIONS, "core_clk"), in_use)
+    check_spares(report, "tile", tile, sizes, pins, regions, {}, dict.fromkeys(TILE_REGIONS, "core_clk gated"), in_use)
 
 
 def check_top(report, top, sizes, pins, settings, in_use):
@@ -516,7 +544,7 @@ def check_top(report, top, sizes, pins, settings, in_use):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="placed or routed DEF of tas")
+    parser.add_argument("--top", help="placed or routed DEF of tas; without it the tile is checked alone")
     parser.add_argument("--tile", required=True, help="placed or routed DEF of tas_tile")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the sizes of cells and macros")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
@@ -540,14 +568,16 @@ def main():
     sizes, pins = read_lef(args.lef)
     report = Report()
     tile = Design(args.tile)
-    top = Design(args.top)
     check_tile(report, tile, sizes, pins, settings, in_use)
-    check_top(report, top, sizes, pins, settings, in_use)
+    top = None
+    if args.top:
+        top = Design(args.top)
+        check_top(report, top, sizes, pins, settings, in_use)
 
     # every listed name is a spare of either level
     if args.in_use:
         unknown = sorted(name for name in in_use
-                         if not (name.startswith("spare_") and (name in top.masters or name in tile.masters)))
+                         if not (name.startswith("spare_") and (name in tile.masters or (top and name in top.masters))))
         report.item("spares in use", bool(in_use) and not unknown,
                     "%d listed in %s%s" % (len(in_use), args.in_use,
                                            (", no such spare: " + " ".join(unknown[:4])) if unknown else ""))

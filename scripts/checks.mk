@@ -190,6 +190,12 @@ spare-pictures:
 	python3 scripts/spare_picture.py --def $(TAS_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
 	  --title "tas, routed" --out $(CHECKS_BUILD)/spares_top.png
 
+# floorplan check of the tile alone, on its routed DEF unless another is named
+TILE_CHECK_DEF ?= $(TILE_FINAL).def
+.PHONY: tile-floorplan
+tile-floorplan:
+	python3 scripts/check_floorplan.py --tile $(TILE_CHECK_DEF) $(addprefix --lef ,$(FLOW_CELL_LEFS)) --flow flow
+
 # the floorplan check's spare rules, each seen to fail once on a broken copy of the placed
 # DEF that the floorplan check reads (not in CI)
 TRIAL_TOP ?= build/tas/9_placed.def
