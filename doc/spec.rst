@@ -715,12 +715,31 @@ those bits low. A registered busy bit would be exact too, but the link between i
 bits would then hold only in reachable states, which a proof that pairs the
 registers of two designs cannot use.
 
-The root gate sits at the tile's clock pin, ahead of the whole tree, while the
-port budgets count from the mean clock arrival at the registers. The
-``west_*`` terms therefore have the 374.65 ps that the budget leaves inside the
-tile less the tree's latency behind the gate (157 to 164 ps at the slow corner
-in the tile's view of release 2.2, before the gate's own delay) and the cell's
-setup of about 60 ps. They pass two gate levels before the cell.
+The root gate is the first cell behind the root buffer of the tile's clock pin,
+ahead of the whole tree, while the port budgets count from the mean clock
+arrival at the registers. The ``west_*`` terms therefore have the 374.65 ps
+that the budget leaves inside the tile less the tree's latency behind the gate
+and the cell's setup of about 63 ps. They pass two gate levels before the cell.
+The gate is placed with the tree near the middle of its registers and drives
+only the root buffer of the tree below it. At the clock pin the enable would be
+about 80 um from the ``west_tone_valid`` and ``west_upd_valid`` pins, and with
+the gate held there it missed its setup by 49 to 65 ps after repair. The kit's
+x2 cell gave the enable 8 ps more than the x1 cell in trials, but the gate-level
+simulations of the checks model only the x1 cell that the RTL instantiates, so
+the gate keeps it. In the routed tile of release 2.3 the gate's clock pin is at
+49 ps and the mean of the registers at 231 ps at the slow corner, and the
+enable has 34.7 ps of setup slack with the derates and uncertainty.
+
+The root gate, the lane gates and the tone and update gates below it make the
+tree about 70 ps deeper than in release 2.2. The tile's slow view gives an
+insertion delay of 225 ps for a rising and 263 ps for a falling edge at the
+clock pin, against 157 and 164 ps in release 2.2, and the top's tree has to
+allow for it. The ``east_best_*`` outputs keep 165 ps of the period, and in the
+first layouts of release 2.3 they had under 2 ps of setup against 15.8 ps in
+release 2.2. The derates on the deeper tree took about 3 ps of that and a
+slower clock edge at the registers (38 against 31 ps) most of the rest, so
+these registers take the SLVT flop of their drive. Their clock arrives within
+5 ps of the mean, as does that of the west input register.
 
 .. list-table:: Registers on the free clock
    :header-rows: 1
@@ -954,17 +973,24 @@ them. All spares are placed FIRM, so that no later stage moves them.
 Spare flops
 -----------
 
-Spare flops are not on the scan chains and are clocked by the free-running clock of their
-domain, ``core_clk`` or ``hclk``, from the tree like any functional flop. The chains of
-release 2.1 are therefore those of release 2.0, with the same lengths and output
-polarities, and the chip's scan patterns of release 2.0 still fit. A spare flop with a tied
-clock would be an unclocked register, on which the flow's constraint check and the router's
-own end-of-stage check stop. A clock gate held off in functional mode would bring three
-hazards that this scheme avoids. The tree builder may leave a gated clock of ten flops or
-fewer without a tree, while sign-off requires a built tree. A flop marked dont_touch stops
-the tree builder, which is why spare flops are kept by their placement status alone. A fix
-that tied the gate's enable high would leave the flops behind it untimed in the flow, since
-the timer passes no edge through such a gate, so the enable would have to come from a net.
+Spare flops are not on the scan chains and are clocked from the tree like any functional
+flop. At the top they take the free-running clock of their domain, ``core_clk`` or
+``hclk``. In a tile they take the output of the root gate, the one clock gate whose clock
+pin is on the ``core_clk`` net. Every register of the tile that a spare flop could stand
+in for is behind that gate, and a branch of the free clock would keep toggling in an idle
+tile. A new bit built from a tile's spare flop therefore changes only while the root gate
+is open, as every other register of the tile does. The chains of release 2.1 are those of
+release 2.0, with the same lengths and output polarities, and the chip's scan patterns of
+release 2.0 still fit. A spare flop with a tied clock would be an unclocked register, on
+which the flow's constraint check and the router's own end-of-stage check stop. A clock
+gate of the spares' own, held off in functional mode, would bring three hazards that this
+scheme avoids. The tree builder may leave a gated clock of ten flops or fewer without a
+tree, while sign-off requires a built tree. A flop marked dont_touch stops the tree
+builder, which is why spare flops are kept by their placement status alone. A fix that
+tied the gate's enable high would leave the flops behind it untimed in the flow, since the
+timer passes no edge through such a gate, so the enable would have to come from a net.
+The root gate has none of these hazards, because it carries every register of the tile
+but ``tile_index`` and is opened by the tile's own work and by ``scan_en``.
 
 A fix that uses a spare flop leaves its clock pin as it is, takes ``D`` from the new logic
 built with spare gates, and takes the flop's inverted output ``QN`` into account in that
@@ -1109,7 +1135,10 @@ Groups and places
 The groups are placed by the flow right after the chains are stitched at global placement,
 over the logic that each serves. In a tile, the cells of each lane are cut into three parts
 of equal count along the longer side of their spread, and a group goes to the median of
-each part. The best-hypothesis compare gets two groups the same way. At the top, the regions
+each part. The best-hypothesis compare gets two groups the same way, over the tile best
+registers. A group stays inside the box of the cells that it serves. Where that box is
+narrower than a group, as when the 36 tile best registers lie in a column 4.6 um wide, it
+is widened about its middle to the group's run. At the top, the regions
 are found from the fences, the macros and the channels. In the bridge's fence and the east
 strip the groups go over the cells that global placement put there, the same way. In the
 input strip they keep out of the ingest registers, which sit under their pins on the input
@@ -1138,12 +1167,12 @@ path fell in every such layout (run p1).
      - each of lanes 0 to 3
      - 3
      - 3
-     - ``core_clk``
+     - ``core_clk`` behind the root gate
    * - ``tas_tile``
      - best-hypothesis compare
      - 2
      - 2
-     - ``core_clk``
+     - ``core_clk`` behind the root gate
    * - ``tas``
      - input strip, with the tag queue's first stage
      - 3
@@ -1480,6 +1509,16 @@ uncommon clock latency. Hold uses 8 ps uncertainty on both clocks. In
 ``shift`` both clocks are at 10 ns with 75 ps setup and 8 ps hold
 uncertainty. A hop between tiles gives each tile half a period, and the port
 budgets of both levels are given in the interface document.
+
+Port budgets count from the mean clock arrival at the registers. Synthesis counts
+a delay on a real clock from the clock pin instead, so that an input gains the
+estimated depth of the tree and an output loses it, and it counts a delay on a
+virtual clock from the registers' edge. The tile's synthesis therefore reads its
+budgets on a virtual clock of the core period. On ``core_clk`` the root gate's
+deeper estimate left the west input register's outputs no slack, and synthesis
+spent 85 um^2 and 10 points of SLVT share on the rest of the tile, 101 um^2 once
+the tree was built. The estimate on the virtual clock misses the root gate's
+enable by 29 ps, which the layout closes.
 
 The accumulator loop has to close in one cycle at this budget within the SLVT
 cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
