@@ -5,7 +5,9 @@ Runs
 Each row is one run of the flow that decided something. The mutant survivors and the tests
 that answer them are in `m1 <m1_mutant_survivors.rst>`_, the power breakdown of release 2.2 is
 in `g0 <g0_power_breakdown.rst>`_, the idle power of release 2.2 is in
-`i1 <i1_idle_baseline.rst>`_, and the clock gate enables cut short by a cycle, with the tests
+`i1 <i1_idle_baseline.rst>`_, the clock structure of the gated top and the first measured savings are in
+`g2 <g2_top_clock_stage.rst>`_, the gated tile's layout is in `g3 <g3_tile_gated_layout.rst>`_,
+and the clock gate enables cut short by a cycle, with the tests
 that fail on each, are in `g1 <g1_gate_trials.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
 corner. Before the clock tree the clocks are ideal. Area is standard-cell area without
