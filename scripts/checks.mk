@@ -19,7 +19,7 @@ CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-gates \
   xcheck-netlist gate-hold check-targets clock-report slack-classes spare-pictures spare-trials spare-power
-checks: flat-timing scan-shift xcheck gate-hold check-targets tile-equiv-final bench-seeds gating-bench
+checks: flat-timing scan-shift xcheck gate-hold check-targets tile-equiv-final bench-seeds gating-bench idle-power
 
 # flat timing, one session a corner and mode
 flat_sessions = func:slow shift:slow func:fast shift:fast

@@ -15,6 +15,11 @@ gds = "build/tas/final.gds"
 figure = "period_ns"
 max = 0.8333
 
+# release 2.3, power recovery as a drop-in for release 2.2 (169.93 mW)
+[[goal]]
+figure = "power_mw"
+max = 150.0
+
 # the limit of release 2.1 and a limit one step low in the offset stage
 [[fault]]
 patch = "tests/faults/limit_255.patch"
