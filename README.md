@@ -34,12 +34,22 @@ was applied derives the logic from the routed netlist of release 2.1, the spares
 and the goals.
 
 **Release 2.3, in progress.** The mainline heads for release 2.3, which is to recover power at
-1,200 MHz as a drop-in for release 2.2. Its work covers clock gates on the SRAM clocks, a gate
-at each tile's clock root, gates on top registers that are seldom loaded, recovery of cell
-sizes and thresholds, and the top's clock tree. It is neither built nor signed off, so the
-figures below are those of releases 2.2 and 2.1. ECO 2 is folded into the RTL
-(`tas_snr_offset`), the model and the testbench, and `tb/` and `tests/cases/` hold the locked
-testbench of release 2.2.
+1,200 MHz as a drop-in for release 2.2, with the same ports, cycles and hand-off LEF. It is
+neither built to the end nor signed off, so the figures below are those of releases 2.2 and
+2.1. ECO 2 is folded into the RTL (`tas_snr_offset`), the model and the testbench, and `tb/`
+and `tests/cases/` hold the locked testbench of release 2.2. The specification's section
+Power breaks release 2.2's power down (runs g0 and i1), sets the targets (logic power on the
+workload at most 90.30 mW against 95.06 mW, idle logic power at most 6 mW against 16.9 mW,
+`power_mw` at most 150 mW against 169.93 mW) and predicts each measure's saving. The RTL
+now has the clock gates of section Clock gates: one on each SRAM's clock, a root gate in each
+tile with gates for the west register's fields and for each lane's definition copies, and
+gates on the top's seldom-loaded registers. The frozen testbench passes on it with latency 539
+and throughput 24, and the sign-off command's coverage and mutant checks pass with the frozen
+testbench alone. At the clock stage the first gated layouts saved
+22.87 mW of the SRAM stand-in's clock pin, 2.08 mW in the top's own cells and 0.36 mW of a
+predicted 0.66 mW in each tile (run g2), and the gated tile closed through routing at 60.39%
+utilization (run g3). A full build of the mainline stopped at the tile's placed stage on the
+SLVT cap (31.8%), which is the next work, and no top has been routed with the gated tile.
 
 **Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
 logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
