@@ -24,11 +24,12 @@ fails = "bench"
 patch = "tests/faults/limit_253.patch"
 fails = "bench"
 
-# the clock gating testbench, one run a test
+# The clock gating testbench from the ports alone, one run a test. The mutant check builds it
+# on a flattened copy of the design, which has none of the instances that the probes name.
 [[extra_bench]]
 top = "tas_gating_tb"
-files = ["tb/tas_reference_pkg.sv", "tests/tas_gating_tb.sv", "tests/tas_gate_watch.sv"]
-plusargs = ["+test=idle_first_cycle", "+test=reset_alone", "+test=definition_while_stopped", "+test=estimate_into_stopped_slot", "+test=sram_read_use", "+test=gates_hold"]
+files = ["tb/tas_reference_pkg.sv", "tests/tas_gating_ports.sv", "tests/tas_gating_tb.sv"]
+plusargs = ["+test=idle_first_cycle", "+test=reset_alone", "+test=definition_while_stopped", "+test=estimate_into_stopped_slot"]
 
 [[mode]]
 name = "func"

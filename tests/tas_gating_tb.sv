@@ -727,6 +727,7 @@ module tas_gating_tb;
   endtask
 
   // probes of the registers that the resets clear
+`ifndef GATING_PORTS_ONLY
   wire [16*48-1:0] definition_regs;
   wire [64*32-1:0] lane_copies;
   wire [8*32-1:0] lane_stages;
@@ -779,10 +780,13 @@ module tas_gating_tb;
     lane = h % 4;
     return lane_copies[64 * (4 * tile + lane) + 16 * pass +: 16];
   endfunction
+`endif
 
   function automatic void check_core_cleared();
     string left;
     left = "";
+    if ({dec_valid, dec_hyp, dec_snr, dec_tag} !== 23'd0) left = {left, " decision_register"};
+`ifndef GATING_PORTS_ONLY
     if (definition_regs !== '0) left = {left, " definitions"};
     if (dut.u_definitions.snr_offset !== 8'd0) left = {left, " SNR_OFFSET"};
     if (dut.u_snr_offset.offset !== 8'd0) left = {left, " offset_stage_copy"};
@@ -798,7 +802,6 @@ module tas_gating_tb;
     if ({dut.u_snr_convert.valid_b, dut.u_snr_convert.valid_c, dut.u_snr_convert.out_valid,
          dut.u_snr_convert.out_hyp, dut.u_snr_convert.out_snr, dut.u_snr_convert.out_tag} !== 25'd0)
       left = {left, " search_result"};
-    if ({dec_valid, dec_hyp, dec_snr, dec_tag} !== 23'd0) left = {left, " decision_register"};
     if ({dut.u_bridge.u_core.cfg_valid, dut.u_bridge.u_core.read_wait, dut.u_bridge.u_core.acknowledge} !== 3'd0)
       left = {left, " bridge_core_half"};
     for (int t = 0; t < 8; t++) begin
@@ -806,20 +809,24 @@ module tas_gating_tb;
       if (lane_copies[256 * t +: 256] !== '0) left = {left, $sformatf(" tile%0d_lane_copies", t)};
       if (lane_stages[32 * t +: 32] !== '0) left = {left, $sformatf(" tile%0d_lane_stages", t)};
     end
+`endif
     if (left != "") fail({"after the core reset, not cleared:", left});
   endfunction
 
   function automatic void check_fabric_cleared();
     string left;
     left = "";
+    if ({ahb_hreadyout, ahb_hresp} !== 2'b10) left = {left, " response"};
+`ifndef GATING_PORTS_ONLY
     if ({dut.u_bridge.u_fabric.request, dut.u_bridge.u_fabric.address_valid, dut.u_bridge.u_fabric.write_settle} !== 6'd0)
       left = {left, " fabric_half"};
-    if ({ahb_hreadyout, ahb_hresp} !== 2'b10) left = {left, " response"};
     if ({dut.u_bridge.u_core.cfg_valid, dut.u_bridge.u_core.read_wait, dut.u_bridge.u_core.acknowledge} !== 3'd0)
       left = {left, " bridge_core_half"};
+`endif
     if (left != "") fail({"in the fabric reset, not cleared:", left});
   endfunction
 
+`ifndef GATING_PORTS_ONLY
   // what a fabric reset leaves alone, with h_open allowed either of two values
   function automatic void check_kept(int h_open, definition_t other);
     string changed;
@@ -834,6 +841,7 @@ module tas_gating_tb;
     if (dut.u_snr_offset.offset !== offset_value) changed = {changed, " offset_stage_copy"};
     if (changed != "") fail({"changed by the fabric reset:", changed});
   endfunction
+`endif
 
   // bus responses, for the reset windows
   bit hreadyout_log[$];
@@ -998,7 +1006,13 @@ module tas_gating_tb;
     join
     wait_decisions();
     core_idle(20);
+`ifdef GATING_PORTS_ONLY
+    // what the fabric reset kept, read over the bus
+    read_register(OFFSET_ADDR);
+    for (int i = 0; i < 48; i++) read_register(8'(4 * i));
+`else
     check_kept(h, old_value);
+`endif
     write_register(OFFSET_ADDR, {24'($urandom), 8'(random_range(-20, 20))});
     read_register(OFFSET_ADDR);
     @(negedge core_clk);
@@ -1081,9 +1095,11 @@ module tas_gating_tb;
       write_register(8'(4 * h), {16'($urandom), value});
       if (round % 2 == 0) stop_all();
       else @(negedge core_clk);
+`ifndef GATING_PORTS_ONLY
       if (staging_copy(h) !== value)
         fail($sformatf("DEF%0d written while the tiles were stopped: lane copy 0x%04h, expected 0x%04h", h, staging_copy(h),
                        value));
+`endif
       put_request(slot, 0);
       wait_decisions();
     end
@@ -1124,6 +1140,7 @@ module tas_gating_tb;
     end
   endtask
 
+`ifndef GATING_PORTS_ONLY
   // sram_read_use
   // The tone that tiles 0 and 4 take at edge X must be the read mux input of edge X-2, from a
   // read of the request's SRAM at edge X-3. Stale data held by a gated SRAM fails this.
@@ -1265,6 +1282,7 @@ module tas_gating_tb;
       fail($sformatf("%0d clock gates watched, expected %0d", gates_watched, GATE_COUNT));
     note($sformatf("%0d clock gates watched, %0d seen open and %0d seen shut", gates_watched, gates_opened, gates_shut));
   endtask
+`endif
 
   // watchdog
   initial begin : watchdog
@@ -1299,8 +1317,12 @@ module tas_gating_tb;
       "reset_alone": test_reset_alone();
       "definition_while_stopped": test_definition_while_stopped();
       "estimate_into_stopped_slot": test_estimate_into_stopped_slot();
+`ifdef GATING_PORTS_ONLY
+      "sram_read_use", "gates_hold": fail({test_name, " reads registers inside the design, so it can't run on the ports alone"});
+`else
       "sram_read_use": test_sram_read_use();
       "gates_hold": test_gates_hold();
+`endif
       default: fail({"unknown test ", test_name});
     endcase
 

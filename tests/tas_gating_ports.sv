@@ -1,0 +1,1 @@
+`define GATING_PORTS_ONLY
