@@ -1711,7 +1711,23 @@ first leaves every port idle for 640 core cycles.
        ``core_clk``, no register behind it changes while it is shut, and it is
        seen both open and shut.
 
-The sign-off command runs this testbench only in its coverage and mutant
-checks. A copy of the RTL with one gate's enable cut short by one cycle failed
-at least one test in each of thirteen trials (run g1), and ``gates_hold``
-failed in every one.
+The sign-off command runs an extra testbench only in its coverage and mutant
+checks, and the mutant check builds it on a flattened copy of the design, in
+which the instances that the probes name do not exist. The sign-off
+configuration therefore leaves out the gate checks and lists
+``tests/tas_gating_ports.sv`` ahead of the testbench. That file defines
+``GATING_PORTS_ONLY``, which removes every probe from the testbench, and the
+sign-off command counts four runs: ``idle_first_cycle``, ``reset_alone``,
+``definition_while_stopped`` and ``estimate_into_stopped_slot``. In this form
+``definition_while_stopped`` does not compare the lane copy, and
+``reset_alone`` checks the outputs during each reset and, after a fabric
+reset, reads every definition and ``SNR_OFFSET`` back over the bus in place of
+the register probes. ``sram_read_use`` and ``gates_hold`` check registers and
+gate clocks inside the design, so they run only in the simulator
+(``make gating-bench``), where all six tests run with every probe.
+
+A copy of the RTL with one gate's enable cut short by one cycle failed at
+least one test in each of thirteen trials (run g1), and ``gates_hold`` failed
+in every one. From the ports alone twelve of the copies failed. The copy whose
+tile root gate drops ``upd_valid`` gives every decision right, and only the
+lane copy probe and ``gates_hold`` find it (run g1).

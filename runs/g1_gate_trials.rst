@@ -146,3 +146,59 @@ edge at which the gate's clock and its enable in the Lungwort-TAS specification,
 Clock gates, disagree.
 
 The trials did not cut the tiles' tone, update and lane gates, and no copy opened a gate late.
+
+From the ports alone
+--------------------
+
+The sign-off command's mutant check builds the extra bench on a flattened copy of the design, so
+the sign-off configuration runs the testbench of commit 5df16ce without its probes and gate checks
+(``GATING_PORTS_ONLY``). The same thirteen copies were run in that form at seed 1 in the simulator,
+with ``make gate-trials`` and ``GATING_FILES`` and ``GATING_TESTS`` set to the extra bench's files
+and four tests. Twelve copies failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut gate
+     - idle_first_cycle
+     - reset_alone
+     - definition_while_stopped
+     - estimate_into_stopped_slot
+   * - SRAM, tile root ``east_best_valid``, sequencer, tag queue, row merge, both conversion
+       stages, search result, decision register
+     - fail
+     - fail
+     - fail
+     - fail
+   * - tile root, ``upd_valid``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - read mux, first stage and launch register
+     - pass
+     - fail
+     - fail
+     - pass
+   * - definitions
+     - fail
+     - fail
+     - pass
+     - pass
+
+Without the lane copy probe, definition_while_stopped passes on the copy without ``upd_valid``,
+because every decision comes out right. The read mux copies fail reset_alone on a decision::
+
+    request tag 3 slot 0: decision hyp 6 snr 111, the model gives hyp 35 snr 111
+
+Built in Verilator with the sign-off command's options, cell models and file order, the definitions
+copy failed idle_first_cycle and reset_alone and passed the other two, as in the simulator::
+
+    read of SNR_OFFSET: read 0x0000, expected 0x00ea
+
+Verilator with the project's own cell models fails idle_first_cycle and estimate_into_stopped_slot
+on the unchanged RTL, with or without the probes, so those models were not used there.
+
+On the flattened design the four runs passed, and the top's lock, design, bench, coverage and
+mutant checks passed with survivors 7, 24, 95, 101 and 103. Each survivor passed the port-only
+runs as well.

@@ -272,10 +272,16 @@ the target passes when every run exits cleanly and ends in BENCH PASS. The logs 
 and `BENCH_SEED_TESTS` choose other seeds and tests.
 
 `make gating-bench` runs the clock gating testbench (`tests/tas_gating_tb.sv`, with the gate checks
-that `tests/tas_gate_watch.sv` binds into `tas`) in the simulator,
-one run for each test of its `[[extra_bench]]` entry in `signoff/tas.toml`, and is part of
-`make checks`. The sign-off command runs an extra bench only in its coverage and mutant checks,
-so this target is the one that shows each test passing. The logs are kept in
-`build/checks/gating_bench/`, and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds.
+that `tests/tas_gate_watch.sv` binds into `tas`) in the simulator, one run for each of its six
+tests with every probe, and is part of `make checks`. The sign-off command runs an extra bench
+only in its coverage and mutant checks, and the mutant check builds it on a flattened copy of
+the design that has none of the instances the probes name. The `[[extra_bench]]` entry in
+`signoff/tas.toml` therefore leaves the gate checks out and lists `tests/tas_gating_ports.sv`
+ahead of the testbench, which defines `GATING_PORTS_ONLY` and so removes the probes. It runs
+`idle_first_cycle`, `reset_alone`, `definition_while_stopped` and `estimate_into_stopped_slot`,
+which keep their meaning at the ports. `sram_read_use` and `gates_hold` run only here, so this
+target is the one that shows them passing. The logs are kept in `build/checks/gating_bench/`,
+and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds. Setting `GATING_FILES` to the
+extra bench's files runs the port-only form in the simulator.
 `make gate-trials` runs the six tests on thirteen copies of the RTL, each with one clock gate's
 enable cut short by one cycle, and passes when every copy fails some test (run g1).
