@@ -24,7 +24,18 @@ reg [15:0] staging_pass1;
 reg [15:0] active_pass0;
 reg [15:0] active_pass1;
 
-always @(posedge clk) begin
+// definition gate
+wire definition_enable = !rst_n || upd_valid || (tone_valid && tone_start);
+wire definition_clk;
+
+tas_clock_gate u_definition_gate (
+    .clk(clk),
+    .enable(definition_enable),
+    .test_enable(scan_en),
+    .gated_clk(definition_clk)
+);
+
+always @(posedge definition_clk) begin
     if (!rst_n) begin
         staging_pass0 <= 16'd0;
         staging_pass1 <= 16'd0;
