@@ -10,6 +10,8 @@ import sys
 CASES = [
     ("tas_tile", "u_root_gate", "tile_enable",
      ["tas_log_rom.v", "tas_map_rom.v", "tas_clock_gate.v", "tas_rotator.v", "tas_lane.v", "tas_tile.v"]),
+    ("tas_lane", "u_definition_gate", "definition_enable",
+     ["tas_log_rom.v", "tas_map_rom.v", "tas_clock_gate.v", "tas_rotator.v", "tas_lane.v"]),
     ("tas_sequencer", "u_gate", "stages_enable", ["tas_clock_gate.v", "tas_sequencer.v"]),
     ("tas_definitions", "u_gate", "registers_enable", ["tas_clock_gate.v", "tas_definitions.v"]),
     ("tas_tag_queue", "u_gate", "queue_enable", ["tas_clock_gate.v", "tas_tag_queue.v"]),

@@ -56,6 +56,16 @@ def root_update(files):
     replace(files, 'tas_tile.v', '    || tone_valid || upd_valid ||', '    || tone_valid ||')
 
 
+# The tile's reset is the top's logic reset a cycle later, so the top's reset is its next state.
+def lane_copies(files):
+    replace(files, 'tas_tile.v', '            .upd_valid(upd_valid),',
+            '            .upd_valid(upd_valid),\n'
+            f'            .definition_next(!{DUT}.rst_n || west_upd_valid || (west_tone_valid && west_tone_start)),')
+    replace(files, 'tas_lane.v', '    input  wire         upd_valid,',
+            '    input  wire         upd_valid,\n    input  wire         definition_next,')
+    replace(files, 'tas_lane.v', '    .enable(definition_enable),', '    .enable(definition_enable && definition_next),')
+
+
 def sequencer(files):
     replace(files, 'tas_sequencer.v', '    .enable      (stages_enable),',
             f'    .enable      (stages_enable & (~{NEXT_RESET} | (rst_n & (start | read_active | pair_valid '
@@ -114,6 +124,7 @@ TRIALS = {
     'sram': sram,
     'root_best': root_best,
     'root_update': root_update,
+    'lane_copies': lane_copies,
     'sequencer': sequencer,
     'pair': pair,
     'launch': launch,

@@ -90,6 +90,10 @@ endmodule
       u_tile``T.lane[l].u_lane.u_rotator3.stage1_i, u_tile``T.lane[l].u_lane.u_rotator3.stage1_q, \
       u_tile``T.lane[l].u_lane.u_rotator3.stage1_fine, u_tile``T.lane[l].u_lane.u_rotator3.out_i, \
       u_tile``T.lane[l].u_lane.u_rotator3.out_q}) \
+    `GATE_CHECK(definition_gate, u_tile``T.lane[l].u_lane.u_definition_gate, tile``T``_root && (!u_tile``T.rst_n \
+      || u_tile``T.upd_valid || (u_tile``T.tone_valid && u_tile``T.tone_start)), \
+      {u_tile``T.lane[l].u_lane.staging_pass0, u_tile``T.lane[l].u_lane.staging_pass1, \
+      u_tile``T.lane[l].u_lane.active_pass0, u_tile``T.lane[l].u_lane.active_pass1}) \
   end \
   `GATE_CHECK(tile``T``_root_gate, u_tile``T.u_root_gate, tile``T``_root, {u_tile``T.tone_valid, u_tile``T.upd_valid, \
     u_tile``T.first_stage, u_tile``T.last_stage, u_tile``T.pass_stage, u_tile``T.best_ready, u_tile``T.best_found, \

@@ -16,7 +16,7 @@ module tas_gating_tb;
   localparam int BUS_GAP = 8;
   // idle core cycles after which every gate has closed
   localparam int STOP_CYCLES = 640;
-  localparam int GATE_COUNT = 74;
+  localparam int GATE_COUNT = 106;
 
   // clocks and resets
   real core_period = 0.8333;
