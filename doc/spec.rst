@@ -336,9 +336,10 @@ Lane pipeline
 =============
 
 Cycles count from the cycle in which a tone is held in the tile's west input
-register. Stages 1 to 7 are clocked by the lane's clock gate. The accumulator,
-the stage valid bits and the definition copies are on the tile's clock, ahead of
-the lane's gate (section Clock gates).
+register. Stages 1 to 7 are clocked by the lane's clock gate. The accumulator
+and the stage valid bits are on the tile's clock, and the definition copies are
+behind a gate of their own, so none of them waits for the lane's gate (section
+Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +627,8 @@ Each gate keeps to the following rules.
 
 While a gate of the first kind is shut, no register behind it would change if
 it were clocked, so a gate held open changes no port. ``make gate-hold`` proves
-this register by register for the tile's root gate and for the top's gates of
-that kind. A gate of the second kind
+this register by register for the tile's root gate, the lanes' definition
+gates and the top's gates of that kind. A gate of the second kind
 held open loads words that nothing reads, except that a tile's ``east_tone_*``
 and ``east_upd_*`` outputs then follow the west inputs between words.
 
@@ -660,6 +661,12 @@ and ``east_upd_*`` outputs then follow the west inputs between words.
      - lane, under the root gate
      - ``live``, ``live_stage[6:1]``
      - stages 1 to 7 of the lane
+   * - ``lane[0].u_lane.u_definition_gate`` to
+       ``lane[3].u_lane.u_definition_gate`` of each tile
+     - lane, under the root gate
+     - ``rst_n`` low, ``upd_valid``, ``tone_valid`` with ``tone_start``
+     - ``staging_pass0``, ``staging_pass1``, ``active_pass0``,
+       ``active_pass1``
    * - ``u_sram0.u_gate`` to ``u_sram7.u_gate``
      - top
      - the macro's own enable, ``rst_n`` high with the slot's read select or
@@ -1613,7 +1620,10 @@ definitions (1.50 mW), the read mux (0.16 mW), the row merge (0.15 mW),
 the conversion (0.14 mW), the tag queue after its first stage (0.07 mW), the
 offset register (0.04 mW) and the sequencer's stages behind the read select
 (0.03 mW). The root gate of a tile saves only the cycles in which no tone is on
-its way, which in the workload are the start and the end of the run. Recovery
+its way, which in the workload are the start and the end of the run. Behind it,
+each lane's definition copies have a gate of their own, which opens only for
+reset, an update word and a start tone, because the copies load in few of the
+cycles in which the root gate is open. Recovery
 is predicted at 1% of the tile's combinational and clock power, because the
 tiles' margins leave little room and release 2.2 already used SLVT on 24.4% of
 the tile's cells only where timing needed it. The top's clock tree gets smaller
@@ -1706,12 +1716,12 @@ first leaves every port idle for 640 core cycles.
        equals the slot's word. A gated SRAM holds its last read data, which the
        testbench's SRAM model would have made unknown.
    * - ``gates_hold``
-     - Each of the 74 gates is open at exactly the edges before which its
+     - Each of the 106 gates is open at exactly the edges before which its
        enable in table Clock gates was high, its clock rises only with
        ``core_clk``, no register behind it changes while it is shut, and it is
        seen both open and shut.
 
 The sign-off command runs this testbench only in its coverage and mutant
 checks. A copy of the RTL with one gate's enable cut short by one cycle failed
-at least one test in each of thirteen trials (run g1), and ``gates_hold``
+at least one test in each of fourteen trials (run g1), and ``gates_hold``
 failed in every one.

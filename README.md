@@ -277,5 +277,5 @@ one run for each test of its `[[extra_bench]]` entry in `signoff/tas.toml`, and 
 `make checks`. The sign-off command runs an extra bench only in its coverage and mutant checks,
 so this target is the one that shows each test passing. The logs are kept in
 `build/checks/gating_bench/`, and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds.
-`make gate-trials` runs the six tests on thirteen copies of the RTL, each with one clock gate's
+`make gate-trials` runs the six tests on fourteen copies of the RTL, each with one clock gate's
 enable cut short by one cycle, and passes when every copy fails some test (run g1).
