@@ -146,3 +146,45 @@ edge at which the gate's clock and its enable in the Lungwort-TAS specification,
 Clock gates, disagree.
 
 The trials did not cut the tiles' tone, update and lane gates, and no copy opened a gate late.
+
+Definition gates
+----------------
+
+The trials were repeated after each lane's definition copies were put behind a gate of their own
+(``u_definition_gate``, commit 6cf937a), with the checks of commit a05e868 and a fourteenth copy
+that cuts that gate's enable short. The copy decodes the next cycle's enable from the tile's west
+inputs and the top's logic reset, which the tile's reset follows one cycle later. The thirteen
+earlier copies gave the results of the table above again, and the new one failed every test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut gate
+     - idle_first_cycle
+     - reset_alone
+     - definition_while_stopped
+     - estimate_into_stopped_slot
+     - sram_read_use
+     - gates_hold
+   * - lane definition copies
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+
+A start tone holds the enable for one cycle, so the cut gate never opens for it and the active
+copies keep their reset value. Every hypothesis is then masked off, and each decision carries the
+index and SNR of a request with no hypothesis enabled::
+
+    request tag 1 slot 2: decision hyp 63 snr 0, the model gives hyp 42 snr 104
+
+An update word is lost the same way, as definition_while_stopped reports, and gates_hold finds the
+gate shut from the first update after power-up on::
+
+    DEF1 written while the tiles were stopped: lane copy 0x0000, expected 0x92bb
+    tas_gating_tb.dut.gate_watch.tile0_lane[0].definition_gate shut at the core edge, with its enable 1 before it
+
+On the RTL of commit 6cf937a all six tests passed at seed 1 in the simulator (``make
+gating-bench``), with 106 gates watched and each seen open and shut.
