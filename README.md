@@ -293,5 +293,5 @@ which keep their meaning at the ports. `sram_read_use` and `gates_hold` run only
 target is the one that shows them passing. The logs are kept in `build/checks/gating_bench/`,
 and `GATING_TESTS` and `GATING_SEED` choose other tests and seeds. Setting `GATING_FILES` to the
 extra bench's files runs the port-only form in the simulator.
-`make gate-trials` runs the six tests on thirteen copies of the RTL, each with one clock gate's
+`make gate-trials` runs the six tests on fourteen copies of the RTL, each with one clock gate's
 enable cut short by one cycle, and passes when every copy fails some test (run g1).
