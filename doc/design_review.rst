@@ -52,9 +52,11 @@ table (t1 to t4).
        never load after a reset, a reset between requests leaves stale copies,
        and the last request of a burst never completes its sums.
      - high
-     - Copies, stage valid bits and accumulator control are on the ungated
-       clock. The gate covers the datapath and opens while a valid tone for an
-       enabled hypothesis is in any stage.
+     - Copies, stage valid bits and accumulator control are off the lane
+       gate. The gate covers the datapath and opens while a valid tone for an
+       enabled hypothesis is in any stage. From release 2.3 the copies have a
+       gate of their own, which reset, an update word and a start tone open,
+       and all of them sit under the tile's root gate.
      - ``+test=lifecycle``
    * - DR-5
      - With a one-entry request buffer, a request accepted two cycles after
@@ -520,3 +522,102 @@ ECO 2 was applied); the rows of ``tas_eco2`` in ``runs/signoff.csv`` for release
 from a ``--record`` run committed before the clean build; the database and DEF of each stage
 are written before any extraction; and the ECO's coverage and mutant checks took the place
 of the frozen top's in CI until the fold.
+
+Release 2.3
+-----------
+
+Release 2.3 (power recovery at 1,200 MHz as a drop-in for release 2.2) was read before it was
+filed, given the requirements, the plan, the block of release 2.2 and the request, and the
+review showed five faults. Each is written into the request. Rows that name a run that is
+still to come are open until that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ingest register loads on ``est_valid`` with ``est_ready`` and the
+       tag queue's first stage on every edge. After an idle stretch an
+       estimate offered at edge n meets a gate whose enable register saw
+       nothing at n-1, so the word is lost while the frozen testbench counts
+       it as accepted. An enable register beside the SRAMs would also carry
+       ``est_valid`` and ``est_slot`` about 84 um within the 360 ps budget.
+     - high
+     - The input registers, the sequencer's handshake registers and the tag
+       queue's first stage stay on the free clock. Every enable comes from
+       registers, and an SRAM gate's enable is the SRAM's own enable, from
+       the read-select register and the ingest register a full cycle ahead
+       (specification, section Clock gates).
+     - ``idle_first_cycle`` of the clock gating testbench (``make
+       gating-bench``, CI), ``make xcheck-gates``; the gate enables' setup at
+       SS: +63.8 ps worst at the top's clock stage (run g2), +34.75 ps at the
+       tile's root gate (run g3); at sign-off still to come
+   * - R2
+     - The top's clock script finds the SRAM clock pins on the ``core_clk``
+       net. Behind a gate it finds none, and an ICGx1 drives the 25 fF pin
+       alone: about 203 ps of slew at TT against 60 ps, about 167 ps later at
+       SS against +152 ps of read-data setup, about 71 ps later at FF against
+       +22 ps of input hold.
+     - high
+     - Each SRAM gate is found by query, sized to ICGx8DC, placed at its
+       SRAM's clock pin and clocked by a copy of its nearest register leaf
+       fed from the level above that brings the pin to the leaf's arrival;
+       the gated nets are given to the tree builder before the register
+       tree. The stage stops if an SRAM has no gate of its own.
+     - ``make clock-stage`` at the top's clock stage, against release 2.2
+       (run g2): slew 26 to 28 ps at TT, read-data setup +176.7 ps, input
+       hold +19.4 ps at FF
+   * - R3
+     - An ``[[extra_bench]]`` counts for the coverage and mutant checks but
+       not at a release, so new tests cannot answer a survivor there. A
+       keep-open mutant of a tile root gate changes the ``east_*`` ports in
+       idle cycles, because the west input register loads on every edge.
+     - medium
+     - Registers behind a gate hold by a load enable of their own, or their
+       gate opens exactly on their load condition; the west register's
+       fields load only with their valid bits. ``make gate-hold`` proves,
+       register by register, that a gate held open changes nothing. The mutant
+       checks ran with the frozen testbench alone before any layout.
+     - ``make gate-hold``; the tile's and the top's mutant checks with the
+       frozen testbench alone (tile 29 of 30 and 19 of 20, top 27 of 30 and
+       17 of 20 with the definition gates); the survivors are in the README
+   * - R4
+     - The SRAM stand-in's Liberty charges its clock pin at every edge, about
+       25.8 mW for eight, and each SRAM is enabled in about 14% of the
+       workload's cycles, so gating saves about 22 mW, most of a cut from
+       169.93 to 145 mW. Tiles 4 to 7 have no usable hypothesis in the second
+       pass, and their savings never reach ``power_mw``.
+     - medium
+     - The targets are set on the logic power (tiles and the top's own cells),
+       for the workload and for idle, and the SRAM term is reported apart;
+       tile savings are predicted from tile 0's activity (specification,
+       section Power).
+     - the breakdown of release 2.2 (run g0), the measured savings at the
+       clock stage (run g2); the breakdown of release 2.3 still to come
+   * - R5
+     - Both flows build their clock trees after placement, so a placed figure
+       has ideal clocks and no tree, where the tile gate and the top's tree
+       save most, and at the top the tiles appear only through their timing
+       views, which carry no power.
+     - medium
+     - Each measure is judged after the clock stage with placement parasitics
+       and propagated clocks, on each level, with eight times the tile and
+       the SRAM allowance added at the top (``make stage-power``).
+     - runs g0 (release 2.2 at the clock stage, 95.498 mW) and g2 (the first
+       gated clock stages, 90.564 mW)
+
+The review's minor points are written into the request. The tile was at 60.7% against its
+ceiling of 61%, and synthesis of the gated tile grew until its port budgets were read on a
+virtual clock (run g3). The tile's spare flops take the root gate's clock (specification,
+section Spare flops). The lane gates keep their combinational enables. Each gate's enable
+includes every reset that clears a register behind it, and the bridge has no gate. The locked
+SRAM model makes read data unknown after a cycle without enable, which a gated SRAM never
+sees, and ``sram_read_use`` checks that read data is used only after a read. The margins to
+keep are named in the specification's section Power, and the idle window excludes only the
+two clock pins. CI's time was measured on the fold (22 minutes 38 seconds, on a loaded
+machine) before the top's coverage and mutant checks returned to it.
