@@ -1660,7 +1660,9 @@ offset register (0.04 mW) and the sequencer's stages behind the read select
 its way, which in the workload are the start and the end of the run. Behind it,
 each lane's definition copies have a gate of their own, which opens only for
 reset, an update word and a start tone, because the copies load in few of the
-cycles in which the root gate is open. Recovery
+cycles in which the root gate is open. That measure was added after the first
+clock stages (run g2) showed the root gate saving 0.36 mW of a tile instead of
+0.66 mW, and is predicted from them at 0.27 mW a tile, 2.1 mW in all. Recovery
 is predicted at 1% of the tile's combinational and clock power, because the
 tiles' margins leave little room and release 2.2 already used SLVT on 24.4% of
 the tile's cells only where timing needed it. The top's clock tree gets smaller
@@ -1677,14 +1679,38 @@ clock tree with the gates' clock pins (about 1.1 mW). The idle logic power is
 therefore predicted at about 2.2 mW, and the SRAMs add their leakage of
 1.03 mW apart.
 
-The gates and their enables add 43 um2 of cells to the tile at synthesis
-(1.4%), which would take the tile's utilization from 60.7% to about 61.6%
-against its ceiling of 61%. The tile keeps its outline, so that the top's
-outline, channels and pins stay those of release 2.2, and the size recovery
-after the clock stage must take back at least that area. The tile's spare
+The first synthesis of the gated tile was 43 um2 (1.4%) larger, which would
+have taken the tile's utilization from 60.7% to about 61.6% against its
+ceiling of 61%. The tile keeps its outline, so that the top's outline, channels
+and pins stay those of release 2.2, and the area is found in synthesis: its
+port budgets are read on a virtual clock of the core period, which takes the
+netlist below release 2.2's (run g3). Size recovery was tried at the clock
+stage and gave nothing, because every step that it took cost slack or saved no
+area (run g3). The tile's spare
 flops take the root gate's clock, because every register that they could
 replace is behind that gate and a free branch would keep clocking an idle
 tile. The top's spare flops stay on the free register tree.
+
+Measured savings
+----------------
+
+.. table:: Measured against predicted savings (mW)
+
+   ==============================  =============  ========  ===============
+   Measure                         Predicted      Measured  Run
+   ==============================  =============  ========  ===============
+   SRAM gates, SRAM Liberty power  22.98          22.87     g2, clock stage
+   top register gates              2.08           2.08      g2, clock stage
+   tile root gate, a tile          0.657          0.357     g2, clock stage
+   idle logic power of the block   2.2 (bound 6)  2.881     g4, routed
+   ==============================  =============  ========  ===============
+
+The root gate's prediction had counted the flops and trees behind the lane
+gates, whose open shares already lie below the root gate's, so the root gate
+shuts nothing more of them. The idle figure of run g4 is above its prediction
+because an idle tile leaks 0.10 mW, not the 0.068 mW of the workload, and the
+free part of the top's tree draws 1.04 mW. The definition gates, size
+recovery and the top's tree are not measured yet.
 
 
 Verification
