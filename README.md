@@ -48,8 +48,10 @@ and throughput 24, and the sign-off command's coverage and mutant checks pass wi
 testbench alone. At the clock stage the first gated layouts saved
 22.87 mW of the SRAM stand-in's clock pin, 2.08 mW in the top's own cells and 0.36 mW of a
 predicted 0.66 mW in each tile (run g2), and the gated tile closed through routing at 60.39%
-utilization (run g3). A full build of the mainline stopped at the tile's placed stage on the
-SLVT cap (31.8%), which is the next work, and no top has been routed with the gated tile.
+utilization (run g3). A top routed around that tile draws 2.88 mW of idle logic power against
+the bound of 6 mW (release 2.2: 16.89 mW) and 92.17 mW of logic on the workload by the
+clock-stage method, before the lanes' definition gates (run g4). A full build of the mainline
+stopped at the tile's placed stage on the SLVT cap (31.8%), which is the next work.
 
 **Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
 logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
@@ -175,6 +177,30 @@ draws; runs p1 and p2 are those of release 2.1 and runs s1 to s3 those of releas
 - A free tie cell of a spare group is written with no pins, so the sign-off command counts
   one taken into use as an added cell; ECO 2 takes no constant, and a later metal-only fix
   that needs one must take it from a tied gate input or a functional net (DR-42).
+
+Open on the mainline, for release 2.3:
+
+- With the clock gates, the tile's mutant draw leaves survivors 18 and 93 (29 of 30, 19 of 20
+  in control) and the top's 7, 8, 23, 95, 101 and 103 (27 of 30 against a bar of 26, 17 of
+  20), counted with the frozen testbench alone. 8, 23 and 95 are release 2.2's 7, 24 and 95.
+  7 inverts the clock of a lane's definition gate, so the copies load half a cycle early,
+  which matters only if an update word and a start tone reached a tile in one cycle, and the
+  definitions hold updates back a cycle. 101 holds the sequencer's `launch_valid` at 1, which
+  keeps gates open and sends junk tones that never start, clear or end a pass. 103 holds a
+  tile's tone field gate open, so that tile's `east_tone_*` follow its west inputs between
+  words, which the next tile ignores. No test was added for them, and the proof of the last
+  two timed out.
+- The sign-off command counts four runs of the clock gating testbench, in a form without
+  probes. That form misses a tile root gate whose enable lacks `upd_valid`, which only the
+  probe runs of `make gating-bench` catch (run g1).
+- The locked clock gate model races in Verilator, where `idle_first_cycle` and
+  `estimate_into_stopped_slot` fail on unchanged RTL with it, so the project runs the gating
+  testbench in its own simulator and the sign-off command uses its own cell models.
+- Size and threshold recovery gave nothing on the gated tile (run g3), and the tile's SLVT
+  share at the placed stage changes by several points with small changes of the netlist.
+  A full build of the mainline stopped there at 31.8% (the cap is 28%).
+- An idle tile leaks 0.10 mW in the idle measure, where unknown values sit in the lane
+  pipelines, against 0.068 mW on the workload (run g4).
 
 ## Layout of the repository
 
