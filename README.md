@@ -247,7 +247,9 @@ the tile and the top, the faults check included, then the project's own checks (
 hierarchy with the accumulator table, the scan shift through every chain, a four-state run in
 which no control output and no clock gate's enable is unknown after reset, the targets that
 the command does not judge, a proof that the routed tile's netlist equals the RTL, and the
-crossing tests at further seeds (`make bench-seeds`). It ends by writing the views for chip integration
+crossing tests at further seeds (`make bench-seeds`), the proof that a clock gate held open
+changes no register or output (`make gate-hold`), the clock gating testbench
+(`make gating-bench`) and the idle power measure (`make idle-power`). It ends by writing the views for chip integration
 (`make tas-handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC of each mode)
 into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
 the LEF's size, pins, shapes and order to those of release 1.1. For release 2.1, in run p2,
@@ -258,6 +260,19 @@ clock pins, clock gates and candidate gates, from the sign-off folders `POWER_TO
 `POWER_TILE` (release 2.2's top is the folder `tas_eco2` of its build), into
 `build/power/breakdown.rst`. It stops on a missing file, a line it cannot read, an instance
 that no unit claims, or sums that miss the power check's figures by more than 0.1%.
+
+`make stage-power` measures the workload's power on a layout stage, by default the clock
+stage of both levels (`STAGE_TILE_DB`, `STAGE_TOP_DB`): the frozen testbench's workload runs
+on each level's stage netlist in the simulator, with the tiles as netlists for the tile's
+figure and the top as a netlist for the top's, and the router's timer reads the activity with
+placement estimates of the wires and the built tree at TT. It reports the tile, the top's own
+cells, the SRAMs' Liberty power and the logic figure, eight tiles and the top's own cells, and
+fails on a missing or unreadable report, activity for fewer than 95% of the pins, or sums that
+do not add up (`make stage-power-trial` shows it). It took 6 minutes on release 2.2's clock
+stage. `make clock-stage` reports the top's SRAM clock arrival, slew, read-data setup, input
+hold and every gate's enable setup at the clock stage, one session for each corner, and
+`make tile-floorplan` holds a tile alone to the floorplan targets, its spare flops behind its
+root gate among them. `make xcheck-gates` is the four-state run of every gate's enable.
 
 For the spare cells, on the routed layouts: `make spare-table` lists every spare with its
 cell, group, region and place, and the free routing tracks around each group, for the
