@@ -18,7 +18,7 @@ CHECK_TILE_LEF ?= $(TAS_TILE_LEF)
 CHECK_TILE_LIB ?= $(TAS_TILE_LIB_SLOW)
 
 .PHONY: checks flat-timing flat-session scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-gates \
-  xcheck-netlist gate-hold check-targets clock-report slack-classes spare-pictures spare-trials spare-power
+  xcheck-netlist gate-hold check-targets clock-report slack-classes spare-pictures spare-trials spare-power gate-pictures
 checks: flat-timing scan-shift xcheck gate-hold check-targets tile-equiv-final bench-seeds gating-bench idle-power
 
 # flat timing, one session a corner and mode
@@ -227,6 +227,14 @@ spare-pictures:
 	  --title "tas_tile, routed" --out $(CHECKS_BUILD)/spares_tile.png
 	python3 scripts/spare_picture.py --def $(TAS_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
 	  --title "tas, routed" --out $(CHECKS_BUILD)/spares_top.png
+
+# pictures of both routed levels with the clock gates and the flops behind them marked
+gate-pictures:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/gate_picture.py --def $(TILE_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS)) \
+	  --title "tas_tile, routed" --out $(CHECKS_BUILD)/gates_tile.png
+	python3 scripts/gate_picture.py --def $(TAS_FINAL).def $(addprefix --lef ,$(FLOW_CELL_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)) \
+	  --title "tas, routed" --width 2400 --out $(CHECKS_BUILD)/gates_top.png
 
 # floorplan check of the tile alone, on its routed DEF unless another is named
 TILE_CHECK_DEF ?= $(TILE_FINAL).def
