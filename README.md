@@ -273,6 +273,11 @@ stage. `make clock-stage` reports the top's SRAM clock arrival, slew, read-data 
 hold and every gate's enable setup at the clock stage, one session for each corner, and
 `make tile-floorplan` holds a tile alone to the floorplan targets, its spare flops behind its
 root gate among them. `make xcheck-gates` is the four-state run of every gate's enable.
+`make gate-pictures` draws both routed levels with every clock gate ringed and named, the
+flops behind each gate in a second colour and, at the top, each SRAM's gate marked at its
+macro (`build/checks/gates_tile.png` and `gates_top.png`, about 12 s for both). A flop counts
+under the nearest gate above it in the tree of buffers and inverters. The script fails on a
+DEF without components or without a clock gate.
 
 For the spare cells, on the routed layouts: `make spare-table` lists every spare with its
 cell, group, region and place, and the free routing tracks around each group, for the
