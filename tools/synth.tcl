@@ -37,6 +37,20 @@ set sdc_dirs {}
 foreach dir [setting SYNTH_SDC_DIRS] { lappend sdc_dirs -read_dir $dir }
 read_sdc {*}$sdc_dirs [setting SYNTH_SDC]
 
+# The estimate gives the enable of a clock gate at the root of the tree about 42 ps less than
+# the layout does, and a clock missed by that much lets every other path slip as well. The
+# gates named in SYNTH_ROOT_GATES take a margin, which on the tile brought the estimate of the
+# enable from -28 ps to +15 ps, near the layout's +14 ps at the tree.
+foreach gate [setting SYNTH_ROOT_GATES] {
+    set_path_margin -75 -to [get_pins [list $gate/ENA $gate/SE]]
+}
+
+# SLVT cells count as larger by the share in SYNTH_SLVT_PRICE, so that synthesis takes them
+# only where they pay.
+if {[setting SYNTH_SLVT_PRICE] ne ""} {
+    set_layout_estimate -figures [list leak_price [setting SYNTH_SLVT_PRICE]]
+}
+
 set stages [setting SYNTH_STAGES]
 set options [list -effort [setting SYNTH_EFFORT medium]]
 if {$stages ne ""} { lappend options -stages $stages }
