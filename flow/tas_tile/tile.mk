@@ -20,6 +20,9 @@ $(tile_synth): export SYNTH_SDC = $(TILE_SYNTH_SDC)
 $(tile_synth): export SYNTH_SDC_DIRS = /opt/signoff
 $(tile_synth): export SYNTH_STAGES = $(TILE_BUILD)/synth_stages
 $(tile_synth): export SYNTH_REPORTS = $(TILE_BUILD)/reports
+# The root gate's enable is timed from the port budgets, and synthesis alone would see it missed.
+$(tile_synth): export SYNTH_ROOT_GATES = u_root_gate.u_cell
+$(tile_synth): export SYNTH_SLVT_PRICE = 0.1
 # The top's settings reach these stages when the top's build asks for the tile, so the
 # tile sets every variable that the top sets as well.
 $(tile_synth): export SYNTH_BLACKBOXES =
