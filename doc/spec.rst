@@ -1338,8 +1338,19 @@ virtual clock from the registers' edge. The tile's synthesis therefore reads its
 budgets on a virtual clock of the core period. On ``core_clk`` the root gate's
 deeper estimate left the west input register's outputs no slack, and synthesis
 spent 85 um^2 and 10 points of SLVT share on the rest of the tile, 101 um^2 once
-the tree was built. The estimate on the virtual clock misses the root gate's
-enable by 29 ps, which the layout closes.
+the tree was built.
+
+The estimate on the virtual clock gives the root gate's enable about 42 ps less
+than the layout, which puts that gate at the root of the tree. On one netlist it
+read -28 ps where the layout read +14 ps at the tree. A clock missed by that much
+let synthesis leave the lanes up to 8 ps short (25 ps at a miss of 37 ps), and
+placement then repaired them with SLVT cells, up to 31.8% of the cells. The
+tile's synthesis therefore gives that enable a margin, which brings the estimate
+to +15 ps, and counts an SLVT cell as 10% larger than its twins. Its netlists
+then come within 3 ps of the estimate with 15 to 19% SLVT cells, against 23 to 31%
+before.
+The placement repair still takes 14 to 27% SLVT cells on these netlists, the tree
+stage 18 to 23% and the routed tile 18 to 22%.
 
 The accumulator loop has to close in one cycle at this budget within the SLVT
 cap. Its slack is reported for each of the 32 lanes of the eight placed tiles
