@@ -8,6 +8,7 @@ in `g0 <g0_power_breakdown.rst>`_, the idle power of release 2.2 is in
 `i1 <i1_idle_baseline.rst>`_, the clock structure of the gated top and the first measured savings are in
 `g2 <g2_top_clock_stage.rst>`_, the gated tile's layout is in `g3 <g3_tile_gated_layout.rst>`_,
 the first routed block with clock gates and its idle power are in `g4 <g4_first_gated_block.rst>`_,
+the mainline's build that stopped at the top's ECO route is in `g5 <g5_mainline_build.rst>`_,
 and the clock gate enables cut short by a cycle, with the tests
 that fail on each, are in `g1 <g1_gate_trials.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
