@@ -51,7 +51,9 @@ predicted 0.66 mW in each tile (run g2), and the gated tile closed through routi
 utilization (run g3). A top routed around that tile draws 2.88 mW of idle logic power against
 the bound of 6 mW (release 2.2: 16.89 mW) and 92.17 mW of logic on the workload by the
 clock-stage method, before the lanes' definition gates (run g4). A full build of the mainline
-stopped at the tile's placed stage on the SLVT cap (31.8%), which is the next work.
+closed the tile and stopped at the top's ECO stage, whose route left 12 violations at the east
+mouth of the middle channel (run g5); that is the next work, and neither level has been given
+to the sign-off command with the gates.
 
 **Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
 logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
@@ -197,8 +199,13 @@ Open on the mainline, for release 2.3:
   `estimate_into_stopped_slot` fail on unchanged RTL with it, so the project runs the gating
   testbench in its own simulator and the sign-off command uses its own cell models.
 - Size and threshold recovery gave nothing on the gated tile (run g3), and the tile's SLVT
-  share at the placed stage changes by several points with small changes of the netlist.
-  A full build of the mainline stopped there at 31.8% (the cap is 28%).
+  share at the placed stage changes by several points with small changes of the netlist: a
+  build of the mainline stopped there at 31.8% (the cap is 28%) before the definition gates
+  (run g5). The tile's synthesis now has a margin on the root gate's enable and a price on
+  SLVT cells, and nine draws closed at 14.3% to 27.0% after the placed stage's repair, still
+  close to the cap in four of them.
+- The top's ECO route leaves 12 violations at the east mouth of the middle channel on the
+  mainline's layout (run g5), so the top of release 2.3 is not routed clean yet.
 - An idle tile leaks 0.10 mW in the idle measure, where unknown values sit in the lane
   pipelines, against 0.068 mW on the workload (run g4).
 
