@@ -38,9 +38,9 @@ Three attempts were made on this layout:
    lay under it and the placed stage stopped. Not judged, and not kept.
 
 The next attempt must read the congestion map and the nets at the mouth first. One lead is
-already in the reports: the top's clock stage inserts 732 hold buffers here and 753 in run g4,
+already in the reports: the top's clock stage inserted 732 hold buffers in the padded layout and 753 in run g4,
 against 414 in release 2.2, and the global route's overflow grew from 708 (release 2.2) and 811
-(run g4, which routed clean) to 1,215 here, so the hold repair on the skew between the gated
+(run g4, which routed clean) to 1,215 in the padded layout, so the hold repair on the skew between the gated
 trees and the free ones is the first suspect. After these runs
 the tile's synthesis was given a margin on the root gate's enable and a price on SLVT cells,
 which closed the tile in nine draws of nine (commit 98aad0b). No top has been built around that
