@@ -244,10 +244,9 @@ tile, and on the top the same checks and the faults check, which plants each fau
 proves its netlist equal to the RTL, places the top and checks it against the floorplan
 targets, and runs the early sign-off of both levels. The top is placed with the routed tile's
 views, so a run from a clean checkout takes the tile through routing first. `.ci/run`
-installs what it needs and calls it. From a clean checkout with an empty home it took 22
-minutes on 15 cores at commit 093e5c4, the build commit of release 2.1, whose CI ran the
-same checks but the faults check. The faults check took 342 s on the RTL of release 2.2 in
-run q1. Most of the time is the mutant checks.
+installs what it needs and calls it. From a clean checkout with an empty home it took 20
+minutes on 15 cores at commit 3eb5f0a, with the clock gating testbench and the faults check.
+Most of the time is the mutant checks.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the sign-off command on
 the tile and the top, the faults check included, then the project's own checks (`make checks`): flat timing across the
