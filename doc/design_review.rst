@@ -302,8 +302,9 @@ faults it could show. The last row was found while the placed study was read.
        budgets, and the minimum reset lengths.
      - medium
      - Each follows 833.3 ps with its derivation (specification, interface);
-       the core reset needs 15 cycles now, and the specified 16 keep one cycle
-       of margin.
+       with the crossing nets counted at the 833.3 ps that the constraints
+       allow them, the core reset needs 17 cycles and the specified 18 keep one
+       cycle of margin, and the fabric reset needs 6 of 8.
      - the sign-off exceptions and sdc checks; ``+test=core_reset``,
        ``+test=both_resets``
    * - DR-28

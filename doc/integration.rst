@@ -319,7 +319,7 @@ Resets and test
 ===============
 
 ``core_rst_n`` and ``hresetn`` are asynchronous, active low and synchronized
-inside the macro. ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles
+inside the macro. ``core_rst_n`` must be low for at least 18 ``core_clk`` cycles
 and ``hresetn`` for at least 8 ``hclk`` cycles, as derived in the Lungwort-TAS
 interface, section Resets. Both must be asserted at power-up, and the SRAM
 contents are unknown until a slot is written in full.

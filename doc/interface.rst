@@ -231,7 +231,8 @@ cases and high otherwise.
   ``est_ready`` is low at edges ``H+1`` to ``F-1``.
 * The hold register holds an estimate for the slot being read and the ingest
   register holds another estimate for that slot. ``est_ready`` is then low for
-  every slot until the edge after the request's last read.
+  every slot at every edge up to ``R``, the request's last read, and high again
+  at ``R+1``.
 
 The payload is sampled only at the handshake. ``est_valid`` can be dropped or
 changed at any time, and ``est_ready`` never depends on it combinationally.
@@ -246,8 +247,10 @@ first cycle in which its slot is not being read.
 Request port
 ============
 
-A request names a slot and carries a tag. ``req_ready`` is high when all of
-the following hold.
+A request names a slot and carries a tag. The slot and tag are sampled only at
+the handshake. ``req_valid`` can be dropped or changed at any time, and
+``req_ready`` never depends on it combinationally. ``req_ready`` is high when
+all of the following hold.
 
 * The core is out of reset.
 * No accepted request is waiting to start.
@@ -264,13 +267,15 @@ pass 0 and then again for pass 1. Its first read is at edge ``F``.
 * If a request is running, ``F = R + 1 + D``, where ``R`` is the edge of the
   running request's last read.
 
-``D`` is the number of estimates for the requested slot that are still in the
-ingest or hold register when the request could otherwise start, one cycle each.
-It is 0, 1 or 2. It is 1 when an estimate and a request for one idle slot are
-accepted at the same edge. When a request waits behind one for the same slot,
-``D`` counts the estimates for that slot accepted after the running request's
-first read and up to the new handshake, at most two because ``est_ready`` falls
-on the second.
+``D`` is the number of writes, one a cycle, that the estimate port makes from
+the cycle in which the request could otherwise start until no estimate for the
+requested slot waits in the ingest or hold register. A write for another slot
+from the hold register, ahead of the slot's estimate in the ingest register,
+counts. ``D`` is 0, 1 or 2. It is 1 when an estimate and a request for one idle
+slot are accepted at the same edge. When a request waits behind one for the
+same slot, ``D`` counts the estimates for that slot accepted after the running
+request's first read and up to the new handshake, at most two because
+``est_ready`` falls on the second.
 
 
 Decision port
@@ -342,13 +347,13 @@ transfer). The write data is taken in the data phase.
    * - not selected, or IDLE or BUSY
      - OKAY, no wait state
    * - address ``0xC4`` or above (``0xC0`` or above in release 1.0)
-     - ERROR
+     - ERROR, no wait state
    * - ``ahb_haddr[1:0]`` not zero
-     - ERROR
+     - ERROR, no wait state
    * - ``ahb_hsize`` other than word
-     - ERROR
+     - ERROR, no wait state
    * - any transfer while the core is seen in reset
-     - ERROR
+     - ERROR, no wait state
    * - a register access whose crossing a core reset cuts
      - ERROR, after the wait states so far
    * - a read or write of a definition or of ``SNR_OFFSET``
@@ -358,7 +363,8 @@ ERROR is the standard two-cycle response, ``ahb_hresp`` high with
 ``ahb_hreadyout`` low and then ``ahb_hresp`` high with ``ahb_hreadyout`` high.
 An access that ends in ERROR changes no register. While the slave is idle or in
 reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. ``ahb_hrdata[15:0]``
-changes only when a read completes, and holds the last value read.
+changes only when a read completes with OKAY, and holds the last value so read.
+A fabric reset clears it to 0.
 
 A register access, to a definition or to ``SNR_OFFSET``, crosses into the core
 domain by a four-phase request and acknowledge handshake. It waits in the
@@ -395,8 +401,9 @@ clocks. The limits add one ``hclk`` cycle for each synchronizer pass whose first
 stage resolves late, which simulation does not show. A crossing from idle
 depends on two such passes and one behind another crossing on four. A transfer
 whose address phase is sampled in the release cycles of the fabric reset takes
-two more wait states. The longest run of wait states in the testbench's
-definition run (``+test=definitions``) was 11.
+up to two more wait states, since it starts at ``hclk`` edge m+3: two at edge m,
+one at m+1 and none at m+2 (a read from idle takes 7, 6 and 5). The longest run
+of wait states in the testbench's definition run (``+test=definitions``) was 11.
 
 
 Ordering
@@ -420,8 +427,8 @@ stays low from the edge after the handshake until the first read.
   request's last read, so no request ever sees a partly updated slot. Estimates
   to other slots go straight on, because each slot has its own SRAM.
 * **A second estimate for that slot** stays in the ingest register, and
-  ``est_ready`` falls until the edge after the request's last read. Estimates to
-  every slot wait during that time.
+  ``est_ready`` is low up to the request's last read, edge ``R``, and high again
+  at ``R+1``. Estimates to every slot wait during that time.
 * **A stream of estimates to a requested slot** never holds a request off.
   After the handshake ``est_ready`` stays low until the first read, so at most
   the ingest and hold registers are drained, and the first read comes at most
@@ -519,10 +526,11 @@ AHB-Lite during a core reset
 
 The fabric half sees the core logic's reset through a two-flop synchronizer on
 the last stage of the core reset synchronizer, which changes at ``core_clk``
-edge n+2 (m+2 on release). The view changes after the second or third ``hclk``
-edge that follows that ``core_clk`` edge. The view is checked when an address phase is
-sampled, again before the request is raised, and while the request waits for
-its acknowledge.
+edge n+2 (m+2 on release). The view changes after the second, third or fourth
+``hclk`` edge that follows that ``core_clk`` edge, since an ``hclk`` edge within
+the crossing net's delay does not see the change. The view is checked when an
+address phase is sampled, again before the request is raised, and while the
+request waits for its acknowledge.
 
 * A transfer whose address phase comes while the core is seen in reset gets
   ERROR.
@@ -531,7 +539,7 @@ its acknowledge.
 * A write acknowledged before the core entered reset completes with OKAY and is
   then cleared with the definitions and ``SNR_OFFSET``.
 * Verification must accept either OKAY or ERROR for an access whose address
-  phase or wait states fall within three ``hclk`` cycles of the core logic
+  phase or wait states fall within four ``hclk`` cycles of the core logic
   entering or leaving reset.
 
 After a core reset every definition and ``SNR_OFFSET`` read as 0 until
@@ -613,36 +621,41 @@ power-up.
 Minimum lengths
 ---------------
 
-``core_rst_n`` must be low for at least 16 ``core_clk`` cycles, and ``hresetn``
+``core_rst_n`` must be low for at least 18 ``core_clk`` cycles, and ``hresetn``
 for at least 8 ``hclk`` cycles. The lengths come from the bridge handshake,
 whose two halves are each reset by both domains. In the worst case a
 synchronizer shows a change to the logic four cycles of the receiving clock
 after it happens: one cycle to the first sampling edge, one more if the first
 stage resolves late, one for the second stage and one for the register that acts
-on it.
+on it. Each net that the handshake crosses, from the core logic's reset to the
+fabric half's core reset synchronizer, from the request to the core half's
+request synchronizer and from the acknowledge to the fabric half's acknowledge
+synchronizer, counts at the 833.3 ps that the functional constraints allow it.
 
 A core reset that cuts a crossing must end only after the fabric half has
 dropped its request and the core half has seen it fall. Otherwise the stale
 request would be served after the reset, although the bus was given ERROR. With
-the core logic's reset falling at time t0, the request falls by
-t0 + 4 x 2.5 ns = t0 + 10 ns, and the core half's request synchronizer shows it
-low by t0 + 10 ns + 3 x 0.8333 ns = t0 + 12.50 ns. A pin that is low for ``L``
-cycles lets the handshake run again at t0 + (L + 1) x 0.8333 ns, so ``L`` must be
-at least 15. The specified 16 cycles give 14.17 ns, one cycle of margin. At the
-892.8 ps period of releases 1.0 and 1.1 the bound was 14 cycles.
+the core logic's reset falling at time t0 (core edge n+2), the request falls by
+t0 + 0.8333 ns + 4 x 2.5 ns = t0 + 10.83 ns, and the core half's request
+synchronizer shows it low by t0 + 10.83 ns + 0.8333 ns + 3 x 0.8333 ns =
+t0 + 14.17 ns. A pin that is low for ``L`` cycles lets the handshake run again
+from core edge m+3, which acts on what the synchronizer shows at edge m+2,
+t0 + L x 0.8333 ns, so ``L`` must be at least 17. The specified 18 cycles give
+15.00 ns, one cycle of margin.
 
 A fabric reset must outlast the end of the handshake that it cut, so that the
 first request after it does not meet the old acknowledge. The request falls at
-the first reset edge, hclk edge n+3. The acknowledge falls within four core
-cycles (3.33 ns), and the fabric half sees it low within four ``hclk`` cycles
-(10 ns) after that, 13.33 ns in all. The first new request can be loaded at edge
-m+3, L x 2.5 ns after edge n+3, so ``L`` must be at least 6. The specified 8
-cycles give 20 ns, two cycles of margin. Six cycles also let the idle cycles at
-the start of a reset clear the record of a transfer sampled in the release
-cycles, which matters only at power-up. The holding register needs less, because
-the core half uses its data for at most six core cycles (5.00 ns) after the
-request falls, and the register cannot be reloaded within three ``hclk`` cycles
-(7.5 ns) of the reset edge.
+the first reset edge, hclk edge n+3. The acknowledge falls within the request
+net and four core cycles (0.83 ns + 3.33 ns), and the fabric half sees it low
+within the acknowledge net and four ``hclk`` cycles (0.83 ns + 10 ns) after
+that, 15.00 ns in all. The first new request can be loaded at edge m+3,
+L x 2.5 ns after edge n+3, so ``L`` must be at least 6. The specified 8 cycles
+give 20 ns, two cycles of margin. Six cycles also let the idle cycles at the
+start of a reset clear the record of a transfer sampled in the release cycles,
+which matters only at power-up. The holding register needs less, because the
+core half uses its data for at most the request net and six core cycles
+(5.83 ns) after the request falls, and the register cannot be reloaded within
+three ``hclk`` cycles (7.5 ns) of the reset edge.
 
 
 Ports of ``tas_tile``
@@ -651,8 +664,10 @@ Ports of ``tas_tile``
 The tile registers every ``west_tone_*`` and ``west_upd_*`` input once, in its
 west input register, and drives ``east_tone_*`` and ``east_upd_*`` from that same
 register, so one hop costs one cycle. The ``west_best_*`` inputs go through one
-34-bit compare and a 2:1 select into the ``east_best_*`` registers. ``LANES`` is
-4.
+34-bit compare and a 2:1 select into the ``east_best_*`` registers. The other
+``west_tone_*`` inputs are read only while ``west_tone_valid`` is high, and
+``west_upd_addr`` and ``west_upd_def`` only while ``west_upd_valid`` is high.
+``LANES`` is 4.
 
 .. list-table::
    :header-rows: 1

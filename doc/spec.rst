@@ -470,8 +470,9 @@ Requests and throughput
 
 A request reads its slot 512 times, one tone group per cycle. The next request's
 first read follows the current request's last read on the next cycle, plus one
-cycle for each estimate write to the requested slot that must be drained first
-(at most two). Back-to-back requests are therefore 512 cycles apart. A request
+cycle for each write that the estimate port makes before no estimate for the
+requested slot waits, a hold write for another slot ahead of it included (at
+most two). Back-to-back requests are therefore 512 cycles apart. A request
 covers 48 hypotheses of 256 tone groups, 12,288 hypothesis-tones, in 512
 cycles, which is the specification's throughput of 24 hypothesis-tones per
 cycle. The sustained-workload run of the testbench (``+test=workload``)

@@ -16,7 +16,7 @@ module tas_tb;
   localparam int WORST_LATENCY = 541;
   localparam int READ_TO_DECISION = 532;
   localparam logic [7:0] OFFSET_ADDR = 8'hc0;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 18;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int MAX_CHOICES = 64;
   localparam int MAX_CASES = 96;

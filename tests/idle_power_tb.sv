@@ -4,7 +4,7 @@ module idle_power_tb;
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [7:0] OFFSET_ADDR = 8'hc0;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 18;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int HYPOTHESES = 48;
   localparam int SLOTS = 8;

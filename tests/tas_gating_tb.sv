@@ -8,7 +8,7 @@ module tas_gating_tb;
   localparam logic [7:0] OFFSET_ADDR = 8'hc0;
   localparam int READ_TO_DECISION = 532;
   localparam int READY_READ = 505;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 18;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int READ_WAIT_LIMIT = 7;
   localparam int WRITE_WAIT_LIMIT = 11;

@@ -32,7 +32,7 @@ bind ICGx1_ASAP7_75t_R tas_gate_monitor u_gate_monitor (
 );
 
 module tas_gate_xcheck_tb;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 18;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int GATES = 106;
   localparam int SLOT = 2;
