@@ -400,10 +400,12 @@ The typical figures are those of simulation over random phases of the two
 clocks. The limits add one ``hclk`` cycle for each synchronizer pass whose first
 stage resolves late, which simulation does not show. A crossing from idle
 depends on two such passes and one behind another crossing on four. A transfer
-whose address phase is sampled in the release cycles of the fabric reset takes
-up to two more wait states, since it starts at ``hclk`` edge m+3: two at edge m,
-one at m+1 and none at m+2 (a read from idle takes 7, 6 and 5). The longest run
-of wait states in the testbench's definition run (``+test=definitions``) was 11.
+whose address phase is sampled in the release cycles of the fabric reset, at
+``hclk`` edge m, m+1 or m+2, waits for edge m+3. A register access then takes two
+more wait states at edge m, one more at m+1 and none at m+2 (a read from idle
+takes 7, 6 and 5), and a transfer answered with ERROR takes three, two or one
+wait states before it. The longest run of wait states in the testbench's
+definition run (``+test=definitions``) was 11.
 
 
 Ordering

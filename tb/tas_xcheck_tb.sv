@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module tas_xcheck_tb;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 18;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int CORE_CHECK_CYCLES = 1200;
 
