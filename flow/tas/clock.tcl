@@ -302,6 +302,37 @@ foreach item $sram_gates {
     set_dont_touch [get_cells [$gate getName]]
     set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
+# The placer keeps a cell out of a fence unless it is in the fence's group, and the tree
+# builder's buffers join no group, so the trees of fenced registers would stand outside the
+# fence, at the mouth of the middle channel for the east strip. A tree buffer whose every
+# sink, through the buffers below it, lies in one group joins that group.
+proc sink_group {net} {
+    set group ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            set sink [sink_group [[$inst findITerm Y] getNet]]
+        } else {
+            set sink [$inst getGroup]
+        }
+        if {$sink in {"" NULL} || ($group ne "" && $sink ne $group)} {
+            return ""
+        }
+        set group $sink
+    }
+    return $group
+}
+set joined [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    set group [sink_group [[$inst findITerm Y] getNet]]
+    if {$group eq ""} continue
+    $group addInst $inst
+    dict incr joined [$group getName]
+}
+puts "clock: tree buffers joined to fences: [join [lmap {name count} $joined { format "%s %d" $name $count }] {, }]"
+
 global_connect
 detailed_placement
 

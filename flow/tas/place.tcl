@@ -44,15 +44,72 @@ fence request_tag 1.08 [expr {$request_low - 3}] 7.02 [expr {$request_high + 3}]
     {u_tag_queue.tag_stage0* u_tag_queue.push_stage\[0\]*}
 fence sequencer $sram_east 0 $tile_west $die_height \
     {u_sequencer.* u_definitions.* u_bridge.u_core.* u_read_mux.launch_data* u_tag_queue.tag_stage1* u_tag_queue.push_stage\[1\]*}
-fence decision $tile_east 0 $die_width $die_height {u_row_merge.* u_tag_queue.* u_snr_convert.*}
+fence decision $tile_east 0 $die_width $die_height {u_row_merge.* u_tag_queue.* u_snr_convert.* u_snr_offset.out_* u_snr_offset.u_gate.*}
+
+# The netlist is flat, and only registers and clock gates keep their unit's name, so a fence
+# of names holds a unit's registers alone, and the placer keeps every other cell out of it.
+# A cell joins a fence's group when all that it drives, through logic, ends at the group's
+# registers or at the ports named, so that the unit's logic is placed with its registers.
+# Registers, clock gates and macros end the search, and each input of one outside the group,
+# or an output port not named, marks the logic that drives it as shared.
+proc join_logic {name ports} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $name]
+    set port_names [lmap port [get_ports -quiet $ports] { get_name $port }]
+    set own {}
+    set shared {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock]} continue
+        set seed [expr {[$inst getGroup] eq $group ? "own" : "shared"}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend $seed [$iterm getNet] }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        lappend [expr {[$bterm getName] in $port_names ? "own" : "shared"}] [$bterm getNet]
+    }
+    foreach seed {own shared} {
+        set marked($seed) [dict create]
+        set nets [set $seed]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master isBlock] || [dict exists $marked($seed) $inst]} continue
+                dict set marked($seed) $inst 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { lappend nets [$input getNet] }
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {inst _} $marked(own) {
+        if {[dict exists $marked(shared) $inst] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        $group addInst $inst
+        incr count
+    }
+    puts "fence $name: $count cells of logic joined"
+}
+join_logic sequencer {}
+join_logic decision {dec_*}
 
 # The row merge meets the wires of two tile rows, the middle channel and the decision pins
-# at the mouth of the middle channel, where the router left shorts. Padding spreads its
-# cells over more rows of the east strip.
+# at the mouth of the middle channel. Padding spreads its cells over more rows of the east
+# strip.
 set_placement_padding -instances [get_cells {u_row_merge.* u_tag_queue.* u_snr_convert.*}] -left 2 -right 2
 
 # The top is mostly macros, so the density target only keeps each unit compact.
 global_placement -timing_driven -routability_driven -density 0.6
+# and the buffers that the placement put in
+join_logic sequencer {}
+join_logic decision {dec_*}
 
 stitch_top_chains
 
