@@ -1,6 +1,8 @@
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(TAS_FLOW)/parasitics.tcl
+source $::env(TAS_FLOW)/geometry.tcl
+source $::env(TAS_FLOW)/balance.tcl
 
 set stage [file rootname $::env(FLOW_STAGE_OUT)]
 set block [ord::get_db_block]
@@ -21,8 +23,96 @@ proc net_pins {} {
     return $pins
 }
 
-# repairs on the extracted wires of the routed top
+# Only the nets whose pins changed, moved or were resized lose their wires and are routed
+# again, so that the rest of the routing stands.
+proc route_touched {before} {
+    set touched 0
+    dict for {name terms} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc ${::stage}.drc.rpt -bottom_routing_layer $::bottom_layer \
+        -top_routing_layer $::top_layer -verbose 1
+}
+# The clock stage balanced the tile registers against the top's own on the placement's
+# estimates of the wires, which foretell the top's tree slower than its extracted wires.
+# The balance is done again on the extracted wires: the side that comes early gets as many
+# delay buffers ahead of the head of its root as the difference holds of the delay of the
+# delay buffer already there (20 ps if there is none), and these are routed and extracted
+# before the repairs.
 extract_wires ${stage}.spef
+set tile_pins {}
+set register_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tas_tile"} { lappend tile_pins [$inst findITerm core_clk] }
+}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} { lappend register_pins $iterm }
+}
+proc driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return NULL
+}
+lassign [mean_arrivals] tile_arrival register_arrival
+set difference [expr {$tile_arrival - $register_arrival}]
+set root [expr {$difference > 0 ? "core_clk_registers" : "core_clk_trunk"}]
+set head [$block findInst $root]
+set delays 0
+set step 20.0
+while 1 {
+    set previous [driver [$head findITerm A]]
+    if {$previous eq "NULL" || ![string match ${root}_delay_* [$previous getName]]} break
+    set head $previous
+    set step [expr {[get_property [get_pins [$head getName]/Y] arrival_max_rise] -
+        [get_property [get_pins [$head getName]/A] arrival_max_rise]}]
+}
+foreach inst [$block getInsts] {
+    if {[string match core_clk_*_delay_* [$inst getName]]} { incr delays }
+}
+set count [expr {int(round(abs($difference) / $step))}]
+puts [format "eco: tile registers %.1f ps, top registers %.1f ps, %d delay buffers of %.1f ps at %s" \
+    $tile_arrival $register_arrival $count $step $root]
+if {$count} {
+    # timing takes estimates again until the new wires are extracted
+    estimate_parasitics -placement
+    set before [net_pins]
+    global_route -start_incremental
+    set core_net [[$block findBTerm core_clk] getNet]
+    unset_dont_touch [get_cells [$head getName]]
+    set heads [dict create $root [$head getName]]
+    for {set index 0} {$index < $count} {incr index} {
+        set head [$block findInst [dict get $heads $root]]
+        lassign [$head getLocation] x y
+        set name ${root}_delay_$delays
+        set net [clock_buffer $name BUFx2_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $core_net]
+        [$head findITerm A] connect $net
+        dict set heads $root $name
+        incr delays
+    }
+    global_connect
+    detailed_placement
+    route_touched $before
+    extract_wires ${stage}.spef
+    foreach inst [$block getInsts] {
+        if {[string match ${root}* [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+            set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+        }
+    }
+    lassign [mean_arrivals] tile_arrival register_arrival
+    puts [format "eco: after the balance, tile registers %.1f ps, top registers %.1f ps" $tile_arrival $register_arrival]
+}
+
+# repairs on the extracted wires of the routed top
 report_worst_slack -max
 report_worst_slack -min
 set before [net_pins]
@@ -42,24 +132,6 @@ repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
-
-# Only the nets whose pins changed, moved or were resized lose their wires and are routed
-# again, so that the rest of the routing stands.
-proc route_touched {before} {
-    set touched 0
-    dict for {name terms} [net_pins] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-        set wire [[[ord::get_db_block] findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr touched
-    }
-    puts "eco: $touched nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc ${::stage}.drc.rpt -bottom_routing_layer $::bottom_layer \
-        -top_routing_layer $::top_layer -verbose 1
-}
 route_touched $before
 extract_wires ${stage}.spef
 

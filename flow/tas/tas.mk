@@ -102,11 +102,11 @@ $(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): private export 
 $(foreach stage,$(tas_routed_stages),$(TAS_BUILD)/$(stage).odb): private export FLOW_LIBS_FAST = $(call corner_libs,FF) $(TAS_SRAM_LIB_FAST) $(TAS_TILE_LIB_FAST)
 $(foreach stage,$(wordlist 2,9,$(tas_routed_stages)),$(TAS_BUILD)/$(stage).odb): private export FLOW_CLOCK_TREE_BUILT = 1
 
-$(TAS_BUILD)/10_clock.odb: $(TAS_BUILD)/9_placed.odb $(TAS_TILE_LIB_FAST) $(TAS_SRAM_LIB_FAST) $(call content,$(TAS_FLOW)/clock.tcl $(tas_stage_deps))
+$(TAS_BUILD)/10_clock.odb: $(TAS_BUILD)/9_placed.odb $(TAS_TILE_LIB_FAST) $(TAS_SRAM_LIB_FAST) $(call content,$(TAS_FLOW)/clock.tcl $(TAS_FLOW)/balance.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/clock.tcl)
 $(TAS_BUILD)/11_route.odb: $(TAS_BUILD)/10_clock.odb $(call content,$(TAS_FLOW)/route.tcl $(tas_routed_deps) $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/route.tcl)
-$(TAS_BUILD)/12_eco.odb: $(TAS_BUILD)/11_route.odb $(call content,$(TAS_FLOW)/eco.tcl $(tas_routed_deps) $(tas_stage_deps))
+$(TAS_BUILD)/12_eco.odb: $(TAS_BUILD)/11_route.odb $(call content,$(TAS_FLOW)/eco.tcl $(TAS_FLOW)/balance.tcl $(tas_routed_deps) $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/eco.tcl)
 $(TAS_BUILD)/13_fill.odb: $(TAS_BUILD)/12_eco.odb $(call content,$(TAS_FLOW)/fill.tcl $(tas_stage_deps))
 	$(call run_layout,$(TAS_FLOW)/fill.tcl)
