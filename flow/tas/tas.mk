@@ -131,6 +131,14 @@ $(TAS_BUILD)/final.png: $(TAS_BUILD)/final.odb $(call content,$(TAS_FLOW)/pictur
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(TAS_FLOW)/picture.tcl \
 	  > $(TAS_BUILD)/final_png.log 2>&1 || { tail -20 $(TAS_BUILD)/final_png.log; exit 1; }
 
+# the east mouth of the middle channel, where the east strip meets the channel, at any stage
+TAS_MOUTH_AREA = 385 88 431.19 117
+$(TAS_BUILD)/%_mouth.png: export TAS_MACRO_LEFS = $(TAS_SRAM_LEF) $(TAS_TILE_LEF)
+$(TAS_BUILD)/%_mouth.png: $(TAS_BUILD)/%.odb $(call content,$(TAS_FLOW)/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TAS_BUILD)/$*.def PICTURE_PNG=$@ PICTURE_AREA="$(TAS_MOUTH_AREA)" \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(TAS_FLOW)/picture.tcl \
+	  > $(TAS_BUILD)/$*_mouth_png.log 2>&1 || { tail -20 $(TAS_BUILD)/$*_mouth_png.log; exit 1; }
+
 .PHONY: tas-views tas-synth tas-floorplan tas-global tas-placed tas-clock tas-route tas-final tas-check tas-early tas-ci
 tas-views: $(tas_views)
 tas-synth: $(tas_synth)
