@@ -9,6 +9,8 @@ in `g0 <g0_power_breakdown.rst>`_, the idle power of release 2.2 is in
 `g2 <g2_top_clock_stage.rst>`_, the gated tile's layout is in `g3 <g3_tile_gated_layout.rst>`_,
 the first routed block with clock gates and its idle power are in `g4 <g4_first_gated_block.rst>`_,
 the mainline's build that stopped at the top's ECO route is in `g5 <g5_mainline_build.rst>`_,
+the east mouth of the middle channel, its fix and the mainline's clean build and sign-off are
+in `g6 <g6_mainline_signoff.rst>`_,
 and the clock gate enables cut short by a cycle, with the tests
 that fail on each, are in `g1 <g1_gate_trials.rst>`_. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty, hold at the fast
@@ -261,3 +263,14 @@ taps. A dash means that the stage did not produce the figure.
      - 0
      - 3,344, 1,772 and 1,772
      - `q3 <q3_clean_build.rst>`_
+   * - g6
+     - tas_tile, tas
+     - dee1bfc
+     - clean build and sign-off of the mainline (release 2.3 in progress)
+     - +22.5 and +23.2
+     - 0
+     - +13.7 and +14.1
+     - 0
+     - 0
+     - 3,329 and 1,742
+     - `g6 <g6_mainline_signoff.rst>`_
