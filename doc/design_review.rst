@@ -519,8 +519,9 @@ row on the mainline.
 The review's minor points are written into the change itself: dont_touch is cleared on the
 spares in use and their tie net only (the edit stage); the reach is counted for every gate
 level that the fix adds, three on every path into bit 0 (Lungwort-TAS releases, section How
-ECO 2 was applied); the rows of ``tas_eco2`` in ``runs/signoff.csv`` for release 2.2 come
-from a ``--record`` run committed before the clean build; the database and DEF of each stage
+ECO 2 was applied); the rows of ``tas_eco2`` in ``runs/signoff.csv`` of release 2.2 (commit
+7239b2a; the mainline has no such configuration and no such rows) come from a ``--record``
+run committed before the clean build; the database and DEF of each stage
 are written before any extraction; and the ECO's coverage and mutant checks took the place
 of the frozen top's in CI until the fold.
 

@@ -551,7 +551,11 @@ AHB-Lite bridge, which runs on ``hclk`` (2.5 ns, asynchronous to
 channel between the tile rows. Its trunk runs east along that channel to the
 clock pins of the eight tiles, which all sit on the tile edges that face it. The
 top balances the tile clock pins against the insertion delay in the tile's
-Liberty views. The SRAM clock pins are taken off the macro tree and hung on the
+Liberty views: delay buffers at the root of the early side bring the mean arrival
+at the tile registers and at the top's registers together, at the clock stage on
+the placement's estimates and again in the ECO stage on the extracted wires,
+which in run g6 found the top's registers 35 ps early and took two more. The SRAM
+clock pins are taken off the macro tree and hung on the
 register tree. ``hclk`` enters on the north edge over the input strip and
 clocks only the fabric half of the bridge in the north-west corner.
 
@@ -881,9 +885,21 @@ first stage is held in a small fence beside the ``req_tag`` pins and its second 
 the sequencer strip, so that each of its three hops spans at most the tile array.
 Release 1.0 held the whole queue in the east strip, which left the request tag the
 width of the block in the cycle of its input budget, and at 833.3 ps that path
-missed by 73 ps (run s1). The write of ``SNR_OFFSET`` crosses the block as well,
-from the bridge to the offset stage's copy at the ``dec_*`` pins. The copy that the
+missed by 73 ps (run s1). The offset stage's output registers and their clock gate
+are held in the east strip with the conversion. The write of ``SNR_OFFSET`` crosses
+the block as well, from the bridge to the offset stage's copy, which is not fenced
+and stands in the middle channel (x = 202 to 237 um in run g6). The copy that the
 bus reads back stays in the sequencer strip.
+
+The netlist is flat, so a fence named by units holds their registers and clock
+gates, and the placer keeps every cell outside a fence's group out of its box. The
+sequencer's and the east strip's groups therefore also take each cell whose loads,
+through logic, all lie in the group (for the east strip, the ``dec_*`` ports too),
+before global placement and again for the buffers that it adds, and the clock
+stage adds each tree buffer whose sinks all lie in one group. Without that, the
+east strip's logic and trees stood in the east end of the middle channel, and 547
+nets crossed its 10.8 um mouth, the only way into the east strip between the tile
+rows; with it, 125 do (run g6).
 
 The signal pins of release 2.0 are drawn from a table of the LEF of release 1.1,
 so that the macro is a drop-in for it. The sides above gave release 1.0 its pins.
@@ -1160,9 +1176,9 @@ cells in the strip, by the tag queue's first stage, and one at the strip's north
 evenly along the region, because their logic lies along it: the definitions run the whole
 sequencer strip, with the core half of the bridge at its north end; the SRAMs' pins line the
 channels over the height of each SRAM; and the nets between the tiles and the east strip run
-the length of the middle channel, whose own logic, the offset stage, sits at its east mouth
-beside the east strip's groups. Placed over their cells, five of the middle channel's six
-groups fell within 25 um of that mouth, the sequencer strip's four kept the bridge's core
+the length of the middle channel. Placed over their cells in release 2.1, when the offset
+stage stood at the channel's east mouth beside the east strip's groups, five of the middle
+channel's six groups fell within 25 um of that mouth, the sequencer strip's four kept the bridge's core
 half 65 um from the nearest, the channels' six reached 30% of the SRAM input pins, and two of
 the input strip's three sat in the middle of the ingest registers, where the top's worst
 path fell in every such layout (run p1).

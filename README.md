@@ -35,9 +35,10 @@ and the goals.
 
 **Release 2.3, in progress.** The mainline heads for release 2.3, which is to recover power at
 1,200 MHz as a drop-in for release 2.2, with the same ports, cycles and hand-off LEF. It is
-neither built to the end nor signed off, so the figures below are those of releases 2.2 and
-2.1. ECO 2 is folded into the RTL (`tas_snr_offset`), the model and the testbench, and `tb/`
-and `tests/cases/` hold the locked testbench of release 2.2. The specification's section
+not a release yet, so the figures in the table below are those of releases 2.2 and 2.1; the
+mainline's own are in the next paragraph and in run g6. ECO 2 is folded into the RTL
+(`tas_snr_offset`), the model and the testbench, and `tb/` and `tests/cases/` hold the locked
+testbench of release 2.2. The specification's section
 Power breaks release 2.2's power down (runs g0 and i1), sets the targets (logic power on the
 workload at most 90.30 mW against 95.06 mW, idle logic power at most 6 mW against 16.9 mW,
 `power_mw` at most 150 mW against 169.93 mW) and predicts each measure's saving. The RTL
@@ -50,10 +51,23 @@ testbench alone. At the clock stage the first gated layouts saved
 predicted 0.66 mW in each tile (run g2), and the gated tile closed through routing at 60.39%
 utilization (run g3). A top routed around that tile draws 2.88 mW of idle logic power against
 the bound of 6 mW (release 2.2: 16.89 mW) and 92.17 mW of logic on the workload by the
-clock-stage method, before the lanes' definition gates (run g4). A full build of the mainline
-closed the tile and stopped at the top's ECO stage, whose route left 12 violations at the east
-mouth of the middle channel (run g5); that is the next work, and neither level has been given
-to the sign-off command with the gates.
+clock-stage method, before the lanes' definition gates (run g4).
+
+**The mainline's build.** `make signoff` from a clean checkout at commit dee1bfc ran to the
+end with exit 0 in 33 minutes on 15 cores (run g6), beside another run for its last six. The
+sign-off command gave SIGNOFF PASS for `tas_tile` and `tas`: setup +22.5 and +23.2 ps, hold
++13.7 and +14.1 ps, static drop 0.25% and 0.74% (VDD), and `power_mw` 139.68 mW at the top,
+within the goal of 150 mW (release 2.2: 169.93 mW). The project's checks passed: flat timing
+with the top at +21.73 ps of setup and +9.21 ps of hold and every accumulator loop at +55.35
+ps or more, the scan shift, the four-state runs, the targets, the tile's proof, the gate
+proofs, the bench seeds, the clock gating testbench and an idle logic power of 2.609 mW
+against the bound of 6 mW; the hand-off views were written and read back. Two changes made
+that run pass where the one at d070080 stopped in the top's route: the fences of the
+sequencer and the east strip take their units' logic and tree buffers, which took the nets
+across the east mouth of the middle channel from 547 to 125, and the ECO stage balances the
+tile registers against the top's again on the extracted wires. The logic power on the
+workload (target 90.30 mW) was not measured on this build. Picture:
+`runs/pictures/g6_top_routed.png`.
 
 **Spare cells.** Release 2.1 added 147 spare groups (14 in every tile, 35 in the top's own
 logic), each with two NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22, an XOR2, a
@@ -184,7 +198,9 @@ Open on the mainline, for release 2.3:
 
 - With the clock gates, the tile's mutant draw leaves survivors 18 and 93 (29 of 30, 19 of 20
   in control) and the top's 7, 8, 23, 95, 101 and 103 (27 of 30 against a bar of 26, 17 of
-  20), counted with the frozen testbench alone. 8, 23 and 95 are release 2.2's 7, 24 and 95.
+  20), counted with the frozen testbench alone; in run g6 the command set 103 aside by its
+  rule and drew another, which was caught (18 of 20). 8, 23 and 95 are release 2.2's 7, 24
+  and 95.
   7 inverts the clock of a lane's definition gate, so the copies load half a cycle early,
   which matters only if an update word and a start tone reached a tile in one cycle, and the
   definitions hold updates back a cycle. 101 holds the sequencer's `launch_valid` at 1, which
@@ -204,8 +220,16 @@ Open on the mainline, for release 2.3:
   (run g5). The tile's synthesis now has a margin on the root gate's enable and a price on
   SLVT cells, and nine draws closed at 14.3% to 27.0% after the placed stage's repair, still
   close to the cap in four of them.
-- The top's ECO route leaves 12 violations at the east mouth of the middle channel on the
-  mainline's layout (run g5), so the top of release 2.3 is not routed clean yet.
+- The middle channel is the only way into the east strip between the tile rows. The fences
+  of the sequencer and the east strip take the logic and the tree buffers of their units
+  (run g6), which brought the nets across the east mouth from 547 to 125; the west mouth now
+  carries 406 against 340 in release 2.2, and routed clean.
+- The top's ECO stage repairs slew misses on the extracted wires with the full repair of the
+  design, which also buffers several hundred nets into or over the tiles that break no
+  limit: in run g6 it found 33 misses, put in 447 buffers and routed 1,352 nets again,
+  which closed. A layout with more misses may not close there (a trial of run g6 that left
+  long wires across an empty stretch of the channel found 152 and ended with 3,731
+  violations).
 - An idle tile leaks 0.10 mW in the idle measure, where unknown values sit in the lane
   pipelines, against 0.068 mW on the workload (run g4).
 
@@ -260,7 +284,7 @@ changes no register or output (`make gate-hold`), the clock gating testbench
 into `build/handoff/` and reading each of them back (`make handoff-check`), which also holds
 the LEF's size, pins, shapes and order to those of release 1.1. For release 2.1, in run p2,
 it took 62 minutes on 15 cores, eight of them layout, beside other runs (47 minutes in run
-s3). `make cell-units` and `make pin-table` print the placed cells by unit and the routed
+s3); on the mainline at commit dee1bfc it took 33 minutes (run g6). `make cell-units` and `make pin-table` print the placed cells by unit and the routed
 top's pins. `make power-breakdown` splits the power check of both levels by unit,
 clock pins, clock gates and candidate gates, from the sign-off folders `POWER_TOP` and
 `POWER_TILE` (release 2.2's top is the folder `tas_eco2` of its build), into
@@ -279,6 +303,10 @@ stage. `make clock-stage` reports the top's SRAM clock arrival, slew, read-data 
 hold and every gate's enable setup at the clock stage, one session for each corner, and
 `make tile-floorplan` holds a tile alone to the floorplan targets, its spare flops behind its
 root gate among them. `make xcheck-gates` is the four-state run of every gate's enable.
+`make build/tas/STAGE_mouth.png` draws the east mouth of the middle channel at a saved stage
+of the top (`final`, `11_route` and so on), and `python3 scripts/mouth_crossings.py DEF X Y0
+Y1` counts the routed nets that cross the line x = X um between y = Y0 and Y1 um: 411.25, 97.2
+and 108.0 for the east mouth, 136.0 for the west one (run g6).
 `make gate-pictures` draws both routed levels with every clock gate ringed and named, the
 flops behind each gate in a second colour and, at the top, each SRAM's gate marked at its
 macro (`build/checks/gates_tile.png` and `gates_top.png`, about 12 s for both). A flop counts
